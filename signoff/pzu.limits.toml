@@ -94,8 +94,8 @@ load_ff = 10
 # GOALS
 
 [[goal]]
-figure = "bench_cycles_per_line"    # sustained, one line every 64/N cycles at N = 2
-max = 32
+figure = "bench_cycles_per_line"    # sustained, one line every 64/N cycles at N = 3
+max = 21.333
 
 [[goal]]
 figure = "bench_lookup_latency_cycles"
@@ -104,3 +104,7 @@ max = 3
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 3
+
+[[goal]]
+figure = "die_area_um2"             # outline at 53% starting utilization and 2.5:1, fixed at RTL freeze
+max = 23230
