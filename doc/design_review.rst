@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16.
 
 The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs and counters. All of them pass in the sign-off command's bench check and in the four-state simulator, on the testbench of commit 52e3e11 and the three-engine RTL. Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
@@ -80,8 +80,23 @@ Findings
    * - R13
      - With three engines and line i of a page sent to engine i mod 3, line 63 and line 0 of the next page both went to engine 0, so every page boundary cost a 60-cycle gap (20.58 cycles a line against 20.00). The required 21.3 was still met.
      - low
-     - Lines go to the engines in a rotation that carries on across page boundaries, and a registered counter spaces issues at least 19 cycles apart, so the engines stay evenly staggered.
+     - Lines go to the engines in a rotation that carries on across page boundaries, and a registered counter spaces issues at least 19 cycles apart. The spacing that results is given under R14.
      - +test=workload, 1,024 lines at 20.00 cycles a line (passes).
+   * - R14
+     - The specification spaced issues at least 19 cycles apart and named no wait besides the 64-slot credit count. Built to those words with ``wr_ready`` high, line k issues in cycle 19k. Engine 0 starts lines 0, 3 and 6 in cycles 0, 60 and 120, so each of its commands arrives 3 cycles earlier in its line than the one before. Line 24's command (cycle 456) overwrites line 21's before line 21 loads its tail in cycle 460. Line 21's blocks and MAC then go to slot 24, slot 21 is never written, the drain waits for ever, lookups of the page hit and retire queries of its key stay busy.
+     - high
+     - Specified as built. A line issues only in a cycle in which the target engine's registered ``cmd_ready`` is high, which is while its command register is free, from cycle 42 of the engine's current line. The counter sets a minimum spacing only. From idle engines the first 17 spacings are 19 cycles and the 18th is 21, and then issues repeat 19, 19 and 22 cycles apart, with every command waiting 18 cycles in its register.
+     - Testbench assertion that no command enters an occupied command register, exercised under write-port stalls (+test=stalls runs, not yet run). +test=workload, 20.00 cycles a line (passes).
+   * - R15
+     - The engine schedule loaded the tail in cycle 40 and ran nine 4-cycle multiplies back to back, which puts ``(acc ^ c4)*H`` in cycles 60 to 63. C2 and C3 are taken into the high output register only in cycles 60 and 61, so a hash built to that schedule reads c4 from the previous line's C2, and every MAC is wrong.
+     - medium
+     - Specified as built. The hash counts the blocks held in the output registers and reads c\ :sub:`k` only once more than k/2 (rounded down) are held. It waits one cycle for C2, reads c4 in cycle 61, multiplies ``(acc ^ c4)*H`` in cycles 62 to 65 and ``(acc ^ c7)*H`` in 74 to 77, folds the mask in 78 and presents the MAC in 80.
+     - Testbench assertion that the hash never reads a word before its block is held (+test=keys and +test=stalls runs, not yet run). +test=keys and +test=stalls check every MAC against the reference model (pass).
+   * - R16
+     - The core reset is first sampled in core cycle s. The AXI readies did not depend on the core reset, so a write presented in the AXI cycle that begins with s+4 was taken while the registers behind the port were in reset, and answered SLVERR. No port may accept a transfer while the logic behind it is in reset.
+     - medium
+     - A register in the AXI slave samples at each AXI edge whether the core domain will be in reset in the first core cycle of the coming AXI cycle, and holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low in that AXI cycle. They are low from the AXI cycle after the one that contains s through the one that contains t+1. SLVERR remains only for an access taken before that and reaching the register file during the reset. A write with one half taken before the reset takes the other half after it and is performed then.
+     - Directed reset tests in +test=regs and +test=core_reset: an access presented in each cycle of a core reset sees no handshake until the reset ends, and an access in the first AXI cycle after the core domain has left reset is taken and answered OKAY (not yet run).
 
 Protocol model checking
 -----------------------

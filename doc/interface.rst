@@ -150,7 +150,7 @@ Lines leave in request order, and within a page in line order 0 to 63, so pages 
 
 A line is transferred in a cycle in which ``wr_valid`` and ``wr_ready`` are both high. Once ``wr_valid`` is high it stays high, with ``wr_line``, ``wr_data`` and ``wr_mac`` stable, until the line is accepted. The only exception is a core reset, which drops the line (see below). ``wr_valid`` never depends on ``wr_ready``. The data banks may hold ``wr_ready`` low for any number of cycles, and the block then stalls without losing a line.
 
-With ``wr_ready`` held high the block sustains one line every 60 / ``NUM_ENGINES`` cycles (20 at the default of 3), within the required 64 / ``NUM_ENGINES``.
+With ``wr_ready`` held high the block sustains one line every 60 / ``NUM_ENGINES`` cycles (20 at the default of 3), within the required 64 / ``NUM_ENGINES``. This is an average. At the default of 3 consecutive lines leave 19, 19 and 22 cycles apart, in the rhythm of line issue given in the specification (section Operation).
 
 ``wr_data`` and ``wr_mac`` are defined bit for bit by the line function of the specification and by the reference model. At the port, block ``Cj`` of the line is ``wr_data[128j+127:128j]``, and byte k of a block is bits ``8k+7:8k`` of it. The MAC is ``wr_mac[55:0]``.
 
@@ -259,7 +259,11 @@ At the ports:
 - ``wr_valid`` is low from cycle s+1. A line presented and not accepted by cycle s is dropped. Lines leave again only for pages accepted after the reset.
 - A lookup presented in any cycle from s+1 through t+1 answers hit, 3 cycles later as usual. A lookup presented in cycle s or in cycle t+2 and later gets a normal answer. The lookup pipeline itself is not reset, so after power-up ``lk_resp_valid`` is known only from the third cycle after ``lk_valid`` is first driven.
 - A chain transfer at the west pins in any cycle from s through t+1 is dropped and does not leave on the east pins. An install among them may or may not be written into this instance's key store. A transfer at the west pins up to cycle s-1 leaves normally, which can be as late as cycle s+2. ``kie_valid`` and ``kre_valid`` are low from cycle s+3 through t+4. A transfer at the west pins in cycle t+2 is forwarded and written.
-- An AXI access performed while the core domain is in reset answers SLVERR, reads return 0, and the access has no effect. The slave starts an access in the AXI cycle after its last handshake (AR for a read, the later of AW and W for a write). If it is still answering the other access then, it starts this one in the AXI cycle in which that response is first presented, and a write goes before a read that is ready in the same cycle. The core domain takes the access in the first core cycle of the AXI cycle after the start, or in the second core cycle of that AXI cycle if it is in reset in the first. An access that finds the core domain in reset in both of those core cycles is answered SLVERR. For example, with the last handshake in the AXI cycle that begins with core cycle c and no other access pending, core cycles c+4 and c+5 decide.
+- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the AXI cycle after the one that contains core cycle s through the AXI cycle that contains core cycle t+1. When s is the first core cycle of its AXI cycle, the first AXI cycle with the readies low begins with core cycle s+2, and when s is the second, it begins with s+1. The readies can be high again from the AXI cycle that begins with t+2 or t+3, whichever begins an AXI cycle. That is the first AXI cycle in which both core cycles are out of reset, and an access presented in it is taken and performed normally. ``s_axi_bvalid`` and ``s_axi_rvalid`` do not depend on the core reset.
+- An access taken before the readies fall still goes to the core domain. The slave starts an access in the AXI cycle after its last handshake (AR for a read, the later of AW and W for a write). If it is still answering the other access then, it starts this one in the AXI cycle in which that response is first presented, and a write goes before a read that is ready in the same cycle. The core domain takes the access in the first core cycle of the AXI cycle after the start, or in the second core cycle of that AXI cycle if it is in reset in the first. An access that finds the core domain in reset in both of those core cycles answers SLVERR, a read returns 0, and the access has no effect.
+- With the last handshake in the AXI cycle that begins with core cycle c and no other access pending, core cycles c+4 and c+5 decide. A lone access whose last handshake falls in the AXI cycle that contains s, or in the AXI cycle before that one, therefore answers SLVERR. One taken earlier is performed in cycle s or before, and the reset then clears what a write changed. A read taken in the same AXI cycle as a write waits for the write's response and is decided in c+8 and c+9, so it answers SLVERR when taken in the AXI cycle that contains s or in one of the three AXI cycles before it.
+- With a core reset of at least the minimum length, every access taken before the readies fall is either performed in cycle s or before, or answered SLVERR. None is performed after the reset.
+- A write of which only AW or only W was taken before the readies fell keeps that half through the reset. The other half is taken once the readies are high again, and the write is then performed after the reset, on the registers as the reset left them, with a normal response.
 
 AXI reset
 ~~~~~~~~~
@@ -306,8 +310,14 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - NOT_INSTALLED set or not, order free
    * - Chain transfer while the core domain is in reset
      - dropped (see Core reset)
-   * - AXI access while the core domain is in reset
+   * - AXI access presented while the core domain is in reset
+     - not taken until the readies are high again (see Core reset)
+   * - AXI access taken before a core reset and reaching the core domain during it
      - SLVERR, read data 0, no effect
+   * - Write with AW or W taken before a core reset and the other half presented during it
+     - the other half is taken after the reset, and the write is performed then with a normal response
+   * - AXI access in the first AXI cycle in which both core cycles are out of reset
+     - taken, performed, normal response
    * - AXI access in flight when the AXI reset comes
      - performed once or not at all, no response
    * - ERROR bit set and cleared by a write in the same cycle

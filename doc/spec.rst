@@ -28,10 +28,35 @@ page before. A line command carries the line address, K1, K2, H and the buffer s
 line index. The engine registers the whole command when it takes it, so a change of page or key
 never disturbs a line in progress.
 
-The sequencer spaces its issues at least 60/N - 1 cycles apart with a registered counter (19 at
-N = 3). An engine takes 60 cycles a line, so each engine gets its next command a few cycles before
-it needs it and holds it in its command register, while the engines stay evenly staggered. A
-credit count stops issue while 64 issued lines hold slots that the drain has not yet read.
+Each engine has one command register and a registered ``cmd_ready``, which is high while that
+register is free. The sequencer raises ``cmd_valid`` for the next engine in the rotation only, and
+the line issues in the first cycle in which that engine's ``cmd_ready`` is high and all of these
+hold:
+
+- the issue buffer holds the page's keys,
+- fewer than 64 issued lines hold slots that the drain has not yet read (the credit count),
+- at least 60/N - 1 cycles (19 at N = 3) have passed since the previous issue, as counted by a
+  registered counter.
+
+The counter sets a minimum spacing only. A command never enters an occupied command register, and
+the sequencer waits for an engine that is not ready rather than skip it.
+
+The engine takes the command in the issue cycle, and its ``cmd_ready`` is low from the next cycle.
+With the cycles of a line counted from its first load (cycle 0, see Engine schedule), the command
+register is released in cycle 41, when the last pair has loaded its second operation, and
+``cmd_ready`` is high again from cycle 42. A busy engine that has taken its next command by cycle 58
+starts it in cycle 60, with no gap. A command taken in cycle 59 or later starts in cycle 63 or two
+cycles after it was taken, whichever is later, and an idle engine also starts a command two cycles
+after taking it. A wait of the engine delays the later cycles of its line by the length of the
+wait.
+
+Issues are therefore not evenly spaced. From idle engines, with the write port ready, the first 17
+spacings at N = 3 are 19 cycles, and each engine's next command arrives 3 cycles earlier in its
+line than the one before. The 18th spacing is 21 cycles, and from then on the issues repeat 19, 19
+and 22 cycles apart, where the 22 includes a wait for ``cmd_ready``. Each command then waits in its
+register from cycle 42 of the engine's current line to its start in cycle 60, the engines start
+their lines 19, 19 and 22 cycles apart, and a line still leaves every 20 cycles. At N = 2 the
+spacings settle to 29 and 31 cycles, and at N = 1 to 60.
 
 The drain reads the slots in line order, each once its data and MAC are written, and holds the line
 on the write port until the data banks accept it. Lines therefore leave in order whichever engine
@@ -187,12 +212,12 @@ from T0 at the load of pair 3. The engine writes {C1, C0} to the low data SRAM a
 always comes last and marks the slot complete. Each write is held in the engine's output registers
 until the line buffer grants it.
 
-The hash is a 16-bit digit-serial GF(2\ :sup:`64`) multiplier, so a multiply takes 4 cycles and the
-nine multiplies of a line take 36 cycles. It works from its own tail register, loaded when the
-line's last pair starts, which holds H, the mask, the slot and the accumulator until the MAC has
-been accepted. It reads c0 to c7 from the engine's held low and high output registers instead of
-copying them into the tail, which saves 256 flops. The engine keeps those registers for the hash
-with two waits, each of which freezes the whole round datapath:
+The hash is a 16-bit digit-serial GF(2\ :sup:`64`) multiplier, so a multiply takes 4 cycles and a
+line needs nine. It works from its own tail register, loaded when the line's last pair starts,
+which holds H, the mask, the slot and the accumulator until the MAC has been accepted. It reads c0
+to c7 from the engine's held low and high output registers instead of copying them into the tail,
+which saves 256 flops. The engine keeps those registers for the hash with two waits, each of which
+freezes the whole round datapath:
 
 - The last round of blocks 0 and 1 waits until the previous line's MAC has been accepted and its
   low write is gone.
@@ -200,17 +225,37 @@ with two waits, each of which freezes the whole round datapath:
   write have been accepted. The MAC in turn waits for both writes of its line, which keeps the
   order low, high, MAC.
 
-===========================================================  =============================
-event in the life of a line (cycles from its first load)     cycle
-===========================================================  =============================
-tail loaded, hash starts with ``L*H``                        40
-last AES round of the line                                   61
-MAC ready, then accepted by the line buffer                  about 80
-next line of this engine finishes blocks 0 and 1             100
-===========================================================  =============================
+The hash counts the blocks of its line that the output registers have taken, starting from the
+tail load, and it reads word c\ :sub:`k` only once more than k/2 (rounded down) blocks are held, so
+c\ :sub:`k` always comes from a register that already holds block C\ :sub:`k/2`. A word is read in
+the last cycle of the multiply before it. If its block is not yet held, the hash waits, with the
+accumulator held, and reads the word in the first cycle in which the block is held. The table
+gives the cycles of a line without engine waits. A block taken in cycle n is held from cycle n+1.
 
-The MAC is ready about 20 cycles before the next line would have to wait for it, so the waits cost
-nothing while the line buffer grants writes within a few cycles.
+=============================================================  ===============
+event in the life of a line (cycles from its first load)       cycle
+=============================================================  ===============
+tail loaded, C0 taken into the low output register             40
+C1 taken into the low output register                          41
+``L*H``                                                        41 to 44
+c0, c1, c2 and c3 read                                         44, 48, 52, 56
+``(acc ^ c0)*H`` to ``(acc ^ c3)*H``, back to back             45 to 60
+C2 taken into the high output register                         60
+last AES round of the line, C3 taken                           61
+hash waits for C2 and reads c4                                 61
+``(acc ^ c4)*H``                                               62 to 65
+c5, c6 and c7 read                                             65, 69, 73
+``(acc ^ c7)*H``, the ninth multiply                           74 to 77
+mask folded into the sum                                       78
+MAC presented to the line buffer (``mac_valid`` high)          80
+next line of this engine finishes blocks 0 and 1               100
+=============================================================  ===============
+
+The nine multiplies and the wait for C2 take 37 cycles, from 41 to 77. The MAC is presented in
+cycle 80 when both writes of the line have been accepted by cycle 78, and otherwise two cycles
+after the later of them is accepted. It is presented 20 cycles before the next line of the engine
+would have to wait for it, so the engine waits cost nothing while the line buffer grants writes
+within a few cycles.
 
 With N engines the block sustains one line every 60/N cycles, which is 20 cycles at N = 3 against
 the required 64/N (21.3), whenever the write port accepts lines as they come. The testbench's
@@ -329,28 +374,37 @@ axi_rst_n   4 ``axi_clk`` cycles             the AXI4-Lite slave only
 
 The core reset must cover its two pipeline stages, the three-stage chain and lookup pipelines and
 one whole ``axi_clk`` period for the crossing to the AXI slave, which is 7 cycles. We round it up
-to 8, a whole number of ``axi_clk`` periods. The AXI reset must cover its two pipeline stages and the
-two handshake stages of an access in flight (request taken, response pending), which is
-4 ``axi_clk`` cycles.
+to 8, a whole number of ``axi_clk`` periods. The 8 cycles also cover the AXI accesses taken just
+before the readies fall. The last of them is a read that waits behind a write taken with it in the
+AXI cycle in which the reset is first sampled. It reaches the register file 8 and 9 core cycles
+after that sample at the latest, when the core domain is still in reset, so it is refused rather
+than performed after the reset. The AXI reset must cover its two pipeline stages and the two
+handshake stages of an access in flight (request taken, response pending), which is 4 ``axi_clk``
+cycles.
 
 Below, s is the first cycle in which ``core_rst_n`` is sampled low and t the first in which it is
 sampled high again. The interface specification gives the full behaviour at the ports.
 
-- The domain leaves reset at t+2. A request, a chain transfer at the west pins and an AXI access
-  in the first cycle after the domain has left reset are taken normally. The chain transfer is
-  forwarded and written, and the AXI access is performed with a normal response. The AXI domain
-  follows the same rule in ``axi_clk`` cycles.
+- The domain leaves reset at t+2. A request and a chain transfer at the west pins in the first
+  cycle after the domain has left reset, and an AXI access in the first AXI cycle in which both
+  core cycles are out of reset, are taken normally. The chain transfer is forwarded and written,
+  and the AXI access is performed with a normal response. The AXI domain follows the same rule in
+  ``axi_clk`` cycles.
 - ``req_ready`` is low from s+1 through t+1. It is gated by the stage-1 register, and its
   registered condition is cleared while stage 1 is low, so it stays low in t+1, when stage 1 is
-  already high. ``wr_valid`` and every AXI ready are also low from the first cycle after a reset is
-  sampled low until the domain has left reset.
+  already high. ``wr_valid`` is also low from s+1, and an AXI reset holds the AXI readies low from
+  its own s+1 until the AXI domain has left reset.
 - A core reset alone abandons every page in the table. The slice must request those pages again.
   Lookups presented from s+1 through t+1 answer hit.
 - The chain's west registers are not reset. A transfer is dropped instead when stage 2 was low in
   the cycle it was at the west pins, and the middle and east valid bits are reset. Transfers at the
   west pins in s-2 and s-1 therefore still leave at s+1 and s+2, those in s through t+1 are
   dropped, and ``kie_valid`` and ``kre_valid`` are low from s+3 through t+4.
-- An AXI access while the core domain is in reset answers SLVERR without effect.
+- No AXI transfer is taken while the core registers are in reset. At each AXI edge a register in
+  the slave samples whether the core domain will be in reset in the first core cycle of the coming
+  AXI cycle (``core_rst_n`` or stage 1 low in the core cycle before the edge), and it holds the
+  three AXI readies low in that AXI cycle. An access taken before the readies fall answers SLVERR
+  without effect if it finds the core domain in reset when it reaches the register file.
 - An AXI reset alone clears the AXI4-Lite slave and changes nothing in the core domain. An access
   in flight when it comes may or may not be performed, but never twice, and no access is invented.
 - The chains pass through every instance, so the array asserts and releases the core resets of all

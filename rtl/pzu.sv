@@ -89,6 +89,7 @@ module pzu #(
   logic rst_n_ctrl_core;
   logic rst_n_ctrl_axi;
   logic core_in_reset;
+  logic core_reset_next;
   logic axi_in_reset;
 
   pzu_reset_sync u_core_reset (.clk(core_clk), .rst_n_in(core_rst_n), .rst_n_out(core_rst_n_stage1));
@@ -105,6 +106,7 @@ module pzu #(
   pzu_reset_sync u_ctrl_axi_reset (.clk(axi_clk), .rst_n_in(axi_rst_n_stage1), .rst_n_out(rst_n_ctrl_axi));
 
   assign core_in_reset = ~(core_rst_n_stage1 & rst_n_ctrl_core);
+  assign core_reset_next = ~(core_rst_n & core_rst_n_stage1);   // core_in_reset one core cycle ahead
   assign axi_in_reset = ~(axi_rst_n_stage1 & rst_n_ctrl_axi);
 
   // KEY CHAIN
@@ -370,6 +372,7 @@ module pzu #(
     .core_clk            (core_clk),
     .core_rst_n          (rst_n_ctrl_core),
     .core_in_reset       (core_in_reset),
+    .core_reset_next     (core_reset_next),
     .axi_in_reset        (axi_in_reset),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),

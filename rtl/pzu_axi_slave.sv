@@ -5,6 +5,7 @@ module pzu_axi_slave (
   input  logic        rst_n,
   input  logic        in_reset,
   input  logic        core_in_reset,
+  input  logic        core_reset_next,
   // AXI4-Lite
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -43,13 +44,22 @@ module pzu_axi_slave (
   logic rresp_error;
   logic bvalid;
   logic rvalid;
+  logic core_held;
+
+  // CORE RESET AS SEEN HERE
+  // Sampled at each AXI edge, this is high when the core domain is in reset in the first core cycle
+  // of the AXI cycle. It needs no reset of its own.
+  always_ff @(posedge clk) begin
+    core_held <= core_reset_next;
+  end
 
   // READY AND VALID
   // Responses are masked like the readies, so no transfer shows in the two cycles before the
-  // reset reaches the control registers.
-  assign s_axi_awready = ~aw_full & ~bvalid & ~in_reset;
-  assign s_axi_wready = ~w_full & ~bvalid & ~in_reset;
-  assign s_axi_arready = ~ar_full & ~rvalid & ~in_reset;
+  // reset reaches the control registers. No transfer is taken either while the core registers are
+  // in reset at the start of the AXI cycle.
+  assign s_axi_awready = ~aw_full & ~bvalid & ~in_reset & ~core_held;
+  assign s_axi_wready = ~w_full & ~bvalid & ~in_reset & ~core_held;
+  assign s_axi_arready = ~ar_full & ~rvalid & ~in_reset & ~core_held;
   assign s_axi_bvalid = bvalid & ~in_reset;
   assign s_axi_rvalid = rvalid & ~in_reset;
 

@@ -8,6 +8,7 @@ module pzu_ctrl #(
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_in_reset,
+  input  logic        core_reset_next,
   input  logic        axi_in_reset,
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -54,6 +55,7 @@ module pzu_ctrl #(
     .rst_n           (axi_rst_n),
     .in_reset        (axi_in_reset),
     .core_in_reset   (core_in_reset),
+    .core_reset_next (core_reset_next),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

@@ -54,9 +54,10 @@ module pzu_sequencer #(
   // LINE ISSUE
   // The engine pointer rotates on every line and carries over page
   // boundaries, so line 0 of a page never waits for the engine that took
-  // line 63 of the page before. Issues are spaced one cycle short of an
-  // engine's line time over N, which keeps the engines evenly staggered and
-  // still hands each engine its next command before it needs it.
+  // line 63 of the page before. Issues are spaced at least one cycle short
+  // of an engine's line time over N, and a line also waits until its engine
+  // has taken the previous command, so a command register is never
+  // overwritten. The spacing then settles at 19, 19 and 22 cycles at N = 3.
   localparam int LineCycles = 60;
   localparam int IssueSpacing = LineCycles / NUM_ENGINES - 1;
   localparam int SpacingBits = $clog2(IssueSpacing + 1);
