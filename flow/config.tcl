@@ -53,11 +53,14 @@ set repair_corners {SS FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICGx*DC_ASAP7*}
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze (53% starting utilization, 2.5:1), so later netlists keep it.
+set die_width 240.948
+set die_height 96.390
+set core_margin 1.080
 set target_utilization 0.53
 set outline_aspect 2.5
 set site_name asap7sc7p5t
 set row_height 0.270
-set core_margin 1.080
 set placement_grid 0.108
 
 # PINS
@@ -80,14 +83,18 @@ set key_channel 12.96
 set mouth_depth 6.48
 
 # POWER GRID
+# Width, pitch and offset from the core edge, with the gap between a VDD strap and the next VSS strap.
+# The chip grid joins M9 across the abutted array, so its pitch divides the die width (12 x 20.079 um)
+# and the pattern repeats from one instance to the next. The 1 nm grid allows no exact half pitch.
 set rail_width 0.018
 set strap_plan {
-  M5 0.120 5.400 1.620
-  M6 0.288 4.320 1.504
-  M7 0.544 5.400 2.700
-  M8 1.600 21.600 5.400
-  M9 1.600 21.600 5.400
+  M5 0.120 5.400 1.620 2.580
+  M6 0.288 4.320 1.504 1.872
+  M7 0.544 5.400 2.700 2.156
+  M8 1.600 21.600 5.400 9.200
+  M9 1.600 20.079 5.400 8.439
 }
+set chip_strap_layers M9
 set macro_strap_plan {M5 0.120 2.160 0.300}
 set short_macros {fakeram7_64x28}   ;# fewer than two core M6 straps of each net cross them
 set short_macro_strap_plan {
@@ -127,8 +134,10 @@ set clock_max_slew 60                 ;# ps at SS, at register clock pins
 # TIMING REPAIR
 set setup_margin 0.0
 set hold_margin 5.0                 ;# ps kept in hand at every hold end, at both corners
-set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN $setup_margin]   ;# ps, raised for a trial round
-set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN $hold_margin]
+# The ECO round on the routed design keeps more hold in hand, since flat timing of abutted instances read
+# hold inside a block 4 to 6 ps worse than the block alone.
+set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 10.0]
+set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 12.0]
 
 # FINISH
 # Each threshold voltage needs fillers of its own implant.
@@ -149,6 +158,7 @@ proc read_libraries {{corners {}}} {
     }
   } else {
     define_corners {*}$corners
+    set ::loaded_corners $corners
     foreach corner $corners {
       foreach lib [corner_libs $corner] {
         read_liberty -corner $corner $lib
@@ -175,20 +185,21 @@ proc open_stage {name {corners {}}} {
 }
 
 # Clocks propagate through the built tree, and the constraints are read again so that port budgets
-# count from the registers' mean arrival.
+# count from the registers' mean arrival. A routed design is timed from a SPEF file of OpenROAD's extraction
+# (flow/parasitics.tcl), the one that sign-off uses; the kit has one set of rules, so it serves every corner.
 proc time_with_tree {parasitics {sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::sdc_file
   }
   set_propagated_clock [all_clocks]
-  if {$parasitics eq "-extracted"} {
-    set rules $::platform_dir/rcx_patterns.rules
-    set spef $::out_dir/extracted_[pid].spef
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+  if {[string match *.spef $parasitics]} {
+    if {[info exists ::loaded_corners]} {
+      foreach corner $::loaded_corners {
+        read_spef -corner $corner $parasitics
+      }
+    } else {
+      read_spef $parasitics
+    }
   } else {
     estimate_parasitics $parasitics
   }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 
-open_stage 9_route
+open_stage 10_eco
 
 # FILL
 filler_placement $fill_cells

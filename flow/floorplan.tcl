@@ -19,17 +19,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is exactly 2.5:1; the core is the die less an even margin, sized for the target utilization.
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set margins [expr {2 * $core_margin}]
-set b [expr {-($outline_aspect + 1) * $margins}]
-set c [expr {$margins * $margins - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $outline_aspect * $c)) / (2 * $outline_aspect)}]
-set rows [expr {round(($die_height - $margins) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + $margins}]
-set die_width [expr {round($outline_aspect * $die_height / $placement_grid) * $placement_grid}]
-set core_width [expr {$die_width - $margins}]
+# Die and core as fixed at RTL freeze; the utilization of this netlist is reported against them.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site $site_name \

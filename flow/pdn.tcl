@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer width pitch offset} $strap_plan {
+foreach {layer width pitch offset spacing} $strap_plan {
   if {$layer in {M8 M9}} {
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -extend_to_boundary
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing \
+      -extend_to_boundary
   } else {
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing
   }
 }
 

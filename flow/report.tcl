@@ -6,7 +6,7 @@ set mode [setting FLOW_MODE func]
 set mode_sdc $root_dir/constraints/pzu_$mode.sdc
 set sdc_file $mode_sdc
 open_stage final [list $corner]
-time_with_tree -extracted $mode_sdc
+time_with_tree $out_dir/final.spef $mode_sdc
 
 set report $out_dir/final_${mode}_$corner.rpt
 set path_delay [expr {$corner eq "FF" ? "min" : "max"}]

@@ -9,11 +9,7 @@ set violations [regexp -all -line {^violation type:} [read [open $out_dir/9_rout
 puts "Router violations: $violations"
 
 save_stage 9_route
+write_def $out_dir/9_route.def
 
-# REPORTS
-time_with_tree -extracted
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
+# The routed design is timed in the ECO stage, from OpenROAD's extraction of this DEF.
 report_design_area

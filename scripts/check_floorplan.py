@@ -33,6 +33,18 @@ def read_settings(path):
     return settings
 
 
+def settings_strap_plan(path):
+    text = open(path).read()
+    match = re.search(r"^set\s+strap_plan\s+\{([^}]*)\}", text, flags=re.M)
+    if not match:
+        return {}
+    pitches = {}
+    for line in match.group(1).strip().splitlines():
+        words = line.split()
+        pitches[words[0]] = float(words[2])
+    return pitches
+
+
 def read_lefs(paths):
     sizes, directions, blocks = {}, {}, set()
     for path in paths:
@@ -65,7 +77,8 @@ def netlist_masters(path):
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set()}
+    layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set(),
+              "straps": defaultdict(list)}
     section = None
     record = []
     for line in open(path):
@@ -109,6 +122,12 @@ def parse_record(layout, section, text):
             "layers": {entry[0] for entry in layers},
             "at": (int(placed.group(1)), int(placed.group(2))) if placed else None,
         }
+    elif section == "SPECIALNETS":
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", text):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            layout["straps"][(name, layer)].append((int(x0), int(y0), int(x1), int(y1), int(width)))
     elif section == "NETS":
         connections = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
         layout["nets"][name] = connections
@@ -163,7 +182,10 @@ def main():
     die_height = (die[3] - die[1]) / dbu
     aspect = die_width / die_height
     target_aspect = float(settings["outline_aspect"])
-    report.figure("outline_um", f"{die_width:.3f} x {die_height:.3f}", True)
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    report.figure("outline_um", f"{die_width:.3f} x {die_height:.3f}",
+                  (round(die_width * dbu), round(die_height * dbu)) == tuple(round(v * dbu) for v in frozen),
+                  f"frozen {frozen[0]:.3f} x {frozen[1]:.3f}")
     report.figure("outline_aspect", f"{aspect:.4f}", abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE,
                   f"target {target_aspect}")
 
@@ -256,6 +278,40 @@ def main():
         inside = all(boxes[data[0][1]][0] <= x <= boxes[data[1][1]][2] for x in write_x)
         report.figure("write_pins_over_line_buffer", f"centre {(centre - channel) / dbu:+.2f} um from channel",
                       inside and abs(centre - channel) <= 5 * dbu)
+
+    # SUPPLY STRAPS THAT THE CHIP JOINS
+    # Abutted instances continue each other's vertical straps only if every net's straps keep one pitch
+    # that divides the die width, from edge to edge of the die.
+    width_dbu = die[2] - die[0]
+    plan = settings_strap_plan(args.settings)
+    for layer in settings["chip_strap_layers"].split(","):
+        problems = []
+        pitches = set()
+        for net in ("VDD", "VSS"):
+            stripes = [s for s in layout["straps"].get((net, layer), []) if s[0] == s[2]]
+            centres = sorted({s[0] for s in stripes})
+            if len(centres) < 2:
+                problems.append(f"{net}: {len(centres)} vertical straps")
+                continue
+            steps = {b - a for a, b in zip(centres, centres[1:])}
+            pitch = min(steps)
+            pitches.add(pitch)
+            if len(steps) != 1:
+                problems.append(f"{net}: uneven pitch {sorted(s / dbu for s in steps)}")
+            if width_dbu % pitch:
+                problems.append(f"{net}: die width {width_dbu / dbu} um is {width_dbu / pitch:.3f} pitches of {pitch / dbu} um")
+            elif len(centres) != width_dbu // pitch:
+                problems.append(f"{net}: {len(centres)} straps for {width_dbu // pitch} pitches")
+            short = [s for s in stripes if min(s[1], s[3]) > die[1] or max(s[1], s[3]) < die[3]]
+            if short:
+                problems.append(f"{net}: {len(short)} straps stop short of the die edge")
+            half = max(s[4] for s in stripes) // 2
+            if centres[0] - half < die[0] or centres[-1] + half > die[2]:
+                problems.append(f"{net}: straps outside the die")
+        if layer in plan and pitches and {round(plan[layer] * dbu)} != pitches:
+            problems.append(f"pitch in the settings {plan[layer]} um, in the layout {sorted(p / dbu for p in pitches)}")
+        report.figure(f"chip_straps_repeat_{layer}", f"pitch {'/'.join(str(p / dbu) for p in sorted(pitches))} um",
+                      not problems, "; ".join(problems[:4]))
 
     # ROUTING LAYERS
     top_layers = []

@@ -24,13 +24,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# The first run extracts with the kit's rules; the others read its file.
-if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $def_file]} {
-  define_process_corner -ext_model_index 0 rules
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file.part
-  file rename -force $spef_file.part $spef_file
-}
+# OpenROAD's extraction of the same DEF, made by the flow.
 read_spef $spef_file
 
 # ARRIVALS
