@@ -44,21 +44,29 @@ $(FLOW_OUT)/8_grt.odb: flow/global_route.tcl $(FLOW_OUT)/7_repair.odb
 	$(LAYPNR_RUN) flow/global_route.tcl
 
 # Detailed routing may take more threads than the other stages (FLOW_ROUTE_THREADS).
-$(FLOW_OUT)/9_route.odb: flow/route.tcl $(FLOW_OUT)/8_grt.odb
+$(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.def &: flow/route.tcl $(FLOW_OUT)/8_grt.odb
 	$(call laypnr_run,$(FLOW_ROUTE_THREADS),9_route) flow/route.tcl
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: flow/final.tcl $(FLOW_OUT)/9_route.odb
+# Parasitics of a routed DEF from OpenROAD's extraction, which sign-off also uses. The router's own extraction
+# read the worst setup path 19 ps slower at SS on the same layout, so the ECO round and the reports take these.
+$(FLOW_OUT)/%.spef: flow/parasitics.tcl flow/config.tcl $(FLOW_OUT)/%.def
+	FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_DEF=$(abspath $(FLOW_OUT))/$*.def \
+	  FLOW_SPEF=$(abspath $@) openroad -no_splash -exit -threads $(FLOW_THREADS) \
+	  -log $(FLOW_OUT)/parasitics_$*.log flow/parasitics.tcl > /dev/null
+
+# ECO round on the routed database, timed from the extracted parasitics at SS and FF.
+$(FLOW_OUT)/10_eco.odb: flow/eco.tcl $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.spef $(FLOW_CONSTRAINTS)
+	$(call laypnr_run,$(FLOW_ROUTE_THREADS),10_eco) flow/eco.tcl
+
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: flow/final.tcl $(FLOW_OUT)/10_eco.odb
 	$(LAYPNR_RUN) flow/final.tcl
 
 # Timing of the routed design with extracted parasitics, one corner and mode a session.
 FLOW_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_OUT)/final_$(mode)_$(corner).rpt))
-$(FLOW_OUT)/final_%.rpt: flow/report.tcl $(FLOW_OUT)/final.odb constraints/pzu_func.sdc constraints/pzu_shift.sdc
+$(FLOW_OUT)/final_%.rpt: flow/report.tcl $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef constraints/pzu_func.sdc \
+                         constraints/pzu_shift.sdc
 	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(call laypnr_run,$(FLOW_THREADS),report_$*) flow/report.tcl
-
-# ECO round on the routed database; it is not part of the path to the GDS.
-$(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco.def &: flow/eco.tcl $(FLOW_OUT)/final.odb
-	$(LAYPNR_RUN) flow/eco.tcl
 
 # The picture comes from OpenROAD, which reads DEF but not this tool's databases.
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.def
@@ -78,11 +86,12 @@ $(FLOW_OUT)/final.gds: flow/merge_gds.py $(FLOW_OUT)/final.def
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(abspath $(FLOW_OUT))/final.def -rd gds_file=$(abspath $@) \
 	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fakeram7_.*'
 
-# Clock insertion and skew on the routed design, at each corner and mode (OpenROAD, from the DEF). The first
-# session extracts the SPEF; limits can be given as CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps).
+# Clock insertion and skew on the routed design, at each corner and mode (OpenROAD, from the DEF and its SPEF).
+# Limits can be given as CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps).
 CLOCK_CORNERS = SS TT FF
 CLOCK_LIMITS = $(if $(CLOCK_MAX_INSERTION),CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION)) $(if $(CLOCK_MAX_SKEW),CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW))
-$(FLOW_OUT)/clocks.rpt: scripts/clock_check.tcl $(FLOW_OUT)/final.def constraints/pzu_func.sdc constraints/pzu_shift.sdc
+$(FLOW_OUT)/clocks.rpt: scripts/clock_check.tcl $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef constraints/pzu_func.sdc \
+                        constraints/pzu_shift.sdc
 	@rm -f $@.part; failed=0; \
 	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
 	  $(FLOW_ENV) $(CLOCK_LIMITS) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_THREADS) \
@@ -105,7 +114,7 @@ flow-final: $(FLOW_OUT)/final.odb
 flow-gds: $(FLOW_OUT)/final.gds
 flow-report: $(FLOW_REPORTS)
 flow-clocks: $(FLOW_OUT)/clocks.rpt
-flow-eco: $(FLOW_OUT)/eco.odb
+flow-eco: $(FLOW_OUT)/10_eco.odb
 flow: flow-gds flow-report flow-clocks $(FLOW_OUT)/final.png
 
 flow-check: $(FLOW_OUT)/placed.def $(FLOW_OUT)/chains.txt
