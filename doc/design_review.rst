@@ -116,17 +116,16 @@ The ordering protocol was model-checked with two Murphi models in ``formal/``, a
      - 436,190
      - 11 s
    * - ``pzu_pipeline.m``
-     - page table with written counts, pending counters and the registered pending vector, 3-stage lookup pipeline, 3-stage retire chain, reset pipeline, one rule per core cycle
-     - 680,604
-     - 125 s
+     - page table with the written count of the oldest page and the registered ready, pending copy with the registered accept, 3-stage lookup pipeline, 3-stage retire chain, reset pipeline, one rule per core cycle
+     - 485,130
+     - 51 s
 
 Times are from one run of ``formal/run.sh`` with 2 threads. A message that a state does not expect is an error in the message model. It checks that a stale line always hits, that every line carries the key installed when its page was requested, that lines and pages leave in order, and that from every state the table can drain and every key can settle. The pipeline model checks every lookup answer against the table at the cycle of presentation, every retire query and INSTALL_PENDING against the busy rule, the chain outputs in and around a core reset, and that no accepted page is lost without a reset after its acceptance.
 
 Both models use 2 pages, 2 lines a page, 2 table entries and 2 key IDs. They leave out:
 
 - In the message model, the chains are one-deep channels, a key has two words (word 0 stands for words 0 to 3 and word 1 for word 4), key contents are three versions, and there is at most one core reset per run. Word indexes 5 to 7, CTRL.ENABLE and the AXI port are not modelled.
-- In the pipeline model, a new retire query or install enters only when the previous chain transfer has left, and a query and an install never share a cycle. With back-to-back chain transfers the check had not finished after 10 minutes and was stopped. No state is shared between transfers in the chain stages, so the cut hides no interaction between them. Lookups may come in every cycle.
-- In the pipeline model, ``krw_busy`` is held low, only the install chain's west register is kept (for INSTALL_PENDING), and a line may be accepted on the write port in any cycle in which the oldest page has a line left. Engines, key data, the line buffer, CTRL.ENABLE and the AXI port are not modelled.
+- In the pipeline model, the parts left out and the assumptions are listed in the specification, section Page table and pending check. Chain transfers enter one at a time, but no state is shared between transfers in the chain stages, so the cut hides no interaction between them. Lookups may come in every cycle.
 
 Counterexamples and their tests
 -------------------------------
@@ -150,7 +149,7 @@ Each case below was found by a model with the stated switch or fault, and passes
      - an install in the cycle of a request for its key sets INSTALL_PENDING
      - No directed case yet. The pipeline model covers it.
    * - Lookup in the cycle of its line's write acceptance misses
-     - pipeline, write bypass off
+     - pipeline, count takes the handshake in its own cycle
      - that lookup hits, one a cycle later misses
      - +test=stalls, lookups in every cycle while ``wr_ready`` toggles, about 450 in the cycle of a write (passes)
    * - ``req_ready`` gated by the first reset stage only rises in cycle t+1, and the page accepted there is cleared by the second stage
@@ -158,7 +157,7 @@ Each case below was found by a model with the stated switch or fault, and passes
      - ``req_ready`` is low through cycle t+1
      - +test=core_reset, request held from cycle s+1 on and accepted in t+2 (passes)
    * - Query at the west pins during the reset leaves on the east pins
-     - pipeline, chain valid bits not reset
+     - pipeline, chain valid bits not reset, or west stage not gated
      - west transfers in cycles s to t+1 are dropped, east valids are low from s+3 to t+4
      - +test=core_reset, installs at the west pins during a reset (passes). Every run holds both east valids low through each core reset.
    * - Key installed without a retire query, page written under the new key
@@ -178,7 +177,7 @@ Each case below was found by a model with the stated switch or fault, and passes
      - the key manager sends every unanswered query again
      - +test=core_reset holds ``kre_valid`` low through every reset, but no query is presented during one yet
 
-Faults 5 (lines of a page sent in reverse) and 6 (a lookup that looks only at the oldest copy of a page) only show that the order and ownership checks work. Duplicate pages are covered by +test=keys and +test=stalls (pass).
+Faults 5 (lines of a page sent in reverse) and 6 (a lookup that looks only at the oldest copy of a page) only show that the order and ownership checks work, and so does the pipeline variant whose copy loads its key IDs on the accept itself, which is caught reading a copied key that was never loaded. Duplicate pages are covered by +test=keys and +test=stalls (pass).
 
 Architecture changes after review
 ---------------------------------
@@ -186,5 +185,5 @@ Architecture changes after review
 Three changes to the reviewed plan were made while the RTL was written.
 
 - Three engines instead of two. Trial synthesis gave 23,195, 36,035 and 49,566 cells at one, two and three engines, and three lands nearest the planned 52,000 placed cells. The block then writes a line every 20 cycles. +test=workload measures 20.00 cycles a line, and run 025 routed the three-engine layout. The rotation of R13 came with this change.
-- A registered copy of the page table's 16 valid bits and key IDs answers retire queries and the INSTALL_PENDING check, in place of 128 pending counters and a 128-bit pending vector. It gives the same answer, is exact for duplicate pages, has no count to overflow, and takes 136 flops instead of about 770. Its 16-way compare starts from registers beside the chain's middle stage, where a 128-way select would take about 690 ps. +test=chain covers a query in the cycle of a request and a full table of 16 keys, each met by a query and an install, and every retire query in the keys, stalls, core_reset and axi_reset runs is checked. Note that the pipeline model still describes the counters, so the copy itself is covered by the testbench alone.
+- A registered copy of the page table's 16 valid bits and key IDs answers retire queries and the INSTALL_PENDING check, in place of 128 pending counters and a 128-bit pending vector. It gives the same answer, is exact for duplicate pages, has no count to overflow, and takes 136 flops instead of about 770. Its 16-way compare starts from registers beside the chain's middle stage, where a 128-way select would take about 690 ps. +test=chain covers a query in the cycle of a request and a full table of 16 keys, each met by a query and an install, and every retire query in the keys, stalls, core_reset and axi_reset runs is checked. The pipeline model describes the copy cycle by cycle and passes.
 - The hash reads c0 to c7 from the engine's held low and high output registers instead of copying them into its tail, which saves 256 flops an engine. The engine waits, freezing its round datapath, until those registers may change. The engine's unit test (64 random lines with a key change on every line under random back-pressure) and +test=keys and +test=stalls check every MAC. The line buffer grants writes within a few cycles, so the waits never hold the engine in any run, and their freeze branch is excluded from coverage.

@@ -101,6 +101,19 @@ the chain's west stage is compared with the 16 copied entries and with that acce
   which the pipeline model showed to be needed (a request and a query for one idle key in the
   same cycle).
 
+The pipeline model (``formal/pzu_pipeline.m``, run by ``make model``) follows this check cycle by
+cycle. The copy's valid bits trail the table by one cycle and are cleared by the core reset, its
+key IDs load only in a cycle with the registered accept, and a query or an install is compared in
+the cycle after it was at the west pins. The model is cut down to 2 table entries, 2 key IDs, 2
+pages and 2 lines a page, and one run with 3 entries also passed, in 7 minutes. It starts from the
+reset state and takes as given that a core reset lasts at least two cycles, that CTRL.ENABLE stays
+at 1 and ``krw_busy`` low, and that a line can be accepted on the write port in any cycle in which
+one is left. A key ID that the copy holds for an entry that is no longer valid is left undefined,
+so a compare that reads one stops the run. Chain transfers enter one at a time and a query never
+shares a cycle with an install, because with back-to-back transfers the check had not finished
+after 4 minutes. The key store and its installed bits, the sequencer, the engines, the line buffer
+and the install chain beyond its west stage are not modelled.
+
 Line function
 -------------
 

@@ -5,29 +5,37 @@ const
   KEY_COUNT   : 2;
 
   -- Switches for the run script. All true in the real design.
-  RETIRE_BYPASS       : true;   -- query middle stage ORs in the accept not yet in the pending vector
-  INSTALL_BYPASS      : true;   -- the same for the install pending check
-  LOOKUP_WRITE_BYPASS : true;   -- compare stage also matches the write accepted one cycle earlier
-  READY_WAITS_STAGE2  : true;   -- req_ready stays low until both reset stages are high
-  CHAIN_VALID_RESET   : true;   -- chain valid bits are cleared by the core reset
+  RETIRE_BYPASS      : true;   -- query compare ORs in the registered accept
+  INSTALL_BYPASS     : true;   -- the same for the install pending check
+  COPY_LOADS_LATE    : true;   -- key copy loads on the registered accept, not on the accept
+  COUNT_LOADS_LATE   : true;   -- written count takes the write handshake one cycle late
+  READY_NEXT_COUNT   : true;   -- ready register takes the count with this cycle's accept and release
+  READY_RESET        : true;   -- ready register is cleared while stage 1 is low
+  WEST_LIVE_GATE     : true;   -- a transfer taken from the pins in reset is not passed on
+  CHAIN_VALID_RESET  : true;   -- middle and east valid bits are cleared by stage 2
 
   -- False lets a new lookup, or a new chain transfer, in only when the
-  -- last one has left. Both true runs past the time limit. A query and an
-  -- install never share a cycle in this model.
+  -- last one has left. A query and an install never share a cycle.
   LOOKUPS_BACK_TO_BACK : true;
   CHAINS_BACK_TO_BACK  : false;
 
 type
-  page_t    : 0 .. PAGE_COUNT - 1;
-  key_t     : 0 .. KEY_COUNT - 1;
-  line_t    : 0 .. LINE_COUNT - 1;
-  slot_t    : 0 .. ENTRY_COUNT - 1;
-  count_t   : 0 .. ENTRY_COUNT;
+  page_t  : 0 .. PAGE_COUNT - 1;
+  key_t   : 0 .. KEY_COUNT - 1;
+  line_t  : 0 .. LINE_COUNT - 1;
+  slot_t  : 0 .. ENTRY_COUNT - 1;
+  count_t : 0 .. ENTRY_COUNT;
+  taken_t : 0 .. LINE_COUNT;
 
   -- inputs of one cycle, 0 for none
   request_t : 0 .. PAGE_COUNT * KEY_COUNT;    -- 1 + page * KEY_COUNT + key
   lookup_t  : 0 .. PAGE_COUNT * LINE_COUNT;   -- 1 + page * LINE_COUNT + line
   chain_t   : 0 .. 2 * KEY_COUNT;             -- 1 + key for a query, 1 + KEY_COUNT + key for an install
+
+  key_tag_t : record
+    valid : boolean;
+    key   : key_t;
+  end;
 
   check_t : record
     valid : boolean;
@@ -47,17 +55,22 @@ var
     valid      : boolean;
     page       : page_t;
     key        : key_t;
-    written    : line_t;
     reset_seen : boolean;               -- check only, core_rst_n was low since acceptance
   end;
-  head : slot_t;
-  tail : slot_t;
+  head         : slot_t;
+  tail         : slot_t;
+  head_lines   : line_t;                -- lines of the head page taken by the count
+  ready        : boolean;               -- ready_q
+  accept_valid : boolean;               -- request handshake of the previous cycle
+  accept_key   : key_t;
 
-  -- KEY PENDING
-  pending_count  : array [key_t] of count_t;
-  pending_vector : array [key_t] of boolean;
-  accept_valid   : boolean;             -- accept of the previous cycle
-  accept_key     : key_t;
+  -- DRAIN
+  line_done : boolean;                  -- write handshake of the previous cycle
+
+  -- PENDING COPY
+  -- A key that the copy holds for an entry no longer valid is left
+  -- undefined, so any read of a stale key stops the run.
+  copy : array [slot_t] of key_tag_t;
 
   -- LOOKUP PIPELINE
   lookup1 : record
@@ -67,9 +80,6 @@ var
     forced : boolean;
     expect : boolean;                   -- check only
   end;
-  written_valid : boolean;              -- write accepted in the previous cycle
-  written_page  : page_t;
-  written_line  : line_t;
   lookup2 : record
     valid  : boolean;
     hit    : boolean;
@@ -81,11 +91,12 @@ var
     expect : boolean;
   end;
 
-  -- RETIRE QUERY CHAIN
-  query_west : record
-    valid : boolean;
-    key   : key_t;
-  end;
+  -- CHAIN WEST STAGE
+  west_live    : boolean;
+  query_west   : key_tag_t;
+  install_west : key_tag_t;
+
+  -- CHAIN MIDDLE AND EAST STAGES
   query_middle : record
     valid : boolean;
     key   : key_t;
@@ -97,17 +108,10 @@ var
     busy  : boolean;
   end;
 
-  -- INSTALL CHAIN, WEST REGISTER
-  install_west : record
-    valid : boolean;
-    key   : key_t;
-  end;
-
   -- CHECK STATE
   query_check   : array [1 .. 3] of check_t;  -- queries presented 1 to 3 cycles ago
   install_check : check_t;                    -- install presented one cycle ago
-  completed1    : array [key_t] of boolean;   -- a page of the key completed one cycle ago
-  completed2    : array [key_t] of boolean;   -- two cycles ago
+  completion2   : key_tag_t;                  -- page whose last line was accepted two cycles ago
 
 -- TABLE FUNCTIONS
 
@@ -123,11 +127,50 @@ begin
   return n;
 end;
 
+function in_reset() : boolean;
+begin
+  return !reset_stage1 | !reset_stage2;
+end;
+
+-- lines of the head page accepted on the write port before this cycle
+function lines_taken() : taken_t;
+begin
+  if line_done then
+    return head_lines + 1;
+  else
+    return head_lines;
+  end;
+end;
+
+function write_slot() : slot_t;
+begin
+  if lines_taken() = LINE_COUNT then
+    return (head + 1) % ENTRY_COUNT;
+  else
+    return head;
+  end;
+end;
+
+function write_line() : line_t;
+begin
+  if lines_taken() = LINE_COUNT then
+    return 0;
+  else
+    return lines_taken();
+  end;
+end;
+
+function write_possible() : boolean;
+begin
+  return entry[write_slot()].valid & reset_stage1;
+end;
+
+-- the rule of the interface, at the cycle of presentation
 function table_hit(p : page_t; l : line_t) : boolean;
 begin
   for e : slot_t do
     if entry[e].valid then
-      if entry[e].page = p & entry[e].written <= l then
+      if entry[e].page = p & (e != head | l >= lines_taken()) then
         return true;
       end;
     end;
@@ -135,37 +178,19 @@ begin
   return false;
 end;
 
-function held(k : key_t) : count_t;
-var n : count_t;
+function copy_match(k : key_t) : boolean;
 begin
-  n := 0;
   for e : slot_t do
-    if entry[e].valid then
-      if entry[e].key = k then
-        n := n + 1;
+    if copy[e].valid then
+      if isundefined(copy[e].key) then
+        error "copy entry valid without its key";
+      end;
+      if copy[e].key = k then
+        return true;
       end;
     end;
   end;
-  return n;
-end;
-
-function in_reset() : boolean;
-begin
-  return !reset_stage1 | !reset_stage2;
-end;
-
-function request_ready() : boolean;
-begin
-  if READY_WAITS_STAGE2 then
-    return entries_used() < ENTRY_COUNT & !in_reset();
-  else
-    return entries_used() < ENTRY_COUNT & reset_stage1;
-  end;
-end;
-
-function write_possible() : boolean;
-begin
-  return entry[head].valid & reset_stage1;
+  return false;
 end;
 
 function chain_empty() : boolean;
@@ -181,8 +206,13 @@ begin
   entry[e].valid := false;
   undefine entry[e].page;
   undefine entry[e].key;
-  undefine entry[e].written;
   undefine entry[e].reset_seen;
+end;
+
+procedure clear_tag(var tag : key_tag_t);
+begin
+  tag.valid := false;
+  undefine tag.key;
 end;
 
 procedure clear_check(var check : check_t);
@@ -194,53 +224,55 @@ begin
   undefine check.may;
 end;
 
-procedure clear_chains();
+procedure clear_middle();
 begin
-  query_west.valid := false;
-  undefine query_west.key;
   query_middle.valid := false;
   undefine query_middle.key;
   undefine query_middle.busy;
+end;
+
+procedure clear_east();
+begin
   query_east.valid := false;
   undefine query_east.key;
   undefine query_east.busy;
-  install_west.valid := false;
-  undefine install_west.key;
 end;
 
 startstate "power up with core_rst_n low"
 begin
   reset_stage1 := false;
   reset_stage2 := false;
+
   for e : slot_t do
     clear_entry(e);
+    clear_tag(copy[e]);
   end;
   head := 0;
   tail := 0;
-  for k : key_t do
-    pending_count[k] := 0;
-    pending_vector[k] := false;
-    completed1[k] := false;
-    completed2[k] := false;
-  end;
+  head_lines := 0;
+  ready := false;
   accept_valid := false;
   undefine accept_key;
+  line_done := false;
 
   undefine lookup1;
   lookup1.valid := false;
-  written_valid := false;
-  undefine written_page;
-  undefine written_line;
   undefine lookup2;
   lookup2.valid := false;
   undefine lookup3;
   lookup3.valid := false;
 
-  clear_chains();
+  west_live := false;
+  clear_tag(query_west);
+  clear_tag(install_west);
+  clear_middle();
+  clear_east();
+
   for i : 1 .. 3 do
     clear_check(query_check[i]);
   end;
   clear_check(install_check);
+  clear_tag(completion2);
 end;
 
 -- ONE CYCLE
@@ -248,8 +280,9 @@ end;
 ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
         chain : chain_t; reset_pin_low : boolean do
   rule "cycle"
-    (request != 0 -> request_ready())
+    (request != 0 -> ready & reset_stage1)
     & (write_accept -> write_possible())
+    & (reset_stage1 | !reset_stage2 | reset_pin_low)    -- a core reset lasts two cycles or more
     & (LOOKUPS_BACK_TO_BACK | lookup = 0 | !(lookup1.valid | lookup2.valid | lookup3.valid))
     & (CHAINS_BACK_TO_BACK | chain = 0 | chain_empty())
   ==>
@@ -257,8 +290,10 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
     request_page    : page_t;
     request_key     : key_t;
     domain_in_reset : boolean;
+    release         : boolean;
     completing      : boolean;
-    completing_key  : key_t;
+    completing_slot : slot_t;
+    used_next       : count_t;
     compare_hit     : boolean;
     middle_busy     : boolean;
     query           : 0 .. KEY_COUNT;
@@ -282,6 +317,12 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
     domain_in_reset := in_reset();
 
     -- OUTPUT CHECKS
+    if !domain_in_reset then
+      if ready != (entries_used() < ENTRY_COUNT) then
+        error "req_ready differs from a free entry out of reset";
+      end;
+    end;
+
     if lookup3.valid then
       if lookup3.hit != lookup3.expect then
         error "lookup answer differs from the table at presentation";
@@ -307,18 +348,27 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
       error "retire query with none three cycles earlier";
     end;
 
-    -- COMPARE AND MIDDLE STAGES
+    -- LOOKUP COMPARE
+    -- The count has not yet taken a handshake of the previous cycle, so
+    -- a lookup presented in the cycle of the handshake still hits.
     if lookup1.valid then
-      compare_hit := lookup1.forced | table_hit(lookup1.page, lookup1.line);
-      if LOOKUP_WRITE_BYPASS & written_valid then
-        if written_page = lookup1.page & written_line = lookup1.line then
-          compare_hit := true;
+      compare_hit := lookup1.forced;
+      for e : slot_t do
+        if entry[e].valid then
+          if entry[e].page = lookup1.page then
+            if e != head | lookup1.line >= head_lines then
+              if COUNT_LOADS_LATE | e != head | lookup1.line >= lines_taken() then
+                compare_hit := true;
+              end;
+            end;
+          end;
         end;
       end;
     end;
 
+    -- PENDING CHECK AT THE MIDDLE STAGE
     if query_west.valid then
-      middle_busy := pending_vector[query_west.key];
+      middle_busy := copy_match(query_west.key);
       if RETIRE_BYPASS & accept_valid then
         if accept_key = query_west.key then
           middle_busy := true;
@@ -328,7 +378,7 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
 
     install_flag := false;
     if install_west.valid then
-      install_flag := pending_vector[install_west.key];
+      install_flag := copy_match(install_west.key);
       if INSTALL_BYPASS & accept_valid then
         if accept_key = install_west.key then
           install_flag := true;
@@ -348,10 +398,10 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
     end;
 
     -- PAGE COMPLETION
-    completing := false;
-    if write_accept then
-      completing := entry[head].written = LINE_COUNT - 1;
-      completing_key := entry[head].key;
+    release := line_done & head_lines = LINE_COUNT - 1;
+    completing := write_accept & write_line() = LINE_COUNT - 1;
+    if completing then
+      completing_slot := write_slot();
     end;
 
     -- EXPECTED ANSWERS
@@ -359,31 +409,35 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
     query_check[2] := query_check[1];
     clear_check(query_check[1]);
     clear_check(install_check);
-    for kind : 0 .. 1 do
-      if (kind = 0 & query != 0) | (kind = 1 & install != 0) then
-        if kind = 0 then
-          key := query - 1;
-        else
-          key := install - 1;
+    if chain != 0 then
+      if query != 0 then
+        key := query - 1;
+      else
+        key := install - 1;
+      end;
+      must := request != 0 & request_key = key;
+      may := completion2.valid & completion2.key = key;
+      for e : slot_t do
+        if entry[e].valid & entry[e].key = key then
+          may := true;
+          if !(e = head & release) & !(completing & completing_slot = e) then
+            must := true;
+          end;
         end;
-        must := request != 0 & request_key = key;
-        may := must | held(key) > 0 | completed1[key] | completed2[key];
-        if held(key) > 1 | (held(key) = 1 & !(completing & completing_key = key)) then
-          must := true;
-        end;
-        if kind = 0 then
-          query_check[1].valid := true;
-          query_check[1].alive := !reset_pin_low & !domain_in_reset;
-          query_check[1].key := key;
-          query_check[1].must := must;
-          query_check[1].may := may;
-        else
-          install_check.valid := true;
-          install_check.alive := !reset_pin_low & !domain_in_reset;
-          install_check.key := key;
-          install_check.must := must;
-          install_check.may := may;
-        end;
+      end;
+      may := may | must;
+      if query != 0 then
+        query_check[1].valid := true;
+        query_check[1].alive := !reset_pin_low & !domain_in_reset;
+        query_check[1].key := key;
+        query_check[1].must := must;
+        query_check[1].may := may;
+      else
+        install_check.valid := true;
+        install_check.alive := !reset_pin_low & !domain_in_reset;
+        install_check.key := key;
+        install_check.must := must;
+        install_check.may := may;
       end;
     end;
 
@@ -413,51 +467,69 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
       undefine lookup1;
       lookup1.valid := false;
     end;
-    if write_accept then
-      written_valid := true;
-      written_page := entry[head].page;
-      written_line := entry[head].written;
-    else
-      written_valid := false;
-      undefine written_page;
-      undefine written_line;
-    end;
 
     -- CHAIN REGISTERS
-    if !reset_stage2 & CHAIN_VALID_RESET then
-      clear_chains();
+    if CHAIN_VALID_RESET & !reset_stage2 then
+      clear_east();
+      clear_middle();
     else
       query_east := query_middle;
-      if query_west.valid then
+      if query_west.valid & (west_live | !WEST_LIVE_GATE) then
         query_middle.valid := true;
         query_middle.key := query_west.key;
         query_middle.busy := middle_busy;
       else
-        query_middle.valid := false;
-        undefine query_middle.key;
-        undefine query_middle.busy;
+        clear_middle();
       end;
-      query_west.valid := query != 0;
-      if query != 0 then
-        query_west.key := query - 1;
+    end;
+    west_live := reset_stage2;
+    clear_tag(query_west);
+    clear_tag(install_west);
+    if query != 0 then
+      query_west.valid := true;
+      query_west.key := query - 1;
+    end;
+    if install != 0 then
+      install_west.valid := true;
+      install_west.key := install - 1;
+    end;
+
+    -- PENDING COPY
+    -- Valid bits follow the table one cycle late. The key IDs load only
+    -- when the registered accept is high, one cycle after the entry took
+    -- its key.
+    for e : slot_t do
+      if reset_stage2 & entry[e].valid then
+        if COPY_LOADS_LATE & accept_valid | !COPY_LOADS_LATE & request != 0 then
+          copy[e].key := entry[e].key;
+        end;
+        copy[e].valid := true;
       else
-        undefine query_west.key;
-      end;
-      install_west.valid := install != 0;
-      if install != 0 then
-        install_west.key := install - 1;
-      else
-        undefine install_west.key;
+        clear_tag(copy[e]);
       end;
     end;
 
-    -- RECENT COMPLETIONS
-    for k : key_t do
-      completed2[k] := completed1[k];
-      completed1[k] := completing & completing_key = k;
+    -- RECENT COMPLETION
+    if reset_stage2 & release then
+      completion2.valid := true;
+      completion2.key := entry[head].key;
+    else
+      clear_tag(completion2);
     end;
 
-    -- PAGE TABLE AND KEY PENDING
+    -- READY REGISTER
+    used_next := entries_used();
+    if READY_NEXT_COUNT then
+      if request != 0 then
+        used_next := used_next + 1;
+      end;
+      if release then
+        used_next := used_next - 1;
+      end;
+    end;
+    ready := (reset_stage1 | !READY_RESET) & used_next < ENTRY_COUNT;
+
+    -- PAGE TABLE AND DRAIN
     if reset_pin_low then
       for e : slot_t do
         if entry[e].valid then
@@ -468,10 +540,8 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
 
     if !reset_stage2 then
       for e : slot_t do
-        if entry[e].valid then
-          if !entry[e].reset_seen then
-            error "accepted page lost without a reset after its acceptance";
-          end;
+        if entry[e].valid & !entry[e].reset_seen then
+          error "accepted page lost without a reset after its acceptance";
         end;
       end;
       if request != 0 & !reset_pin_low then
@@ -482,25 +552,17 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
       end;
       head := 0;
       tail := 0;
-      for k : key_t do
-        pending_count[k] := 0;
-        pending_vector[k] := false;
-      end;
+      head_lines := 0;
       accept_valid := false;
       undefine accept_key;
+      line_done := false;
     else
-      for k : key_t do
-        pending_vector[k] := pending_count[k] != 0;
-      end;
-
-      if write_accept then
-        if completing then
-          pending_count[completing_key] := pending_count[completing_key] - 1;
-          clear_entry(head);
-          head := (head + 1) % ENTRY_COUNT;
-        else
-          entry[head].written := entry[head].written + 1;
-        end;
+      if release then
+        clear_entry(head);
+        head := (head + 1) % ENTRY_COUNT;
+        head_lines := 0;
+      elsif line_done then
+        head_lines := head_lines + 1;
       end;
 
       accept_valid := request != 0;
@@ -508,14 +570,14 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
         entry[tail].valid := true;
         entry[tail].page := request_page;
         entry[tail].key := request_key;
-        entry[tail].written := 0;
         entry[tail].reset_seen := reset_pin_low;
-        pending_count[request_key] := pending_count[request_key] + 1;
         tail := (tail + 1) % ENTRY_COUNT;
         accept_key := request_key;
       else
         undefine accept_key;
       end;
+
+      line_done := write_accept;
     end;
 
     -- RESET PIPELINE
@@ -523,8 +585,3 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
     reset_stage1 := !reset_pin_low;
   end;
 end;
-
--- PROPERTIES
-
-invariant "pending counters match the table"
-  forall k : key_t do pending_count[k] = held(k) end;

@@ -84,8 +84,11 @@ check pzu_messages messages_first_duplicate_only "stale line" FAULT=6
 check pzu_pipeline pipeline pass
 check pzu_pipeline pipeline_no_retire_bypass "retire query left idle while a page of its key was held" RETIRE_BYPASS=false
 check pzu_pipeline pipeline_no_install_bypass "install to a key with a held page not flagged" INSTALL_BYPASS=false
-check pzu_pipeline pipeline_no_write_bypass "lookup answer differs from the table at presentation" LOOKUP_WRITE_BYPASS=false
-check pzu_pipeline pipeline_ready_stage1 "accepted page lost without a reset after its acceptance" READY_WAITS_STAGE2=false
+check pzu_pipeline pipeline_copy_loads_early "copy entry valid without its key" COPY_LOADS_LATE=false
+check pzu_pipeline pipeline_count_loads_early "lookup answer differs from the table at presentation" COUNT_LOADS_LATE=false
+check pzu_pipeline pipeline_ready_current_count "req_ready differs from a free entry out of reset" READY_NEXT_COUNT=false
+check pzu_pipeline pipeline_ready_stage1 "accepted page lost without a reset after its acceptance" READY_RESET=false
+check pzu_pipeline pipeline_west_not_gated "retire query dropped or invented" WEST_LIVE_GATE=false
 check pzu_pipeline pipeline_chain_not_reset "retire query dropped or invented" CHAIN_VALID_RESET=false
 
 echo "model: $passed passed, $failed failed"
