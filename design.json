@@ -47,7 +47,9 @@
       "+test=axi_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=regs",
-      "+test=counters +verilator+error+limit+10"
+      "+test=counters +verilator+error+limit+10",
+      "+test=reset_access",
+      "+test=page_end"
     ]
   },
   "spec": "doc/spec.rst",

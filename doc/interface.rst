@@ -251,7 +251,7 @@ axi_rst_n      4 ``axi_clk`` cycles   2 AXI cycles after first sampled high
 Core reset
 ~~~~~~~~~~
 
-A core reset is the slice's reset. It abandons every page in the table together with any line being computed or presented, and the slice must request those pages again. It clears the pending counters, the installed bits, ERROR, the counters and CTRL (to its reset value).
+A core reset is the slice's reset. It abandons every page in the table together with any line being computed or presented, and the slice must request those pages again. It clears the registered copy of the table that answers retire queries, the installed bits, ERROR, the counters and CTRL (to its reset value).
 
 At the ports:
 

@@ -126,6 +126,13 @@ module pzu_engine (
     slot_q <= cmd_slot;
   end
 
+  // Command register free when written
+  always_ff @(posedge clk) begin
+    if (rst_n && command_take) begin
+      command_free: assert (!command_full);
+    end
+  end
+
   // PAIR SEQUENCE
   // Steps 0 and 1 load the new pair and finish the last one. Steps 2 to 19
   // run rounds 1 to 9, so round 10 lands in steps 0 and 1 of the next pair.

@@ -136,6 +136,13 @@ module pzu_gf64_hash (
     end
   end
 
+  // Words read only from written blocks
+  always_ff @(posedge clk) begin
+    if (rst_n && word_load) begin
+      word_written: assert (blocks > {1'b0, word_index[2:1]});
+    end
+  end
+
   // TAIL REGISTERS
   pzu_clock_gate u_tail_gate (
     .clk_in      (clk),

@@ -404,6 +404,7 @@ module pzu_tb;
   int           seen_query_at_accept = 0;
   int           seen_access_second = 0;       // taken in the second core cycle after a reset
   int           seen_access_before_reset = 0; // taken in the first core cycle, reset in the second
+  int           seen_access_held = 0;         // AXI cycles with a valid held off by a core reset
 
   bit           pipe_lk_valid [8];
   int           pipe_lk_class [8];
@@ -473,6 +474,9 @@ module pzu_tb;
       reset_high[(reset_count - 1) % 64] = c;
       if (reset_count == 1) core_first_up = c + 2;
     end
+
+    // The design's assertions are judged once the first core reset has reached every unit.
+    if (reset_count == 1 && c == reset_low[0] + 3) $asserton;
 
     if (verbose && c >= trace_from && c < trace_from + 12)
       $display("TRACE c=%0d req %b/%b wr %b/%b table %0d", c, req_valid, req_ready, wr_valid, wr_ready, table_q.size());
@@ -765,6 +769,14 @@ module pzu_tb;
 
     if (in_axi_window(a, 1, 1) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
       fail("AXI ready not low during AXI reset");
+
+    // The AXI cycle sampled here begins with core cycle c-1, and the readies are low when that cycle lies in a core reset.
+    if (in_window(c - 1, 1, 1)) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("AXI ready %b%b%b in the AXI cycle that begins with core cycle %0d%s", s_axi_awready, s_axi_wready,
+                       s_axi_arready, c - 1, reset_place(0)));
+      if (s_axi_awvalid === 1'b1 || s_axi_wvalid === 1'b1 || s_axi_arvalid === 1'b1) seen_access_held++;
+    end
     if (a >= axi_first_up) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         fail("unknown AXI control output");
@@ -1514,15 +1526,18 @@ module pzu_tb;
   initial begin wait (test_start); if (test_name == "reset_min") begin test_reset_min(); test_done = 1; end end
   initial begin wait (test_start); if (test_name == "regs") begin test_regs(); test_done = 1; end end
   initial begin wait (test_start); if (test_name == "counters") begin test_counters(); test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "reset_access") begin test_reset_access(); test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "page_end") begin test_page_end(); test_done = 1; end end
 
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("trace=%d", trace_from));
     random_streams::seed(seed);
     check_reference();
-    if (test_name inside {"workload", "keys", "stalls", "chain", "core_reset", "axi_reset", "reset_min", "regs", "counters"}) begin
+    if (test_name inside {"workload", "keys", "stalls", "chain", "core_reset", "axi_reset", "reset_min", "regs", "counters", "reset_access", "page_end"}) begin
       test_start = 1;
       wait (test_done);
     end else begin
@@ -1536,6 +1551,7 @@ module pzu_tb;
              seen_full_table, seen_query_at_accept);
     $display("AXI accesses taken in the second core cycle after a core reset %0d, in the first with a reset in the second %0d",
              seen_access_second, seen_access_before_reset);
+    $display("AXI cycles with an access held off by a core reset %0d", seen_access_held);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

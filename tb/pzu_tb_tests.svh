@@ -653,6 +653,7 @@
     int          installs;
     int          serial;
     int          slverr_before;
+    int          held_before;
     logic [11:0] addresses [$];
 
     start_run();
@@ -749,28 +750,27 @@
     $display("%0d stall cycles", count_low[CountStalls]);
     expect_counts(6, 6 * 64, installs, 3'b000);
 
-    // accesses in each cycle of a core reset answer SLVERR, and have no effect
+    // Traffic across a core reset. Accesses taken just before the readies fall answer SLVERR without effect, and the
+    // others wait for the readies.
     slverr_before = slverr_reads + slverr_writes;
-    for (int offset = 0; offset < 4; offset++) begin
+    held_before = seen_access_held;
+    for (int offset = 0; offset < 12; offset++) begin
       bit stop_access;
-      int reset_start;
       stop_access = 0;
       fork
         begin
-          core_step(1);
-          reset_start = cycle;
+          core_step(12 + offset);
           pulse_core_reset(24);
           core_step(2);
           stop_access = 1;
         end
         begin
-          axi_step(offset);
           while (!stop_access) begin
             axi_read(12'(4 * random_below(StreamAxi, 8)), data, resp, 0);
           end
         end
         begin
-          axi_step(offset + 1);
+          axi_step(1);
           while (!stop_access) begin
             logic [11:0] addr;
             addr = random_below(StreamWrite, 2) ? AddrCtrl : AddrError;
@@ -782,7 +782,10 @@
       read_reg(AddrError, data);
       write_reg(AddrCtrl, 32'h1);
     end
-    if (slverr_reads + slverr_writes - slverr_before < 12) fail("too few accesses answered SLVERR during core reset");
+    $display("around 12 core resets: %0d accesses answered SLVERR, %0d AXI cycles held off", slverr_reads + slverr_writes - slverr_before,
+             seen_access_held - held_before);
+    if (slverr_reads + slverr_writes - slverr_before < 6) fail("too few accesses answered SLVERR around core reset");
+    if (seen_access_held - held_before < 48) fail("too few accesses held off by core reset");
     expect_counts(0, 0, 0, 3'b000);
 
     // a write and a read close together around both ends of a core reset, so that the order of the two decides which
@@ -934,4 +937,220 @@
     ready_mode = 1;
     core_step(8);
     expect_counts(2, 128, installs, 3'b000);
+  endtask
+
+  // CORE RESET AT THE AXI PORT
+
+  // One access against a core reset of minimum length, presented first in the AXI cycle `lead` cycles after the one
+  // that holds s. Kind 0 reads STATUS, 1 writes 0 to CTRL with address and data together, and 2 sends the same write's
+  // address in that AXI cycle and its data in the next. With `second` set, s is the second core cycle of its AXI cycle.
+  task automatic reset_access(bit second, int kind, int lead);
+    int          s;
+    int          t;
+    int          first_axi;           // AXI edge that samples the AXI cycle holding s
+    int          up;                  // AXI edge that samples the first AXI cycle out of reset
+    int          present;
+    int          data_present;
+    int          aw_at;
+    int          w_at;
+    int          ar_at;
+    int          aw_expected;
+    int          w_expected;
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          performed_after;
+    int          last_lead;
+
+    // an AXI cycle sampled at edge E begins with core cycle E-1
+    axi_step();
+    s = cycle + (second ? 4 : 5);
+    t = s + 8;
+    first_axi = second ? s : s + 1;
+    up = second ? t + 4 : t + 3;
+    present = first_axi + 2 * lead;
+    data_present = kind == 2 ? present + 2 : present;
+    aw_at = Never;
+    w_at = Never;
+    ar_at = Never;
+    resp = 2'bxx;
+    data = 'x;
+
+    fork
+      begin
+        while (cycle < s) core_step();
+        core_rst_n = 1'b0;
+        while (cycle < t) core_step();
+        core_rst_n = 1'b1;
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (cycle < present) core_step();
+        if (kind == 0) begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = AddrStatus;
+          s_axi_rready = 1'b1;
+        end else begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = AddrCtrl;
+          s_axi_bready = 1'b1;
+        end
+        while (1) begin
+          if (kind != 0 && w_at == Never && !s_axi_wvalid && cycle >= data_present) begin
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = 32'h0;
+            s_axi_wstrb = 4'hf;
+          end
+          axi_step();
+          if (s_axi_arvalid && axi_ar_fire) begin
+            s_axi_arvalid = 1'b0;
+            ar_at = cycle - 2;
+          end
+          if (s_axi_awvalid && axi_aw_fire) begin
+            s_axi_awvalid = 1'b0;
+            aw_at = cycle - 2;
+          end
+          if (s_axi_wvalid && axi_w_fire) begin
+            s_axi_wvalid = 1'b0;
+            w_at = cycle - 2;
+          end
+          if (axi_r_fire) begin
+            resp = axi_rresp_seen;
+            data = axi_rdata_seen;
+            break;
+          end
+          if (axi_b_fire) begin
+            resp = axi_bresp_seen;
+            break;
+          end
+          if (++waited > 40) begin
+            fail($sformatf("no AXI response for kind %0d, lead %0d", kind, lead));
+            break;
+          end
+        end
+        {s_axi_arvalid, s_axi_awvalid, s_axi_wvalid, s_axi_rready, s_axi_bready} = '0;
+      end
+    join
+    wait_core_up();
+    core_step(4);
+
+    if (verbose) $display("s %0d kind %0d lead %0d: presented at edge %0d, taken at %0d %0d %0d, answered %b %h", s, kind, lead,
+                          present, ar_at, aw_at, w_at, resp, data);
+
+    // a valid waits through the AXI cycles that begin in s+1 to t+1, and is taken in the first one after them
+    aw_expected = present - 1 >= s + 1 && present - 1 <= t + 1 ? up : present;
+    w_expected = data_present - 1 >= s + 1 && data_present - 1 <= t + 1 ? up : data_present;
+    if (kind == 0 && ar_at != aw_expected)
+      fail($sformatf("read presented in AXI cycle %0d of the core reset taken at edge %0d, expected %0d (s %0d)", lead, ar_at,
+                     aw_expected, s));
+    if (kind != 0 && (aw_at != aw_expected || w_at != w_expected))
+      fail($sformatf("write presented in AXI cycle %0d of the core reset taken at edges %0d and %0d, expected %0d and %0d (s %0d)",
+                     lead, aw_at, w_at, aw_expected, w_expected, s));
+
+    // A lone access whose last handshake falls in the AXI cycle holding s or the one before answers SLVERR. One taken
+    // earlier is performed before the reset, and one taken after the reset is performed normally.
+    performed_after = (kind == 0 ? ar_at : w_at > aw_at ? w_at : aw_at) >= up;
+    last_lead = kind == 2 ? lead + 1 : lead;
+    if (performed_after || last_lead < -1) begin
+      if (resp !== Okay) fail($sformatf("access of kind %0d presented in AXI cycle %0d of the core reset answered %b", kind, lead, resp));
+    end else if (resp !== SlvErr) begin
+      fail($sformatf("access of kind %0d taken in AXI cycle %0d of the core reset answered %b", kind, lead, resp));
+    end
+    if (kind == 0 && data !== 32'h0) fail($sformatf("STATUS read across a core reset gave %h", data));
+    if (kind != 0) begin
+      expect_read(AddrCtrl, performed_after ? 32'h0 : 32'h1);
+      if (performed_after) write_reg(AddrCtrl, 32'h1);
+    end
+  endtask
+
+  task automatic test_reset_access();
+    int count;
+    start_run();
+    count = 0;
+    for (int second = 0; second < 2; second++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int lead = -2; lead <= 6; lead++) begin
+          reset_access(second, kind, lead);
+          count++;
+        end
+      end
+    end
+    $display("%0d accesses against a core reset of minimum length", count);
+    expect_counts(0, 0, 0, 3'b000);
+  endtask
+
+  // END OF A PAGE
+
+  // The next page is requested at each offset from the write of line 58 of the page before, so that its line 0 reaches
+  // an engine in each cycle around the end of that engine's previous line. An engine that takes a command after its
+  // line has ended starts it two cycles later, so a request one cycle later can delay the first line by at most the
+  // two cycles of that rule, plus one cycle of drain arbitration. Pages follow one another and the rotation carries
+  // over, so each engine meets every offset in turn.
+  task automatic page_end_requests(int first, int last);
+    int serial;
+    int latency [$];             // by request, three in a row for each offset
+    request_page(random_page(), 7'd80);
+    serial = last_accept_serial;
+    for (int i = 0; i < 3 * (last - first + 1); i++) begin
+      int offset;
+      int next;
+      offset = first + i / 3;
+      while (page_written[serial][58] == Never) core_step();
+      while (cycle < page_written[serial][58] + offset) core_step();
+      request_page(random_page(), 7'd80);
+      next = last_accept_serial;
+      while (page_written[next][0] == Never) core_step();
+      latency.push_back(page_written[next][0] - page_accept[next]);
+      if (verbose) $display("offset %0d rotation %0d: request %0d, line 0 written %0d after it", offset, i % 3,
+                            page_accept[next] - page_written[serial][58], page_written[next][0] - page_accept[next]);
+      serial = next;
+    end
+    wait_drained();
+    for (int i = 3; i < latency.size(); i++)
+      if (latency[i] > latency[i - 3] + 3)
+        fail($sformatf("first line of a page requested %0d cycles after line 58 of the page before took %0d cycles, %0d one cycle earlier",
+                       first + i / 3, latency[i], latency[i - 3]));
+  endtask
+
+  // A core reset of minimum length in each cycle around the last line of a page, with lookups, queries and random
+  // back-pressure, and a request in the first cycle after it, which is the page of the next offset. The reset clears
+  // the installed bits, so that request sets NOT_INSTALLED, and its lines come from the key words that the key store
+  // kept.
+  task automatic page_end_resets(int first, int last);
+    int serial;
+    request_page(random_page(), 7'd80);
+    serial = last_accept_serial;
+    for (int offset = first; offset <= last; offset++) begin
+      int up;
+      while (page_written[serial][62] == Never) core_step();
+      core_step(offset);
+      pulse_core_reset(8);
+      if (verbose) $display("core reset from cycle %0d, line 62 written in %0d, line 63 in %0d", reset_low[(reset_count - 1) % 64],
+                            page_written[serial][62], page_written[serial][63]);
+      core_step(2);
+      up = cycle;
+      request_page(random_page(), 7'd80);
+      if (req_fire_cycle != up) fail("request not accepted in the first cycle after a core reset of minimum length");
+      serial = last_accept_serial;
+    end
+    wait_drained();
+    if (!page_checked[serial]) fail("page after a core reset not checked against the reference");
+    expect_counts(1, 64, 0, 3'b100);
+    write_reg(AddrError, 32'h4);
+  endtask
+
+  task automatic test_page_end();
+    start_run();
+    install_key(7'd80);
+    query_keys = '{80, 81};
+    core_step(8);
+    watchdog_cycles = 300000;
+    ready_mode = 1;
+    page_end_requests(18, 40);
+    lookups_on = 1;
+    queries_on = 1;
+    ready_mode = 2;
+    ready_percent = 70;
+    page_end_resets(0, 40);
+    stop_background();
   endtask

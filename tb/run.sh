@@ -12,7 +12,8 @@ fi
 
 runs=("+test=workload" "+test=keys" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=chain"
       "+test=core_reset" "+test=axi_reset" "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11" "+test=regs"
-      "+test=counters +verilator+error+limit+10")
+      "+test=counters +verilator+error+limit+10" "+test=reset_access"
+      "+test=page_end")
 [ $# -gt 0 ] && runs=("$@")
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module pzu_tb -Itb -Mdir "$out/obj" \
