@@ -103,3 +103,37 @@ names = [
   "s_axi_wstrb[3]",
 ]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored, and CTRL and ERROR use only bits 2:0 of byte 0"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# Each plants one bad input that an own check of make signoff must catch; they run with --release.
+
+[[fault]]
+name = "xcheck_bvalid_reset"
+patch = "tests/cases/faults/xcheck_bvalid_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+release = true
+
+[[fault]]
+name = "floorplan_rotated_sram"
+build = "python3 tests/cases/faults/rotate_macro.py build/flow/placed.def"
+command = "python3 scripts/check_floorplan.py --def build/flow/placed.def --netlist build/synth/pzu.v --chains build/flow/chains.txt --settings flow/config.tcl"
+says = "FAIL macros"
+needs = ["build/flow/placed.def", "build/synth/pzu.v", "build/flow/chains.txt"]
+release = true
+
+[[fault]]
+name = "clock_weak_root"
+build = "python3 tests/cases/faults/weak_clock_root.py build/flow/final.def && rm -f build/flow/clocks.rpt"
+command = "make -o build/flow/final.def -o build/flow/final.spef flow-clocks"
+says = "clock func SS FAIL"
+needs = ["build/flow/final.def", "build/flow/final.spef"]
+release = true
+
+[[fault]]
+name = "scan_swapped_chain_order"
+build = "python3 tests/cases/faults/swap_chain_order.py build/flow/chains.txt"
+command = "make -o build/flow/final.v -o build/flow/chains.txt scan-shift SCAN_NETLIST=build/flow/final.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/final.v", "build/flow/chains.txt"]
+release = true
