@@ -48,8 +48,10 @@ ci:
 # Each step runs even if one before it failed, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run own-checks
 
+# The run renews runs/signoff.csv, which is committed with the run's record.
+SIGNOFF_JOBS ?= 8
 signoff-run: flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 own-checks: flow
 	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check

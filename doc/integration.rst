@@ -50,10 +50,60 @@ Pins and abutment
 - Request, lookup and write-port pins are on the north edge, facing the data banks. AXI4-Lite, scan,
   clocks and resets are on the south edge, with the clocks and resets at the south-west corner.
 - Signal routing uses M1 to M7 only. M8 and M9 carry the block's supply pins, which the chip grid
-  joins on its own pitch.
+  joins (see Supply).
+
+Supply
+------
+
+The block's grid ends in M8 straps running east to west and M9 straps running north to south, both
+drawn to the die edge so that abutted instances continue each other's straps. The chip grid joins
+them from above. Offsets are strap centres from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M9
+     - vertical
+     - 1.600
+     - 20.079
+     - x = 6.480 + 20.079 k, k = 0 to 11
+     - x = 16.519 + 20.079 k, k = 0 to 11
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.600
+     - y = 6.480 + 21.600 k, k = 0 to 4
+     - y = 17.280 + 21.600 k, k = 0 to 3
+
+The die is 240.948 um wide, exactly 12 M9 pitches, so across the 32 abutted instances the M9 straps
+of each net lie on one 20.079 um pitch from the west edge of the first instance to the east edge of
+the last. The gap from a VSS strap to the next VDD strap is 10.039 um inside a pitch and 10.040 um
+across it, because the 1 nm grid allows no exact half pitch. The M8 straps are at the same height in
+every instance. The chip's M9 straps should lie on this pitch and offset, or cross the block's M8
+straps, so that every block strap is joined. The floorplan check (``make floorplan-check``) fails
+when a chip-joined layer does not repeat at the die width. M5 and M7 straps (5.4 um pitch) and the
+M6 straps end inside the core and are not seen by the chip.
 
 Scan
 ----
 
 The macro has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``), enabled by ``scan_en``. In
 shift mode both clocks run at 200 MHz. No chain mixes ``core_clk`` and ``axi_clk`` registers.
+
+Timing views
+------------
+
+The Liberty views at SS, TT and FF carry no derate in any arc. Setup, hold, clock-to-output and clock
+insertion are the nominal figures of their corner, and the chip derates each instance once with its own
+figures, as it does any cell. We chose this rule so that the chip's own on-chip variation settings govern
+the block too, with no exception for its instances. Note that a delay derate does not reach inside the
+setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
+5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
+18 ps more setup slack at SS and 14 ps more hold slack at FF than flat timing, so the chip must keep that
+margin at the block's inputs or time those paths flat.
