@@ -27,3 +27,5 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,ir-drop-m7-kept,49390,grt,2.8,,5.9,0,1,,trial of run 027 with M7 kept at 10.8 um; one short at the low data SRAM's pins stopped extraction; no IR check
 029,whole-signoff,49390,signoff,37.6,0.0,6.0,0,0,13408,commit 3d361c8 rebuilt in a clean clone; SIGNOFF OPEN with ir (VDD 2.72%) open; all other groups pass
 030,whole-signoff-grid,49390,signoff,23.9,0.0,6.5,0,0,13371,commit 1588b0f rebuilt in a clean clone; SIGNOFF PASS; IR 1.62% worst rail; own checks pass
+031,flow-timing,49390,final,23.8,0.0,,,,,run 030's final.odb timed by the flow's report with sign-off's SPEF (+23.8 ps) against the router's extraction (+4.5 ps); no new layout
+032,eco-stage,49434,signoff-layout,23.3,0.0,13.5,,0,13637,commit b575cf5; frozen outline; M9 at 20.079 um; ECO stage with 1313 hold buffers; flow report +22.8/+13.3 ps; layout groups of sign-off pass; IR 1.74% worst rail
