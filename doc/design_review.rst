@@ -101,7 +101,7 @@ Findings
 Protocol model checking
 -----------------------
 
-The ordering protocol was model-checked with two Murphi models in ``formal/``, at the smallest size at which requests collide. ``make model`` runs both (``formal/run.sh``) outside CI. Each run also builds variants with one seeded fault or one bypass removed, and each of them must be caught with its own message, so every check is seen to fail once.
+The ordering protocol was model-checked with two Murphi models in ``formal/``, at the smallest size at which requests collide. ``make model`` runs both (``formal/run.sh``) outside CI. Each run also builds variants with one seeded fault or one bypass removed, and each variant must be caught with a given message. Every error, invariant and liveness property of the two models fails in at least one variant, with one exception. The pipeline model reports an accepted page lost without a reset in two places, and only the one for a request accepted in the reset window is reached. The other looks at entries still held when the second reset stage clears the table, and only a fault in the reset pipeline itself, which no variant seeds, could make it fail. The whole run, variants included, takes about four minutes with 2 threads.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,15 @@ Each case below was found by a model with the stated switch or fault, and passes
      - the key manager sends every unanswered query again
      - +test=core_reset holds ``kre_valid`` low through every reset, but no query is presented during one yet
 
-Faults 5 (lines of a page sent in reverse) and 6 (a lookup that looks only at the oldest copy of a page) only show that the order and ownership checks work, and so does the pipeline variant whose copy loads its key IDs on the accept itself, which is caught reading a copied key that was never loaded. Duplicate pages are covered by +test=keys and +test=stalls (pass).
+The other variants found nothing in the design and only show that a check works:
+
+- message faults 5 (lines of a page sent in reverse) and 6 (a lookup that looks only at the oldest copy of a page), which exercise the order and ownership checks
+- message fault 7, a lookup that counts the line offered on the write port as written before it is accepted
+- message faults 8, 9 and 10, in which the offered line, a retire answer or the pending counts survive a core reset
+- the pipeline variant whose copy loads its key IDs on the accept itself, which is caught reading a copied key that was never loaded
+- pipeline variants whose middle stage takes the query key from the west pins, whose east query valid loads only behind a middle query, whose copy valid bits load only on the registered accept, or whose query compare ignores the copy valid bits
+
+Duplicate pages are covered by +test=keys and +test=stalls (pass).
 
 Architecture changes after review
 ---------------------------------

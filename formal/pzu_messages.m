@@ -15,6 +15,11 @@ const
   --      for the answer to a query that the reset dropped
   --   5: the instance sends the lines of a page in reverse order
   --   6: a lookup looks only at the oldest entry of its page
+  --   7: a lookup counts the line offered on the write port as written
+  --      before the slice accepts it
+  --   8: the line offered on the write port survives a core reset
+  --   9: a retire answer on the east chain survives a core reset
+  --  10: the pending counters survive a core reset
   FAULT         : 0;
   FLAG_CHECKS   : true; -- false lets a fault run reach the data and order checks
 
@@ -126,6 +131,22 @@ begin
   return false;
 end;
 
+-- answer given by the instance
+function answer_hit(p : page_t; l : line_t) : boolean;
+begin
+  if FAULT = 7 & write.valid & table[0].page = p & table[0].written = l then
+    for e : slot_t do
+      if e > 0 & e < table_count then
+        if table[e].page = p then
+          return true;
+        end;
+      end;
+    end;
+    return false;
+  end;
+  return table_hit(p, l);
+end;
+
 function slice_stale(p : page_t; l : line_t) : boolean;
 begin
   for e : slot_t do
@@ -184,7 +205,7 @@ begin
   undefine expected[expected_count];
 end;
 
-procedure drop_chains();
+procedure drop_chains(keep_answer : boolean);
 begin
   install.valid := false;
   undefine install.key;
@@ -192,9 +213,11 @@ begin
   undefine install.version;
   query.valid := false;
   undefine query.key;
-  answer.valid := false;
-  undefine answer.key;
-  undefine answer.busy;
+  if !keep_answer then
+    answer.valid := false;
+    undefine answer.key;
+    undefine answer.busy;
+  end;
 end;
 
 startstate "power up"
@@ -228,7 +251,7 @@ begin
   lookup_answer.valid := false;
   undefine lookup_answer.hit;
   undefine lookup_answer.must_hit;
-  drop_chains();
+  drop_chains(false);
 
   undefine expected;
   expected_count := 0;
@@ -256,7 +279,7 @@ ruleset p : page_t; l : line_t do
   ==>
   begin
     lookup_answer.valid := true;
-    lookup_answer.hit := in_reset | table_hit(p, l);
+    lookup_answer.hit := in_reset | answer_hit(p, l);
     lookup_answer.must_hit := slice_stale(p, l);
   end;
 end;
@@ -479,7 +502,9 @@ begin
   table_count := 0;
   for k : key_t do
     installed[k] := false;
-    pending[k] := 0;
+    if FAULT != 10 then
+      pending[k] := 0;
+    end;
   end;
   err_install_pending := false;
   err_not_installed := false;
@@ -488,11 +513,13 @@ begin
   undefine request.page;
   undefine request.key;
   undefine request.version;
-  write.valid := false;
-  undefine write.page;
-  undefine write.line;
-  undefine write.data;
-  drop_chains();
+  if FAULT != 8 then
+    write.valid := false;
+    undefine write.page;
+    undefine write.line;
+    undefine write.data;
+  end;
+  drop_chains(FAULT = 9);
 
   undefine expected;
   expected_count := 0;

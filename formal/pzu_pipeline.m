@@ -13,6 +13,10 @@ const
   READY_RESET        : true;   -- ready register is cleared while stage 1 is low
   WEST_LIVE_GATE     : true;   -- a transfer taken from the pins in reset is not passed on
   CHAIN_VALID_RESET  : true;   -- middle and east valid bits are cleared by stage 2
+  MIDDLE_KEY_WEST    : true;   -- middle query key loads from the west register, not the pins
+  EAST_VALID_EVERY   : true;   -- east query valid loads every cycle, not only behind a middle query
+  COPY_VALID_EVERY   : true;   -- copy valid bits load every cycle, not only on the registered accept
+  QUERY_VALID_GATE   : true;   -- query compare looks only at valid copy entries
 
   -- False lets a new lookup, or a new chain transfer, in only when the
   -- last one has left. A query and an install never share a cycle.
@@ -69,7 +73,9 @@ var
 
   -- PENDING COPY
   -- A key that the copy holds for an entry no longer valid is left
-  -- undefined, so any read of a stale key stops the run.
+  -- undefined, so any read of a stale key stops the run. Only the variant
+  -- whose query compare ignores the valid bits keeps stale keys, as the
+  -- key registers do.
   copy : array [slot_t] of key_tag_t;
 
   -- LOOKUP PIPELINE
@@ -178,13 +184,17 @@ begin
   return false;
 end;
 
-function copy_match(k : key_t) : boolean;
+function copy_match(k : key_t; valid_only : boolean) : boolean;
 begin
   for e : slot_t do
     if copy[e].valid then
       if isundefined(copy[e].key) then
         error "copy entry valid without its key";
       end;
+      if copy[e].key = k then
+        return true;
+      end;
+    elsif !valid_only & !isundefined(copy[e].key) then
       if copy[e].key = k then
         return true;
       end;
@@ -334,7 +344,7 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
         error "retire query dropped or invented";
       end;
       if query_check[3].alive then
-        if query_east.key != query_check[3].key then
+        if isundefined(query_east.key) | query_east.key != query_check[3].key then
           error "retire query key changed";
         end;
         if query_check[3].must & !query_east.busy then
@@ -368,7 +378,7 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
 
     -- PENDING CHECK AT THE MIDDLE STAGE
     if query_west.valid then
-      middle_busy := copy_match(query_west.key);
+      middle_busy := copy_match(query_west.key, QUERY_VALID_GATE);
       if RETIRE_BYPASS & accept_valid then
         if accept_key = query_west.key then
           middle_busy := true;
@@ -378,7 +388,7 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
 
     install_flag := false;
     if install_west.valid then
-      install_flag := copy_match(install_west.key);
+      install_flag := copy_match(install_west.key, true);
       if INSTALL_BYPASS & accept_valid then
         if accept_key = install_west.key then
           install_flag := true;
@@ -473,10 +483,18 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
       clear_east();
       clear_middle();
     else
-      query_east := query_middle;
+      if EAST_VALID_EVERY | query_middle.valid then
+        query_east := query_middle;
+      end;
       if query_west.valid & (west_live | !WEST_LIVE_GATE) then
         query_middle.valid := true;
-        query_middle.key := query_west.key;
+        if MIDDLE_KEY_WEST then
+          query_middle.key := query_west.key;
+        elsif query != 0 then
+          query_middle.key := query - 1;
+        else
+          undefine query_middle.key;
+        end;
         query_middle.busy := middle_busy;
       else
         clear_middle();
@@ -504,8 +522,12 @@ ruleset request : request_t; lookup : lookup_t; write_accept : boolean;
           copy[e].key := entry[e].key;
         end;
         copy[e].valid := true;
-      else
-        clear_tag(copy[e]);
+      elsif !reset_stage2 | COPY_VALID_EVERY | accept_valid then
+        if QUERY_VALID_GATE then
+          clear_tag(copy[e]);
+        else
+          copy[e].valid := false;
+        end;
       end;
     end;
 

@@ -76,9 +76,14 @@ check pzu_messages messages_no_query "no install to a key with pending pages" FA
 check pzu_messages messages_no_query_data "line written under another key" FAULT=1 FLAG_CHECKS=false
 check pzu_messages messages_retire_waiting_request "line written under another key" FAULT=2 FLAG_CHECKS=false
 check pzu_messages messages_manager_ignores_reset "line written under another key" FAULT=3 FLAG_CHECKS=false
+check pzu_messages messages_manager_ignores_reset_flags "no request for a key never installed" FAULT=3
 check pzu_messages messages_lost_query "liveness property" FAULT=4
 check pzu_messages messages_reverse_lines "line write out of order" FAULT=5
-check pzu_messages messages_first_duplicate_only "stale line" FAULT=6
+check pzu_messages messages_first_duplicate_only "a stale line always hits" FAULT=6
+check pzu_messages messages_offered_line_written "a stale line was readable" FAULT=7
+check pzu_messages messages_write_survives_reset "line write with no page requested" FAULT=8
+check pzu_messages messages_answer_survives_reset "retire answer not expected" FAULT=9
+check pzu_messages messages_counts_survive_reset "pending counters match the table" FAULT=10
 
 # PIPELINE MODEL
 check pzu_pipeline pipeline pass
@@ -90,6 +95,13 @@ check pzu_pipeline pipeline_ready_current_count "req_ready differs from a free e
 check pzu_pipeline pipeline_ready_stage1 "accepted page lost without a reset after its acceptance" READY_RESET=false
 check pzu_pipeline pipeline_west_not_gated "retire query dropped or invented" WEST_LIVE_GATE=false
 check pzu_pipeline pipeline_chain_not_reset "retire query dropped or invented" CHAIN_VALID_RESET=false
+
+# Lookups play no part in these faults, so they are spaced out to keep
+# the search short.
+check pzu_pipeline pipeline_middle_key_from_pins "retire query key changed" MIDDLE_KEY_WEST=false LOOKUPS_BACK_TO_BACK=false
+check pzu_pipeline pipeline_east_valid_held "retire query with none three cycles earlier" EAST_VALID_EVERY=false LOOKUPS_BACK_TO_BACK=false
+check pzu_pipeline pipeline_copy_valid_on_accept "install flagged with no page of its key held" COPY_VALID_EVERY=false LOOKUPS_BACK_TO_BACK=false
+check pzu_pipeline pipeline_query_ignores_copy_valid "retire query left busy with no page of its key held" QUERY_VALID_GATE=false LOOKUPS_BACK_TO_BACK=false
 
 echo "model: $passed passed, $failed failed"
 [ $failed -eq 0 ]
