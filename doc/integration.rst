@@ -90,11 +90,36 @@ straps, so that every block strap is joined. The floorplan check (``make floorpl
 when a chip-joined layer does not repeat at the die width. M5 and M7 straps (5.4 um pitch) and the
 M6 straps end inside the core and are not seen by the chip.
 
+Static IR drop inside the block, from ideal supplies on its own M9 straps, is 1.57% on VDD and 1.74%
+on VSS at the specification's SRAM powers (an estimate, run 032). The specification's 2.5% per rail
+covers the chip's grid and the block together, because their drops add, so the chip's own drop at the
+block's M9 straps must stay under 0.76% of the supply.
+
 Scan
 ----
 
 The macro has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``), enabled by ``scan_en``. In
-shift mode both clocks run at 200 MHz. No chain mixes ``core_clk`` and ``axi_clk`` registers.
+shift mode both clocks run at 200 MHz. No chain mixes ``core_clk`` and ``axi_clk`` registers, so the
+chains are not balanced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 1
+     - ``axi_clk``
+     - 68
+   * - 0, 2 to 14
+     - ``core_clk``
+     - 595 each
+   * - 15
+     - ``core_clk``
+     - 591
+
+A pattern needs 595 shift cycles. The scan flops have QN only, so every hop inverts the shifted bit,
+and the pattern generator must read the polarity of each position from the netlist.
 
 Timing views
 ------------

@@ -14,7 +14,7 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $out_dir/final.odb
-read_spef $views_dir/pzu.spef
+read_spef $views_dir/pzu_$corner.spef
 
 # CONSTRAINTS
 # The functional constraints without the ports' drivers: a driver on the clock port would count its delay
@@ -28,5 +28,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING VIEW
+# Every arc is written without the block's derates, so the chip derates each instance once, with its own
+# figures. With the derates left in, the checks would carry them and the clock-to-output arcs would not.
+unset_timing_derate
 write_timing_model -library_name pzu_$corner -cell_name $top_module $liberty_file.part
 file rename -force $liberty_file.part $liberty_file

@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] config.tcl]
 
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set spef_file $views_dir/pzu.spef
+set corners [setting VIEWS_CORNERS {SS TT FF}]
 file mkdir $views_dir
 
 # LAYOUT
@@ -22,8 +22,12 @@ foreach line [split [read $rc_file] \n] {
 close $rc_file
 
 # EXTRACTION
-# The kit has one set of rules, so one file serves every corner.
+# The kit has one set of rules, so each timing corner gets a file of its own with the same extraction, as
+# in sign-off.
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file.part
-file rename -force $spef_file.part $spef_file
+foreach corner $corners {
+  set spef_file $views_dir/pzu_$corner.spef
+  write_spef $spef_file.part
+  file rename -force $spef_file.part $spef_file
+}

@@ -84,7 +84,7 @@ read_verilog $pair_file
 link_design pzu_pair
 if {$source eq "netlist"} {
   foreach instance {u_west u_east} {
-    read_spef -path $instance $views_dir/pzu.spef
+    read_spef -path $instance $views_dir/pzu_$corner.spef
   }
 }
 
@@ -92,6 +92,8 @@ if {$source eq "netlist"} {
 # The block's functional constraints, read at the pair's ports, so their patterns for the open pins match
 # nothing. Both instances' clock ports hang on one ideal clock, so each instance brings only its own
 # insertion, and no driver stands at the clock ports. Only the paths between the instances are judged.
+# The constraints' derates stand for the chip's own: from the views they fall once on each instance's
+# arcs, and flat on every cell and net inside the instances.
 set ::writing_views 1
 read_sdc $root_dir/constraints/pzu_func.sdc
 set_propagated_clock [all_clocks]

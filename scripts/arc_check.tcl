@@ -21,7 +21,7 @@ foreach lib [corner_libs $corner] {
 if {$side eq "netlist"} {
   read_verilog $out_dir/final.v
   link_design $top_module
-  read_spef $views_dir/pzu.spef
+  read_spef $views_dir/pzu_$corner.spef
 } else {
   set netlist [open $out_dir/final.v]
   set header [read $netlist 100000]
@@ -46,13 +46,13 @@ if {$side eq "netlist"} {
 }
 
 # CONSTRAINTS
-# The views are written without the clock port's driver, so both sides read the constraints that way. The
-# views hold the derates in their setup and hold figures but leave them out of the clock-to-output delays,
-# to which the timer applies them, so the model side keeps the derates as the chip's timing will. Port
-# delays stay as the constraints give them: every figure below is taken relative to its own port.
+# The views are written without the clock port's driver and without the derates, so both sides read the
+# constraints that way, and every arc is compared as the view holds it. Port delays stay as the constraints
+# give them: every figure below is taken relative to its own port.
 set ::writing_views 1
 read_sdc $root_dir/constraints/pzu_func.sdc
 set_propagated_clock [all_clocks]
+unset_timing_derate
 
 set table_file $work_dir/${corner}_$side.tsv
 set table [open $table_file.part w]
@@ -123,11 +123,8 @@ foreach slew $slews {
 }
 
 # CLOCK INSERTION
-# The views give the insertion without the derates, as the earliest and latest clock pin of a register or
-# macro. The model side gives it as the internal latency.
-if {$side eq "netlist"} {
-  unset_timing_derate
-}
+# The views give the insertion as the earliest and latest clock pin of a register or macro. The model side
+# gives it as the internal latency.
 foreach slew $slews {
   set figures [dict create]
   set_input_transition $slew [all_inputs]
