@@ -138,3 +138,23 @@ $(VIEWS_OUT)/abut/netlist_%.pass: scripts/abut_check.tcl flow/config.tcl $(VIEWS
 abut-check: $(foreach run,model_SS model_FF netlist_SS netlist_FF,$(VIEWS_OUT)/abut/$(run).pass)
 
 views-check: sdc-check arc-check abut-check
+
+# CHECKS AGAIN ON BUILT VIEWS
+# The model side of one corner's arc check, or one abutment run from the views, again on the files already
+# in VIEWS_OUT, without remaking anything. The release faults of signoff/pzu.toml damage a view and run these.
+RECHECK_CORNER ?= SS
+.PHONY: arc-recheck abut-recheck
+arc-recheck:
+	$(VIEWS_ENV) ARC_CORNER=$(RECHECK_CORNER) ARC_SIDE=model $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
+	  scripts/arc_check.tcl > $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.log 2>&1 \
+	  || { tail -5 $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.log; exit 1; }
+	$(PYTHON) scripts/arc_check.py --corner $(RECHECK_CORNER) --netlist $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_netlist.tsv \
+	  --model $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.tsv --report $(VIEWS_OUT)/arcs_$(RECHECK_CORNER).rpt \
+	  --limit-ps $(ARC_LIMIT_PS) --limit-pct $(ARC_LIMIT_PCT)
+
+abut-recheck:
+	@mkdir -p $(VIEWS_OUT)/abut
+	$(VIEWS_ENV) ABUT_SOURCE=model ABUT_CORNER=$(RECHECK_CORNER) ABUT_MIN_SLACK=$(ABUT_MIN_SLACK) \
+	  $(STA) -no_splash -threads $(VIEWS_THREADS) -exit scripts/abut_check.tcl > $(VIEWS_OUT)/abut/recheck_$(RECHECK_CORNER).log 2>&1; \
+	status=$$?; grep -h "^abut_check" $(VIEWS_OUT)/abut/recheck_$(RECHECK_CORNER).log; \
+	if [ $$status -ne 0 ]; then tail -3 $(VIEWS_OUT)/abut/recheck_$(RECHECK_CORNER).log; exit 1; fi
