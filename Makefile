@@ -62,7 +62,10 @@ scan-shift-final: $(FLOW_OUT)/final.v
 signoff:
 	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-handoff: views
+# The layout first (nothing to do after make signoff), then the views, which read it and never rebuild it.
+handoff:
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory views sdc-check
 
 # The README's picture: the routed layout, scaled down from the flow's own picture.
 doc/layout.png: $(FLOW_OUT)/final.png

@@ -137,3 +137,19 @@ command = "make -o build/flow/final.v -o build/flow/chains.txt scan-shift SCAN_N
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/final.v", "build/flow/chains.txt"]
 release = true
+
+[[fault]]
+name = "arc_shifted_clock_to_output"
+build = "python3 tests/cases/faults/shift_liberty_arc.py build/views/pzu_SS.lib kie_valid rising_edge 25"
+command = "make arc-recheck RECHECK_CORNER=SS"
+says = "arc_check SS FAIL"
+needs = ["build/views/pzu_SS.lib", "build/views/pzu.v", "build/views/pzu_SS.spef", "build/views/arcs/SS_netlist.tsv"]
+release = true
+
+[[fault]]
+name = "abut_late_chain_setup"
+build = "python3 tests/cases/faults/shift_liberty_arc.py build/views/pzu_SS.lib kiw_valid setup_rising 400"
+command = "make abut-recheck RECHECK_CORNER=SS"
+says = "abut_check model SS setup FAIL"
+needs = ["build/views/pzu_SS.lib", "build/views/pzu.v"]
+release = true
