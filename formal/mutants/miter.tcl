@@ -1,45 +1,57 @@
-# Usage: yosys -p "tcl formal/mutants/miter.tcl OUT GATE_ROOT RESET_MIN OBSERVE INSTANCE..."
-# RTL_FILES holds the design's file list. OBSERVE is "all" or "kre_busy_seen".
-
-lassign $argv out gate_root reset_min observe
-set keep [lrange $argv 4 end]
+# ARGUMENTS
+# mode is free or functional, observe is outputs, kre_busy_seen or kre_busy,
+# and keep names the kept top-level instances with commas, or is "all".
+lassign $argv out gate_root reset_min mode observe keep
 set here [file dirname [file normalize [info script]]]
 set models {ICGx1_ASAP7_75t_L fakeram7_128x64 fakeram7_64x256 fakeram7_64x28}
 set files [concat [lmap model $models {format rtl/sim/%s.sv $model}] $::env(RTL_FILES)]
+
+set options [list --keep-hierarchy --ignore-assertions]
+if {$keep ne "all"} {
+  foreach model [lrange $models 1 end] {
+    lappend options --blackboxed-module $model
+  }
+}
 
 set checkers {}
 if {$observe eq "kre_busy_seen"} {
   lappend checkers $here/kre_busy_seen.sv
 }
 
-# SUB-ASSEMBLY FROM ONE SOURCE TREE
-# Every top-level instance outside the keep list is cut out, so that its
-# outputs become free inputs and its inputs become compared outputs. The key
+# ONE SIDE OF THE MITER
+# Every top-level instance outside the sub-assembly is cut out, so that its
+# outputs become free inputs and its inputs become compared outputs. The
 # macros are cut the same way.
 proc side {name root} {
-  global files checkers keep observe
+  global files options checkers keep observe
 
   yosys design -reset
   set sources [lmap file $files {file join $root $file}]
-  yosys read_slang --keep-hierarchy \
-    --blackboxed-module fakeram7_128x64 --blackboxed-module fakeram7_64x256 --blackboxed-module fakeram7_64x28 {*}$sources {*}$checkers --top pzu
+  yosys read_slang {*}$options {*}$sources {*}$checkers --top pzu
   yosys hierarchy -top pzu
 
-  set cut [list pzu/t:pzu_*]
-  foreach instance $keep {
-    lappend cut "pzu/$instance" %d
+  if {$keep ne "all"} {
+    set cut [list pzu/t:pzu_*]
+    foreach instance [split $keep ,] {
+      lappend cut pzu/$instance %d
+    }
+    yosys select -set cut {*}$cut
+    yosys expose -evert @cut
+    yosys hierarchy -top pzu
   }
-  yosys select -set cut {*}$cut
-  yosys select -list @cut
-  yosys expose -evert @cut
-  yosys hierarchy -top pzu
+
   yosys proc
   yosys flatten
-  yosys expose -evert pzu/t:fakeram7_*
+  if {$keep ne "all"} {
+    yosys expose -evert pzu/t:fakeram7_*
+  }
 
   if {$observe eq "kre_busy_seen"} {
     yosys delete -port pzu/kre_busy
     yosys expose pzu/w:u_kre_busy_seen.seen
+  }
+  if {$observe eq "kre_busy"} {
+    yosys delete -port pzu/o:* pzu/kre_busy %d
   }
 
   yosys rename pzu $name
@@ -56,9 +68,9 @@ yosys miter -equiv -flatten -make_assert -make_outcmp gold gate miter
 
 # ENVIRONMENT
 # Both copies start from the same all-zero state, with the reset pipeline low.
-# Inputs left open in the environment change freely in every step.
+# Inputs that the environment leaves open change freely in every step.
 yosys read_verilog -formal -sv $here/proof.sv
-yosys chparam -set MIN_CYCLES $reset_min proof
+yosys chparam -set MIN_CYCLES $reset_min -set FUNCTIONAL [expr {$mode eq "functional"}] proof
 yosys hierarchy -top proof
 yosys proc
 yosys flatten
