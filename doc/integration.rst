@@ -132,3 +132,41 @@ setup and hold arcs, which therefore lack the block's own variation between data
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
 18 ps more setup slack at SS and 14 ps more hold slack at FF than flat timing, so the chip must keep that
 margin at the block's inputs or time those paths flat.
+
+Views
+-----
+
+``make handoff`` builds every view into ``build/views`` from the routed layout, and builds the layout
+first if it is missing. ``make signoff`` builds the same files and checks them. Nothing of these is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``pzu.gds``
+     - the routed DEF merged with the kit's cell layouts; the SRAMs are empty, since the kit has no
+       layout for them
+   * - abstract
+     - ``pzu.lef``
+     - pins, obstructions by layer, and the M8 and M9 supply straps as pins
+   * - timing
+     - ``pzu_SS.lib``, ``pzu_TT.lib``, ``pzu_FF.lib``
+     - one corner a session, functional mode, no derate in any arc (see Timing views)
+   * - netlist
+     - ``pzu.v``
+     - the routed netlist without fillers and taps
+   * - parasitics
+     - ``pzu_SS.spef``, ``pzu_TT.spef``, ``pzu_FF.spef``
+     - OpenROAD's extraction with the kit's rules, as sign-off reads it; the kit has one set of rules,
+       so the three files hold the same figures
+   * - constraints
+     - ``pzu_func.sdc``, ``pzu_shift.sdc``
+     - one self-contained file a mode, as sign-off read it; ``make sdc-check`` reads each against the
+       netlist and the SPEF and fails on any warning
+
+The abutment check (``make abut-check``) times two instances through both chains, from the views and
+flat from the two routed netlists with their SPEF.
