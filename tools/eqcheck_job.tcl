@@ -50,9 +50,13 @@ close $channel
 # Physical-only cells carry no logic.
 set ignored [lsort -unique [regexp -all -inline {\m(?:TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_\w+} $text]]
 
-# Synthesis stages beside the netlist guide the search; a layout netlist has none.
+# Synthesis stages beside the netlist guide the search. A layout netlist has none beside it, and is given
+# synthesis's through EQUIV_STAGES.
 set hints {}
 set stages [file dirname [file normalize $netlist]]/stages
+if {[info exists ::env(EQUIV_STAGES)] && $::env(EQUIV_STAGES) ne ""} {
+  set stages [file normalize $::env(EQUIV_STAGES)]
+}
 if {[file isdirectory $stages]} {
   file copy $stages $inputs/stages
   lappend hints in/stages

@@ -71,6 +71,9 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_LIBS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
 
-# The last netlist of the layout, with its scan chains, against the same RTL.
+# The last netlist of the layout, with its scan chains, against the same RTL. Layout keeps the register names,
+# so synthesis's stages guide the search there too: without them eqcheck found no relation between the
+# registers within 956 s once the AXI slave had gained its unreset core-reset register.
 equiv-placed: $(EQUIV_PLACED_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=build/eq/placed
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=build/eq/placed \
+	  EQUIV_STAGES=$(SYNTH_DIR)/stages
