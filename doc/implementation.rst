@@ -2,46 +2,23 @@ Implementation
 ==============
 
 Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines
-(``NUM_ENGINES`` = 3), and the chip abuts 32 instances east to west along the cache slices. The
-current layout is run 025, which took the three-engine netlist (49,390 cells, 8,988 flops, nine
-SRAMs) through every stage to GDS. The macro is not signed off. Sign-off has not run on this layout,
-the hand-off views and their checks were last made on the routed two-engine layout, and static IR
-drop is over its limit (see Open items). Every timing, clock and IR figure in this note rests on the
-abstract, typical-only SRAM models and is an estimate. Areas, counts and router markers are not.
+(``NUM_ENGINES`` = 3), and the chip abuts 32 instances east to west along the cache slices. The layout
+of record is run 035: ``make signoff`` from a clean checkout, from synthesis of the RTL to GDS through
+an ECO stage, then the sign-off command and the project's own checks. Every timing, clock and IR
+figure in this note rests on the abstract, typical-only SRAM models and is an estimate. Areas, counts
+and router markers are not.
 
-Deliverables
-------------
-
-=============  ===============================================  ===============================================
-view           file                                             made by
-=============  ===============================================  ===============================================
-GDS            ``build/views/pzu.gds``                          merge of the routed DEF with the kit's cell
-                                                                layouts, SRAMs empty (the kit has no layout)
-abstract LEF   ``build/views/pzu.lef``                          the router, with pin shapes in detail within
-                                                                1.08 um of the edge and each layer closed inside
-Liberty        ``build/views/pzu_SS.lib``, ``pzu_TT.lib``,      the router, one corner a session, from the
-               ``pzu_FF.lib``                                   functional constraints and the SPEF below
-netlist        ``build/views/pzu.v``                            the routed netlist without fillers and taps
-SPEF           ``build/views/pzu.spef``                         OpenROAD extraction with the kit's rules, as
-                                                                in sign-off
-SDC            ``constraints/pzu_func.sdc``,                    one file a mode
-               ``constraints/pzu_shift.sdc``
-=============  ===============================================  ===============================================
-
-``make handoff`` writes the views from the routed database in ``build/flow``. ``make signoff``
-rebuilds the design from a clean checkout to GDS, runs the sign-off command and the project's own
-checks, and writes the Liberty views and the SPEF again for the arc and abutment checks. The SDC
-sets each port budget from the mean clock arrival at the block's registers through the sign-off
-command's SDC procedures (``at_mean_arrival``), so a chip timer that reads these files needs them too.
-Both modes derate cells and nets by 5% early and late, and the SRAMs' own arcs by 10%, because their
-view is typical only.
+The views that the chip receives, and the make target that builds each, are listed in the integration
+notes.
 
 Floorplan
 ---------
 
 The die is 240.948 x 96.390 um (2.5:1, long axis east-west), with a 1.08 um margin around a
-238.788 x 94.230 um core. Run 025's netlist has 6,807.8 um2 of cells and 5,093.5 um2 of macros, for
-a utilization of 52.89% against the 53% target. Global placement aims at a density of 0.52.
+238.788 x 94.230 um core. The outline was fixed at RTL freeze and is a setting of the flow, so a later
+netlist keeps it and its pins. The synthesized netlist has 6,812.2 um2 of cells and 5,093.5 um2 of
+macros, a utilization of 52.91% against the 53% target (floorplan check, run 035). Global placement
+aims at a density of 0.52.
 
 =======================  ===================  ===========  ========  =========================
 instance                 macro                orientation  x (um)    y (um), lower left
@@ -87,15 +64,20 @@ M1, M2                         rails along the rows            0.018        row 
 M5                             core straps                     0.120        5.400        1.620
 M6                             core straps                     0.288        4.320        1.504
 M7                             core straps                     0.544        5.400        2.700
-M8, M9                         supply pins, to the die edge    1.600        21.600       5.400
+M8                             supply pins, to the die edge    1.600        21.600       5.400
+M9                             supply pins, to the die edge    1.600        20.079       5.400
 M5 over every SRAM             across their M4 supply pins     0.120        2.160        0.300
 M6 over the 64x28 SRAMs        fed from the core M7            0.288        2.160        0.480
 =============================  ==============================  ===========  ===========  ============
 
-Each net's straps repeat at the pitch, with VDD and VSS alternating. The VDD and VSS pins are the M8
-and M9 straps, which abutted instances continue and the chip grid joins. The 6 um MAC SRAMs get M6
-straps of their own, because a single core M6 strap of one net crossed them and carried their whole
-current.
+Offsets run from the core edge to the first strap's centre, and each net's straps repeat at the
+pitch, with VDD and VSS alternating. The M8 and M9 straps are the block's supply pins, which abutted
+instances continue and the chip grid joins. The M9 pitch is exactly a twelfth of the die width, so the
+vertical straps keep one pitch across the array. The 6 um MAC SRAMs get M6 straps of their own,
+because a single core M6 strap of one net crossed them and carried their whole current (run 027).
+
+Static IR drop, from ideal supplies on the M9 pins at the specification's SRAM powers, is 1.57% on VDD
+and 1.74% on VSS (sign-off, run 035).
 
 Clocks
 ------
@@ -109,12 +91,12 @@ width and the router writes such a wire at least width without the rule (run 021
 
 - Every clock gate is copied until each copy drives at most 24 registers within 24 um (width plus
   height). The copies stand where leaf buffers would, so gated and free registers sit at one depth
-  (70 gates and 702 copies in run 025). The tree builder then grows a leaf tree under each tap.
+  (70 gates and 764 copies in run 034). The tree builder then grows a leaf tree under each tap.
 - Each SRAM clock pin hangs on its region's tap through one BUFx6f, a stage ahead of the registers
   around it, because the macros' inputs need about 50 ps of hold.
 - A tap whose registers see the clock early gets a BUFx4 ahead of it or a weaker cell, until every
   tap lies within a few ps of the latest.
-- ``axi_clk`` runs through its own chain of trunk cells (five in run 025) to one tap by the AXI
+- ``axi_clk`` runs through its own chain of trunk cells (five trunk cells and six delay cells in run 034) to one tap by the AXI
   registers, which delays it to the insertion of ``core_clk``, since the two clocks exchange
   single-cycle paths.
 
@@ -122,28 +104,27 @@ width and the router writes such a wire at least width without the rule (run 021
 corner   core_clk        core_clk      axi_clk          exchange
          insertion (ps)  skew (ps)     insertion (ps)   skew (ps)
 =======  ==============  ============  ===============  ==============
-SS       315.9           38.6          310.4            23.3
-TT       237.4           29.3          229.4            13.0
-FF       193.1           23.6          182.2            5.4
+SS       327.7           42.7          313.0            13.2
+TT       252.0           35.9          232.3            4.6
+FF       208.8           31.6          185.4            4.9
 =======  ==============  ============  ===============  ==============
 
-These are the clock check's estimates on run 025 (OpenROAD extraction, functional mode, and the same
-in shift mode), against limits of 350 ps and 80 ps. The insertion at SS is 16 ps over the 300 ps
-planned, because the larger die lengthens the trunk and the H.
+These are the clock check's figures on run 035 (OpenROAD, from the DEF and the flow's SPEF, functional
+mode; shift mode reads the same), against limits of 350 ps and 80 ps. The insertion at SS is 28 ps over
+the 300 ps planned, because the die is longer than planned and lengthens the trunk and the H.
 
 Scan
 ----
 
 Every flop is a scan flop. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered west to
-east. Chain 1 holds the 67 ``axi_clk`` registers, and the other 15 hold the ``core_clk`` registers,
-595 each and 591 in chain 15 (run 025). Within a chain the flops follow their clock-gate group and
+east. Chain 1 holds the 68 ``axi_clk`` registers, and the other 15 hold the ``core_clk`` registers,
+595 each and 591 in chain 15 (run 035). Within a chain the flops follow their clock-gate group and
 then a column walk by location. The ASAP7 scan flops have QN only, so every hop inverts, which the
 pattern generator takes from the netlist. ``scan_en`` drives a BUFx8 for each chain and a BUFx4 for
-every 24 flops (394 buffers in run 025).
+every 24 flops (394 buffers in run 035).
 
-The scan shift simulation (``make scan-shift``) passed on the two-engine placed netlist, with every
-``scan_out`` bit and every flop's state checked on 16 chains of 7,214 flops. It has not run on the
-three-engine layout yet.
+The scan shift simulation (``make scan-shift-final``) shifts a pattern through all 16 chains of the
+routed netlist and checks every ``scan_out`` bit and every flop's state (run 035).
 
 Timing closure
 --------------
@@ -152,26 +133,25 @@ Placement repairs by sizing, buffering and cloning, and keeps the threshold volt
 (run 005). After the tree is built the clocks are propagated and the SDC is read again, so the port
 budgets count from the registers' mean arrival. Repair then runs design, setup without threshold
 swaps and hold with a 5 ps margin, with SS and FF loaded together, and once more on the global
-routes. Run 025 has about 2,150 hold buffers, most of them at input ports. An input's minimum delay
-of 0 counts from a register near the mean arrival at the early derate, while the capturing register
-is timed at the late derate, so the zero minimum input delay with 5% derates is paid in buffers
-(run 015). The SRAM inputs need none, since the macros are clocked a stage early.
+routes.
+
+After detailed routing, OpenROAD extracts the routed DEF as sign-off does, and an ECO stage repairs
+the routed database from that file at SS and FF, to 10 ps of setup and 12 ps of hold, with an
+incremental global and detailed route of the nets that changed. The hold margin is kept because flat
+timing across abutted instances can read hold inside a block a few ps worse than the block alone. In
+run 035 the round found no setup end under its margin and 265 hold ends under 12 ps, and inserted
+1,313 hold buffers (3,599 hold buffers in all). The router's own extraction read the worst setup path
+19 ps slower than sign-off (run 031), so the flow no longer uses it.
 
 ==============================  ===============================
-figure (run 025)                value
+figure (run 035)                value
 ==============================  ===============================
-setup at SS, functional         +32.7 ps (estimate)
-hold at FF, functional, shift   +6.3 ps (estimate)
+setup at SS, functional         +23.3 ps (+22.8 in the flow's report)
+hold at FF, both modes          +13.5 ps (+13.3 in the flow's report)
 total negative slack            0
 router markers                  0
-SLVT share                      1.7% of cells (limit 28%)
-placed cells                    56,618
-cell and macro area             13,505 um2
+SLVT share                      1.81% of 58,106 cells (limit 28%)
 ==============================  ===============================
-
-Timing is the router's, with extracted parasitics. On the two-engine layout, sign-off's slack,
-electrical, clocks, routing, placement, macros and grid checks passed, with +74.5 ps of setup at SS
-and +5.5 ps of hold at FF (run 026).
 
 Chain ports
 -----------
@@ -179,9 +159,9 @@ Chain ports
 The interface specification says that no logic stands between a chain pin and its register, and the
 layout keeps this only in part. The chain registers are scan flops with QN only, so synthesis puts
 an inverter after each east register, and placement buffers every port, which sign-off's electrical
-check asks for (run 019). Repair adds buffers of its own. In run 025's routed netlist each of the 84
-east pins sits behind 2 to 5 inverters and buffers, and each of the 84 west pins ahead of 4 or 5
-buffers, hold buffers among them. None of these cells has a logic function, and the abutted check
+check asks for (run 019). Repair adds buffers of its own. In the routed netlists the chain pins sit behind
+or ahead of several buffers each, hold buffers among them (counted at 2 to 5 on run 025, not counted
+again since). None of these cells has a logic function, and the abutted check
 times the chain paths through them, but the east pins' clock-to-output and the west pins' hold
 depend on them. A register that holds the inverted value would remove the inverter, which has not
 been tried.
@@ -189,31 +169,35 @@ been tried.
 Timing views
 ------------
 
-The Liberty views include the 5% derates in their setup and hold figures, but not in their
-clock-to-output delays or their insertion. The chip must therefore apply its own 5% early and late
-cell derate to each instance of the macro, as the arc check does on the model side. The views cover
-the functional mode only, and their minimum period and pulse width are not compared.
+The Liberty views carry no derate in any arc, and the chip derates each instance with its own figures
+(integration notes, Timing views). Each corner's view is written in a session of its own, because with
+several corners loaded the fast view takes the slow clock-to-output. The arc check times every port
+arc of each view against the routed netlist with its SPEF, at input slews of 0 and 40 ps, with a limit
+of the larger of 10 ps and 3%.
 
-The figures below were measured on the routed two-engine layout (runs/views-hand-off.rst), not on
-run 025. The arc limit is the larger of 10 ps and 3%, for 3,944 arcs a corner, each at input slews
-of 0 and 40 ps.
+=======  ================  =================  ==========================================
+corner   worst arc (ps)    median arc (ps)    two abutted instances, worst chain slack (ps)
+=======  ================  =================  ==========================================
+SS       +9.68             0.27               setup 287.84 from the views, 270.06 flat
+TT       +7.29             0.07
+FF       +5.89             0.19               hold 147.43 from the views, 134.50 flat
+=======  ================  =================  ==========================================
 
-=======  ================  =================  ======================================
-corner   worst arc (ps)    median arc (ps)    two abutted instances, slack (ps)
-=======  ================  =================  ======================================
-SS       +5.35             0.25               setup 311.19 from the views, 313.61 flat
-TT       +3.44             0.09
-FF       +2.58             0.10               hold 128.80 from the views, 126.98 flat
-=======  ================  =================  ======================================
+These are run 035's figures, 3,948 arcs a corner. The worst arcs at every corner are the hold figures
+of ``s_axi_awvalid`` and ``s_axi_wvalid``, where the view asks for up to 9.7 ps more hold than the
+netlist needs. Setup, clock-to-output and insertion agree within 1.3 ps. From the views the chains read
+up to 18 ps more setup slack and 13 ps more hold slack than flat timing, because the views carry no
+derate.
 
-Every hold error over 1 ps is pessimistic. For hold on the chains the views are up to 2 ps
-optimistic, against 127 ps of slack.
+What was run
+------------
 
-Open items
-----------
+Run 035 ran ``make signoff`` from a clean checkout: synthesis, every layout stage with the ECO round,
+the GDS merge, the sign-off command with ``--record``, and the own checks (four-state, floorplan and
+scan targets, clock insertion and skew, scan shift on the routed netlist, the hand-off SDC check, the
+arc check at three corners and the abutted pair). The release run (``signoff run --release``) also
+plants one bad input for each own check. The Murphi models (``make model``) and the mutant proofs
+(``make mutant-proofs``) run outside ``make signoff``.
 
-- Sign-off, the hand-off views, the arc and abutment checks and the scan shift simulation must run
-  on the three-engine layout.
-- Static IR drop is 2.72% of VDD at the low MAC SRAM against the 2.5% limit, on the three-engine
-  layout (``signoff/pending``, an estimate). The grid over the line-buffer SRAMs is being reinforced.
-- The chain pins keep inverters and buffers between the pin and its register (see Chain ports).
+Not run: timing of the real SRAMs (the kit has only abstract views), any power or IR figure from
+activity other than the sustained workload, and flat timing of more than two instances.

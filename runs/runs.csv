@@ -29,3 +29,6 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,whole-signoff-grid,49390,signoff,23.9,0.0,6.5,0,0,13371,commit 1588b0f rebuilt in a clean clone; SIGNOFF PASS; IR 1.62% worst rail; own checks pass
 031,flow-timing,49390,final,23.8,0.0,,,,,run 030's final.odb timed by the flow's report with sign-off's SPEF (+23.8 ps) against the router's extraction (+4.5 ps); no new layout
 032,eco-stage,49434,signoff-layout,23.3,0.0,13.5,,0,13637,commit b575cf5; frozen outline; M9 at 20.079 um; ECO stage with 1313 hold buffers; flow report +22.8/+13.3 ps; layout groups of sign-off pass; IR 1.74% worst rail
+033,mutant-proofs,,,,,,,,,mutant 7 proved equal under the minimum reset; mutant 18 changes only kre_busy while kre_valid is low; make mutant-proofs 8 of 8 in 102 s
+034,make-signoff-trial,49434,signoff,23.3,0.0,13.5,,0,13637,make signoff in a clean clone of 206ce7e without --record; every group but record passes (cell area 2% above the old record); own checks pass with the earlier views scripts
+035,make-signoff,49434,signoff,23.3,0.0,13.5,,0,13637,make signoff in a clean clone of 91976d8 in 79 min; SIGNOFF PASS; own checks pass; IR 1.74%; arcs 9.68/7.29/5.89 ps; abutted +287.8/+147.4 views +270.1/+134.5 flat
