@@ -86,17 +86,17 @@ Findings
      - The specification spaced issues at least 19 cycles apart and named no wait besides the 64-slot credit count. Built to those words with ``wr_ready`` high, line k issues in cycle 19k. Engine 0 starts lines 0, 3 and 6 in cycles 0, 60 and 120, so each of its commands arrives 3 cycles earlier in its line than the one before. Line 24's command (cycle 456) overwrites line 21's before line 21 loads its tail in cycle 460. Line 21's blocks and MAC then go to slot 24, slot 21 is never written, the drain waits for ever, lookups of the page hit and retire queries of its key stay busy.
      - high
      - Specified as built. A line issues only in a cycle in which the target engine's registered ``cmd_ready`` is high, which is while its command register is free, from cycle 42 of the engine's current line. The counter sets a minimum spacing only. From idle engines the first 17 spacings are 19 cycles and the 18th is 21, and then issues repeat 19, 19 and 22 cycles apart, with every command waiting 18 cycles in its register.
-     - Testbench assertion that no command enters an occupied command register, exercised under write-port stalls (+test=stalls runs, not yet run). +test=workload, 20.00 cycles a line (passes).
+     - Assertion ``command_free`` in the engine: no command enters an occupied command register. It runs in every bench run, the write-port stalls of +test=stalls included, and passes (run 035); it fired on a copy whose engine ignored the ready. +test=workload, 20.00 cycles a line (passes).
    * - R15
      - The engine schedule loaded the tail in cycle 40 and ran nine 4-cycle multiplies back to back, which puts ``(acc ^ c4)*H`` in cycles 60 to 63. C2 and C3 are taken into the high output register only in cycles 60 and 61, so a hash built to that schedule reads c4 from the previous line's C2, and every MAC is wrong.
      - medium
      - Specified as built. The hash counts the blocks held in the output registers and reads c\ :sub:`k` only once more than k/2 (rounded down) are held. It waits one cycle for C2, reads c4 in cycle 61, multiplies ``(acc ^ c4)*H`` in cycles 62 to 65 and ``(acc ^ c7)*H`` in 74 to 77, folds the mask in 78 and presents the MAC in 80.
-     - Testbench assertion that the hash never reads a word before its block is held (+test=keys and +test=stalls runs, not yet run). +test=keys and +test=stalls check every MAC against the reference model (pass).
+     - Assertion ``word_written`` in the hash: no word is read before its block is held. It runs in every bench run and passes (run 035); it fired on a copy with the wait one block short. +test=keys and +test=stalls check every MAC against the reference model (pass).
    * - R16
      - The core reset is first sampled in core cycle s. The AXI readies did not depend on the core reset, so a write presented in the AXI cycle that begins with s+4 was taken while the registers behind the port were in reset, and answered SLVERR. No port may accept a transfer while the logic behind it is in reset.
      - medium
      - A register in the AXI slave samples at each AXI edge whether the core domain will be in reset in the first core cycle of the coming AXI cycle, and holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low in that AXI cycle. They are low from the AXI cycle after the one that contains s through the one that contains t+1. SLVERR remains only for an access taken before that and reaching the register file during the reset. A write with one half taken before the reset takes the other half after it and is performed then.
-     - Directed reset tests in +test=regs and +test=core_reset: an access presented in each cycle of a core reset sees no handshake until the reset ends, and an access in the first AXI cycle after the core domain has left reset is taken and answered OKAY (not yet run).
+     - +test=reset_access presents a STATUS read, a CTRL write and a split CTRL write in each cycle of a minimum-length core reset, at both alignments of s with the AXI cycle, and checks that no handshake falls inside the reset and that the access in the first AXI cycle after it is taken and answered OKAY. +test=regs checks the readies over twelve core resets. Both pass (run 035); they failed on copies with the readies ungated and released one AXI cycle late.
 
 Protocol model checking
 -----------------------
