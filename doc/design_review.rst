@@ -3,7 +3,7 @@ Design review
 
 Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16.
 
-The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs and counters. All of them pass in the sign-off command's bench check and in the four-state simulator, on the testbench of commit 52e3e11 and the three-engine RTL. Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
+The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
 Findings
 --------
