@@ -32,3 +32,4 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 033,mutant-proofs,,,,,,,,,mutant 7 proved equal under the minimum reset; mutant 18 changes only kre_busy while kre_valid is low; make mutant-proofs 8 of 8 in 102 s
 034,make-signoff-trial,49434,signoff,23.3,0.0,13.5,,0,13637,make signoff in a clean clone of 206ce7e without --record; every group but record passes (cell area 2% above the old record); own checks pass with the earlier views scripts
 035,make-signoff,49434,signoff,23.3,0.0,13.5,,0,13637,make signoff in a clean clone of 91976d8 in 79 min; SIGNOFF PASS; own checks pass; IR 1.74%; arcs 9.68/7.29/5.89 ps; abutted +287.8/+147.4 views +270.1/+134.5 flat
+036,release-1.0,49434,release,23.3,0.0,13.5,,0,13637,signoff run --release on commit 3c290af over run 035's build; SIGNOFF PASS 30 passed; faults 6 of 6; record 17 of 17; make handoff; 35 min

@@ -10,6 +10,11 @@ write port, two west-to-east key chains and an AXI4-Lite control port.
 
 ![Routed layout, run 035](doc/layout.png)
 
+**Release 1.0** is the layout of run 035, built by `make signoff` from a clean checkout of commit
+91976d8, and released by `signoff run --release` (SIGNOFF PASS, nothing open, every own check failing
+on its planted fault) on commit 3c290af of the same build (`runs/036-release-1.0.rst`, with the
+checksum of every handed-over view). The macro is signed off.
+
 ## Targets and results
 
 The installed `signoff` command gives **SIGNOFF PASS** on commit 91976d8 from one `make signoff` in a
@@ -51,6 +56,8 @@ Closed, with the run that shows it:
 
 - One `make signoff` from a clean checkout reaches GDS through a scripted ECO stage and gives SIGNOFF
   PASS at the locked limits, with every own check passing (run 035).
+- Release 1.0: `signoff run --release` passes with nothing open, and each own check fails on its
+  planted fault (run 036). `make handoff` builds all seven kinds of view.
 - The flow's last timing report reads sign-off's parasitics and agrees with sign-off within 0.5 ps
   (runs 031 and 032).
 - The M9 supply straps repeat exactly at the die width (12 x 20.079 um), and the floorplan check fails
