@@ -195,8 +195,8 @@ What was run
 Run 035 ran ``make signoff`` from a clean checkout: synthesis, every layout stage with the ECO round,
 the GDS merge, the sign-off command with ``--record``, and the own checks (four-state, floorplan and
 scan targets, clock insertion and skew, scan shift on the routed netlist, the hand-off SDC check, the
-arc check at three corners and the abutted pair). The release run (``signoff run --release``) also
-plants one bad input for each own check. The Murphi models (``make model``) and the mutant proofs
+arc check at three corners and the abutted pair). The release run (``signoff run --release``, run 036) also
+planted one bad input for each own check, and each check failed on it. The Murphi models (``make model``) and the mutant proofs
 (``make mutant-proofs``) run outside ``make signoff``.
 
 Not run: timing of the real SRAMs (the kit has only abstract views), any power or IR figure from

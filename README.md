@@ -103,7 +103,7 @@ installed `signoff` command, which is the project's sign-off: only SIGNOFF PASS 
 | command | what it does |
 |---|---|
 | `bash .ci/run` (`make ci`) | landing checks: model tests; sign-off's lock, design, bench, coverage and mutant checks; the four-state check; synthesis; layout through placement; equivalence of the placed netlist; early sign-off; floorplan and scan targets; scan shift |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, then the project's own checks (four-state, floorplan, clock insertion and skew, scan shift on the routed netlist, arc tolerance, abutted instances) |
+| `make signoff` | everything from a clean checkout to GDS through the ECO stage, the whole sign-off run with `--record`, then the project's own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed netlist, hand-off SDC, arc tolerance, abutted instances); about 80 minutes |
 | `make handoff` | the layout if it is missing, then GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and one SDC a mode under `build/views/`, with the SDC check |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make mutant-proofs` | the proofs for the surviving mutants (outside CI) |
