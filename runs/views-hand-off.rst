@@ -159,8 +159,8 @@ extract once and write one file a corner. Apart from the date line, each equals 
 
 The SDC of each mode is written by ``flow/views_sdc.tcl``. It reads the committed constraints of the mode
 in OpenSTA as sign-off does, with the tree built and SS, TT and FF loaded together. The files that the
-mode reads are copied in, and the sign-off helper is left out. Each port budget then counts from the
-register that the helper chose for all three corners at once:
+mode reads are copied in, and the sign-off command's SDC procedures are left out. Each port budget then counts from the
+register that those procedures chose for all three corners at once:
 
 .. code-block:: text
 
@@ -328,7 +328,7 @@ Failing inputs of the new checks
        committed: set_clock_uncertainty -setup 27.000000 core_clk
        delivered: set_clock_uncertainty -setup 26.000000 core_clk
 
-- A delivered SDC that sources the sign-off helper again:
+- A delivered SDC that sources the sign-off command's SDC procedures again:
 
   .. code-block:: text
 
