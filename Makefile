@@ -46,7 +46,7 @@ ci:
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command, then the project's own checks.
 # Each step runs even if one before it failed, and the target fails if any did.
-SIGNOFF_STEPS := signoff-run own-checks
+SIGNOFF_STEPS := signoff-run power-report own-checks
 
 # The run renews runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
@@ -54,13 +54,28 @@ signoff-run: flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 own-checks: flow
-	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check
+	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check cell-report
 
 scan-shift-final: $(FLOW_OUT)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v
 
 signoff:
 	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+# POWER AND CELL REPORTS
+# Both read the routed layout and the last sign-off run as they stand, so neither names them as prerequisites.
+.PHONY: power-report cell-report
+SIGNOFF_OUT := build/signoff/pzu
+REPORTS_OUT := build/reports
+CELL_LIMIT ?= 52000
+
+power-report:
+	$(PYTHON) scripts/cell_groups.py power --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json --out $(REPORTS_OUT)/power.rpt
+
+cell-report:
+	$(PYTHON) scripts/cell_groups.py cells --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
+	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/cells.rpt
 
 # The layout first (nothing to do after make signoff), then the views, which read it and never rebuild it.
 handoff:

@@ -153,3 +153,11 @@ command = "make abut-recheck RECHECK_CORNER=SS"
 says = "abut_check model SS setup FAIL"
 needs = ["build/views/pzu_SS.lib", "build/views/pzu.v"]
 release = true
+
+[[fault]]
+name = "cell_count_over_limit"
+build = "python3 tests/cases/faults/copy_placed_cells.py build/flow/final.def"
+command = "make cell-report"
+says = "cell_count FAIL"
+needs = ["build/flow/final.def"]
+release = true
