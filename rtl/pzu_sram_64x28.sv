@@ -9,12 +9,25 @@ module pzu_sram_64x28 (
   output logic [27:0] rdata
 );
 
+  // CLOCK GATE
+  // The macro is clocked only in a cycle that accesses it, since an edge with ce low does nothing. The
+  // macro is in no scan chain, so shift needs no edge either and the test enable stays low.
+  logic macro_clk;
+
+  pzu_clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .clk_out     (macro_clk)
+  );
+
+  // MACRO
   fakeram7_64x28 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 
