@@ -120,7 +120,8 @@ set trunk_cell BUFx16f_ASAP7_75t_L
 set root_cell BUFx24_ASAP7_75t_L     ;# drives the whole H
 set tap_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}   ;# strongest first
 set leaf_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set sram_clock_cell BUFx6f_ASAP7_75t_L
+set sram_gate_cell ICGx4_ASAP7_75t_L        ;# one a macro, straight off its tap
+set sram_gate_offset {2.0 3.0}            ;# um from the clock pin, away from the macro and down
 set gate_cell ICGx4_ASAP7_75t_L
 set gate_loads 24                   ;# registers a gate copy drives directly
 set gate_span 24.0                  ;# um, width plus height of their cluster

@@ -31,16 +31,21 @@ proc add_buffer {name master x y input} {
 }
 set clock_buffers {}
 
-# SRAM CLOCK PINS
-# The macros join the tree after it is built, each by one buffer off its region's tap, so that they are
-# clocked one stage ahead of the registers around them: their inputs need about 50 ps of hold.
-set sram_pins {}
+# SRAM CLOCK GATES
+# Each macro's clock gate joins the tree after it is built, straight off its region's tap, so that the macro
+# is clocked one stage ahead of the registers around them: its inputs need about 50 ps of hold.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_pins $pin
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  set gate [[[$pin getNet] getFirstDriverTerm] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM [$inst getName] is clocked by [$gate getName], not by a clock gate"
+  }
+  lappend sram_gates [list $gate $pin]
+  [$gate findITerm CLK] disconnect
 }
 
 # TAP REGIONS
@@ -251,15 +256,26 @@ run_hook tree_options
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells {*}$tree_options
 
 # SRAM CLOCKS
-foreach pin $sram_pins {
+# Each gate sits outside its macro, beside and below the clock pin, clear of the pins at the top of the macro
+# where the write port's wires turn to the north edge.
+set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+foreach entry $sram_gates {
+  lassign $entry gate pin
   set box [$pin getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set macro [$pin getInst]
   set side [expr {[microns [[$macro getBBox] xMin]] < $x - 1.0 ? 1.0 : -1.0}]
-  set net [add_buffer "[$macro getName]_clock" $sram_clock_cell [expr {$x + $side}] [expr {$y - 1.0}] \
-    [dict get $tap_nets [region_of $x $y]]]
-  $pin connect $net
+  set width [microns [$gate_master getWidth]]
+  set height [microns [$gate_master getHeight]]
+  $gate swapMaster $gate_master
+  lassign $sram_gate_offset offset_x offset_y
+  $gate setLocation [ord::microns_to_dbu [expr {$x + $side * $offset_x - $width / 2}]] \
+    [ord::microns_to_dbu [expr {$y - $offset_y - $height / 2}]]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [dict get $tap_nets [region_of $x $y]]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  lappend clock_buffers $gate
 }
 detailed_placement
 

@@ -101,6 +101,11 @@ lassign [spread [dict values $macros]] earliest latest
 puts [format "clock %-5s %-2s %-9s macros     %5d  arrivals %7.1f to %7.1f ps" $mode $corner core_clk \
   [dict size $macros] $earliest $latest]
 
+# The gated SRAM clock pins are held to the same insertion and skew as the registers.
+lassign [spread [concat [dict values [dict get $registers core_clk]] [dict values $macros]]] earliest latest
+figure core+sram insertion $latest $max_insertion
+figure core+sram skew [expr {$latest - $earliest}] $max_skew
+
 if {$failed} {
   puts "clock $mode $corner FAIL"
   exit 1
