@@ -38,7 +38,7 @@ early: $(FLOW_OUT)/placed.def
 floorplan-check: flow-check
 
 # LANDING CHECKS
-CI_STEPS := test-model function xcheck synth flow-place equiv-placed early floorplan-check scan-shift
+CI_STEPS := test-model function xcheck synth flow-place equiv equiv-mapped equiv-placed early floorplan-check scan-shift
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

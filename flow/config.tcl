@@ -11,7 +11,7 @@ proc setting {name default} {
 }
 
 set out_dir [setting FLOW_OUT $root_dir/build/flow]
-set netlist_file [setting FLOW_NETLIST $root_dir/build/synth/pzu.v]
+set netlist_file [setting FLOW_NETLIST $out_dir/mapped.v]
 set sdc_file [setting FLOW_SDC $root_dir/constraints/pzu_flow.sdc]
 set top_module pzu
 file mkdir $out_dir

@@ -2,7 +2,7 @@ include = "signoff/pzu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/pzu.v"
+synth = "build/flow/mapped.v"      # synthesis's netlist after the flops' polarity step of the layout flow
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
@@ -54,6 +54,32 @@ reason = "the work clock gate opens only for tail_load, multiplying or word_load
 module = "pzu_key_store"
 text = ["end else if (install_write[4]) begin"]
 reason = "the clock gate of the installed vector opens only in reset or for a word-4 install, so one of the two arms is always taken"
+
+# POLARITY
+# These registers store the complement of the RTL's value: the layout's first step takes the inverter from
+# their QN into the cell before D (flow/polarity.tcl, listed in build/flow/polarity.txt). The rtl check pairs
+# registers by value, so what they feed rests on its random runs; the project's own equivalence job proves
+# the netlist against the RTL with each register paired, either polarity allowed (make equiv-mapped).
+
+[[retimed]]
+registers = [
+  "g_engine[1].u_engine.u_hash.digit",
+  "u_ctrl.u_axi.rresp_error",
+  "u_drain.capture_line",
+  "u_drain.wr_data",
+  "u_drain.wr_mac",
+  "u_key_chain.kie_valid",
+  "u_key_chain.kre_busy",
+  "u_key_chain.kre_key_id",
+  "u_key_chain.kre_valid",
+  "u_key_chain.middle_install_data",
+  "u_key_chain.middle_install_pending",
+  "u_page_table.lk_resp_hit",
+  "u_page_table.lk_resp_valid",
+  "u_page_table.lookup_force_1",
+  "u_sequencer.buffer_ready",
+]
+reason = "each stores the complement of its RTL value, so that its scan flop's QN gives the true value without an inverter"
 
 # STRUCTURE
 
