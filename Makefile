@@ -56,8 +56,9 @@ signoff-run: flow
 own-checks: flow
 	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check cell-report
 
-scan-shift-final: $(FLOW_OUT)/final.v
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v
+# The routed design's chains are those that the tree stage ordered.
+scan-shift-final: $(FLOW_OUT)/final.v $(FLOW_OUT)/chains_final.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_CHAINS=$(FLOW_OUT)/chains_final.txt
 
 signoff:
 	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -362,6 +362,10 @@ foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
+# SCAN ORDER
+# The chains are stitched again now that each flop's leaf clock driver is known.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 save_stage 6_cts
 write_def $out_dir/cts.def
 

@@ -158,10 +158,10 @@ release = true
 
 [[fault]]
 name = "scan_swapped_chain_order"
-build = "python3 tests/cases/faults/swap_chain_order.py build/flow/chains.txt"
-command = "make -o build/flow/final.v -o build/flow/chains.txt scan-shift SCAN_NETLIST=build/flow/final.v"
+build = "python3 tests/cases/faults/swap_chain_order.py build/flow/chains_final.txt"
+command = "make -o build/flow/final.v -o build/flow/chains_final.txt scan-shift SCAN_NETLIST=build/flow/final.v SCAN_CHAINS=build/flow/chains_final.txt"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/final.v", "build/flow/chains.txt"]
+needs = ["build/flow/final.v", "build/flow/chains_final.txt"]
 release = true
 
 [[fault]]
