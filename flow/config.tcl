@@ -134,11 +134,13 @@ set clock_max_slew 60                 ;# ps at SS, at register clock pins
 
 # TIMING REPAIR
 set setup_margin 0.0
-set hold_margin 5.0                 ;# ps kept in hand at every hold end, at both corners
-# The ECO round on the routed design keeps more hold in hand, since flat timing of abutted instances read
-# hold inside a block 4 to 6 ps worse than the block alone.
+# Hold margins as measured on release 1.0's layout (run 038). Before routing, 2 ps covers the routed hold
+# slack falling below the placement estimate (5th percentile 1.1 ps); the ECO round on the routed design
+# keeps 1 ps, since sign-off reads hold at most 0.32 ps below the flow there and abutment changes nothing
+# inside the block.
+set hold_margin 2.0                 ;# ps kept in hand at every hold end, at both corners
 set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 10.0]
-set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 12.0]
+set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 1.0]
 
 # FINISH
 # Each threshold voltage needs fillers of its own implant.

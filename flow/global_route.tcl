@@ -8,6 +8,8 @@ global_route -congestion_report_file $out_dir/8_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # Wires on their real layers read slower than the placement's estimate; the repaired nets are routed again.
+# Hold is left to the ECO round: on global routes the east half of the clock H reads up to 15 ps later at FF
+# than it does once routed and extracted, so hold repair here pads paths that meet hold in the end.
 time_with_tree -global_routing
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -15,7 +17,6 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt
 estimate_parasitics -global_routing
