@@ -81,6 +81,7 @@ set drain_channel 21.6
 set key_store_left 8.64
 set key_channel 12.96
 set mouth_depth 6.48
+set north_mouth_depth 1.62           ;# um of rows kept free at the top of the channel
 
 # POWER GRID
 # Width, pitch and offset from the core edge, with the gap between a VDD strap and the next VSS strap.

@@ -83,3 +83,13 @@ set mouth [odb::dbBlockage_create [ord::get_db_block] \
   [ord::microns_to_dbu $mouth_left] [ord::microns_to_dbu $mouth_bottom] \
   [ord::microns_to_dbu $mouth_right] [ord::microns_to_dbu $mouth_top]]
 $mouth setSoft
+
+# NORTH MOUTH
+# The write port's pins spread over both data SRAMs, so most of its wires leave the channel at the top and
+# turn along the macros' top edges. No cell is placed in the channel's top rows, which keeps the turns free;
+# with the port buffers in those rows the router did not converge there.
+# The end cells of the channel's rows, beside the macros' halos, stay outside it.
+set mouth_inset [expr {$macro_halo + 0.54}]
+set north_mouth [odb::dbBlockage_create [ord::get_db_block] \
+  [ord::microns_to_dbu [expr {$channel_left + $mouth_inset}]] [ord::microns_to_dbu [expr {$core_top - $north_mouth_depth}]] \
+  [ord::microns_to_dbu [expr {$channel_right - $mouth_inset}]] [ord::microns_to_dbu $core_top]]
