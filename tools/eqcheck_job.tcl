@@ -38,14 +38,26 @@ set lib_words [concat {*}[lmap lib $libs { list --lib $lib }]]
 exec $::env(SYNTH_TOOL) ref --top pzu {*}$lib_words {*}$parameters --remove-port scan_out \
   --findings $inputs/ref.found -o $inputs/ref.v {*}$::env(EQUIV_RTL) 2>@stderr
 
-# NETLIST COPY
-set header_end [string first ");" $text]
-set header [regsub -all {,\s*scan_out\M} [string range $text 0 $header_end-1] {}]
-set body [string range $text $header_end end]
-set body [regsub {\moutput\s+(\[[0-9]+:[0-9]+\])\s*scan_out\s*;} $body {wire \1 scan_out;}]
-set channel [open $inputs/pzu.v w]
-puts -nonewline $channel $header$body
-close $channel
+# NETLIST COPIES
+proc copy_without_scan_out {text file} {
+  set header_end [string first ");" $text]
+  set header [regsub -all {,\s*scan_out\M} [string range $text 0 $header_end-1] {}]
+  set body [string range $text $header_end end]
+  set body [regsub {\moutput\s+(\[[0-9]+:[0-9]+\])\s*scan_out\s*;} $body {wire \1 scan_out;}]
+  set channel [open $file w]
+  puts -nonewline $channel $header$body
+  close $channel
+}
+copy_without_scan_out $text $inputs/pzu.v
+
+# A netlist can stand as the golden design in place of the RTL (EQUIV_GOLDEN); the macros stay boxes.
+set golden in/ref.v
+if {[info exists ::env(EQUIV_GOLDEN)] && $::env(EQUIV_GOLDEN) ne ""} {
+  set channel [open $::env(EQUIV_GOLDEN)]
+  copy_without_scan_out [read $channel] $inputs/golden.v
+  close $channel
+  set golden in/golden.v
+}
 
 # Physical-only cells carry no logic.
 set ignored [lsort -unique [regexp -all -inline {\m(?:TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_\w+} $text]]
@@ -68,17 +80,24 @@ proc quoted {items} {
 }
 set job [open $folder/job.yaml w]
 puts $job "input_paths:"
-puts $job {  - ['in/ref.v', 'in/ref.v.boxes']}
+puts $job "  - \['$golden', 'in/ref.v.boxes'\]"
 puts $job {  - ['in/pzu.v', 'in/ref.v.boxes']}
 puts $job "verilog_design1_top: 'pzu'"
 puts $job "verilog_design2_top: 'pzu'"
 puts $job "liberty_files: [quoted $libs]"
 puts $job "mode: replace"
 puts $job "golden_x: free"
-puts $job "coarse_cells: true"
+puts $job "coarse_cells: [expr {$golden eq {in/ref.v} ? {true} : {false}}]"
 puts $job {clock: ['core_clk', 'axi_clk']}
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+# After the layout's polarity step some flops store the complement of their RTL value (build/flow/polarity.txt),
+# which eqcheck follows only for registers paired one to one, with plain clocks and clears.
+if {[info exists ::env(EQUIV_POLARITY)] && $::env(EQUIV_POLARITY) eq "either"} {
+  puts $job "registers: paired"
+  puts $job "controls: plain"
+  puts $job "polarity: either"
+}
 if {[llength $ignored]} {
   puts $job "ignored_cells: [quoted $ignored]"
 }

@@ -2,14 +2,16 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
-FLOW_NETLIST ?= build/synth/pzu.v
+FLOW_SYNTH ?= build/synth/pzu.v
+FLOW_NETLIST ?= $(FLOW_OUT)/mapped.v
 FLOW_SDC ?= constraints/pzu_flow.sdc
 FLOW_THREADS ?= 4
 
 FLOW_ROUTE_THREADS ?= 4
 
 LAYPNR ?= laypnr
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_SYNTH=$(abspath $(FLOW_SYNTH)) \
+  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath tools/pnr_hooks)
 laypnr_run = $(FLOW_ENV) FLOW_THREADS=$(1) $(LAYPNR) -threads $(1) -no_splash -exit -log $(FLOW_OUT)/$(2).log
 LAYPNR_RUN = $(call laypnr_run,$(FLOW_THREADS),$(basename $(notdir $@)))
@@ -17,9 +19,13 @@ LAYPNR_RUN = $(call laypnr_run,$(FLOW_THREADS),$(basename $(notdir $@)))
 FLOW_SETTINGS = flow/config.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/pzu_boundary.sdc
 
+# Flops read through an inverter on QN store the complement where the cell before D can take the inversion.
+$(FLOW_OUT)/mapped.v $(FLOW_OUT)/polarity.txt &: flow/polarity.tcl $(FLOW_SETTINGS) $(FLOW_SYNTH)
+	@mkdir -p $(FLOW_OUT)
+	$(call laypnr_run,$(FLOW_THREADS),0_polarity) flow/polarity.tcl
+
 $(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/short_rows.tcl flow/scan_swap.tcl \
                              $(FLOW_SETTINGS) $(FLOW_NETLIST)
-	@mkdir -p $(FLOW_OUT)
 	$(LAYPNR_RUN) flow/floorplan.tcl
 
 $(FLOW_OUT)/2_pdn.odb: flow/pdn.tcl $(FLOW_OUT)/1_floorplan.odb
@@ -34,7 +40,10 @@ $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/chains.txt &: flow/scan_stitch.tcl $(FLOW_OUT
 $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v &: flow/place.tcl tools/pnr_hooks/post_place.tcl $(FLOW_OUT)/4_scan.odb
 	$(LAYPNR_RUN) flow/place.tcl
 
-$(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/cts.def &: flow/cts.tcl $(FLOW_OUT)/5_place.odb
+# The tree stage also orders each chain by leaf clock driver (chains_final.txt, the listing of the routed design).
+$(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/cts.def $(FLOW_OUT)/chains_final.txt &: flow/cts.tcl flow/scan_order.tcl \
+                                                                        $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/chains.txt \
+                                                                        $(FLOW_OUT)/polarity.txt
 	$(LAYPNR_RUN) flow/cts.tcl
 
 $(FLOW_OUT)/7_repair.odb: flow/repair.tcl $(FLOW_OUT)/6_cts.odb $(FLOW_CONSTRAINTS)

@@ -29,7 +29,7 @@ SYNTH_RTL = $(RTL_FILES)
 EQUIV_RTL = $(RTL_FILES)
 export SYNTH_RTL EQUIV_RTL
 
-.PHONY: synth synth-sizing equiv equiv-placed
+.PHONY: synth synth-sizing equiv equiv-mapped equiv-placed
 
 $(SYNTH_LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib.gz
 	@mkdir -p $(@D)
@@ -71,9 +71,16 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_LIBS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
 
-# The last netlist of the layout, with its scan chains, against the same RTL. Layout keeps the register names,
-# so synthesis's stages guide the search there too: without them eqcheck found no relation between the
-# registers within 956 s once the AXI slave had gained its unreset core-reset register.
-equiv-placed: $(EQUIV_PLACED_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=build/eq/placed \
-	  EQUIV_STAGES=$(SYNTH_DIR)/stages
+# The netlist after the layout's polarity step, against synthesis's netlist, register by register with either
+# polarity allowed. make equiv proves synthesis's netlist against the RTL.
+equiv-mapped: build/flow/mapped.v $(SYNTH_NETLIST)
+	EQUIV_GOLDEN=$(SYNTH_NETLIST) $(MAKE) --no-print-directory equiv \
+	  EQUIV_NETLIST=build/flow/mapped.v EQUIV_DIR=build/eq/mapped
+
+# The last netlist of the layout, with its scan chains, against the netlist after the polarity step; with
+# make equiv-mapped and make equiv this closes the chain from the RTL. Against the RTL directly, with
+# synthesis's stages as hints, eqcheck found no relation between the registers within 1,000 s once some
+# flops stored the complement.
+equiv-placed: $(EQUIV_PLACED_NETLIST) build/flow/mapped.v
+	EQUIV_GOLDEN=build/flow/mapped.v $(MAKE) --no-print-directory equiv \
+	  EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=build/eq/placed
