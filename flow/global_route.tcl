@@ -15,6 +15,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+run_hook repair_options
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement

@@ -12,6 +12,7 @@ set_dont_touch [get_cells scan_enable_*]
 # REPAIR
 # Cells keep the threshold voltage of synthesis here, so the margin stays for the clock tree and the routes.
 estimate_parasitics -placement
+run_hook repair_options
 repair_design
 repair_timing -setup -skip_vt_swap
 

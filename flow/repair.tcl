@@ -7,6 +7,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # The tree's own cells are under dont_touch. Setup goes first, then hold at both corners with a small margin.
+run_hook repair_options
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
