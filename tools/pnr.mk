@@ -37,7 +37,8 @@ $(FLOW_OUT)/3_global.odb: flow/global.tcl $(FLOW_OUT)/2_pdn.odb $(FLOW_CONSTRAIN
 $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/chains.txt &: flow/scan_stitch.tcl $(FLOW_OUT)/3_global.odb
 	$(LAYPNR_RUN) flow/scan_stitch.tcl
 
-$(FLOW_OUT)/5_place.odb $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v &: flow/place.tcl tools/pnr_hooks/post_place.tcl $(FLOW_OUT)/4_scan.odb
+$(FLOW_OUT)/5_place.odb $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v &: flow/place.tcl tools/pnr_hooks/post_place.tcl \
+                                                                 tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/4_scan.odb
 	$(LAYPNR_RUN) flow/place.tcl
 
 # The tree stage also orders each chain by leaf clock driver (chains_final.txt, the listing of the routed design).
@@ -46,10 +47,10 @@ $(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/cts.def $(FLOW_OUT)/chains_final.txt &: flow/c
                                                                         $(FLOW_OUT)/polarity.txt
 	$(LAYPNR_RUN) flow/cts.tcl
 
-$(FLOW_OUT)/7_repair.odb: flow/repair.tcl $(FLOW_OUT)/6_cts.odb $(FLOW_CONSTRAINTS)
+$(FLOW_OUT)/7_repair.odb: flow/repair.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/6_cts.odb $(FLOW_CONSTRAINTS)
 	$(LAYPNR_RUN) flow/repair.tcl
 
-$(FLOW_OUT)/8_grt.odb: flow/global_route.tcl $(FLOW_OUT)/7_repair.odb
+$(FLOW_OUT)/8_grt.odb: flow/global_route.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/7_repair.odb
 	$(LAYPNR_RUN) flow/global_route.tcl
 
 # Detailed routing may take more threads than the other stages (FLOW_ROUTE_THREADS).
