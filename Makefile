@@ -58,7 +58,8 @@ own-checks: flow
 
 # The routed design's chains are those that the tree stage ordered.
 scan-shift-final: $(FLOW_OUT)/final.v $(FLOW_OUT)/chains_final.txt
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_CHAINS=$(FLOW_OUT)/chains_final.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_CHAINS=$(FLOW_OUT)/chains_final.txt \
+	  SCAN_POLARITY=$(FLOW_OUT)/polarity.txt
 
 signoff:
 	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)

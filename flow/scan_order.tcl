@@ -337,7 +337,7 @@ puts $listing "# chain position instance clock gate stored"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set position 0
   foreach inst [dict get $ordered $chain] {
-    set stored [expr {[dict exists $complemented [$inst getName]] ? "complement" : "true"}]
+    set stored [expr {[dict exists $complemented [string map {\\ {}} [$inst getName]]] ? "complement" : "true"}]
     puts $listing "$chain $position [$inst getName] [dict get $chain_clocks $chain] [lindex [dict get $flop_tree $inst] end] $stored"
     incr position
   }

@@ -20,6 +20,7 @@ CORNER_PINS = {"core_clk", "axi_clk", "core_rst_n", "axi_rst_n"}
 CORNER_REACH_UM = 20.0
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 0.01
+AXI_CLK_CHAIN = 1
 TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 
@@ -333,6 +334,10 @@ def main():
     mixed = [i for i, members in chains.items() if len({m[2] for m in members}) != 1]
     report.figure("scan_chains", len(chains), len(chains) == count, f"target {count}")
     report.figure("chains_with_mixed_clocks", len(mixed), not mixed)
+    # Chains are numbered by place, so the axi_clk chain is held to the scan pair that the integration notes give.
+    axi_chains = sorted(i for i, members in chains.items() if {m[2] for m in members} == {"axi_clk"})
+    report.figure("axi_clk_chain", ",".join(str(i) for i in axi_chains) or "none", axi_chains == [AXI_CLK_CHAIN],
+                  f"scan pair {AXI_CLK_CHAIN}")
 
     nets = layout["nets"]
     pin_of = {}

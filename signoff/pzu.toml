@@ -165,6 +165,14 @@ needs = ["build/flow/final.v", "build/flow/chains_final.txt"]
 release = true
 
 [[fault]]
+name = "scan_flipped_polarity"
+build = "python3 tests/cases/faults/flip_stored_polarity.py build/flow/chains_final.txt"
+command = "make -o build/flow/final.v -o build/flow/chains_final.txt -o build/flow/polarity.txt scan-shift SCAN_NETLIST=build/flow/final.v SCAN_CHAINS=build/flow/chains_final.txt SCAN_POLARITY=build/flow/polarity.txt"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/final.v", "build/flow/chains_final.txt", "build/flow/polarity.txt"]
+release = true
+
+[[fault]]
 name = "arc_shifted_clock_to_output"
 build = "python3 tests/cases/faults/shift_liberty_arc.py build/views/pzu_SS.lib kie_valid rising_edge 25"
 command = "make arc-recheck RECHECK_CORNER=SS"

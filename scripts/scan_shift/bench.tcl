@@ -1,4 +1,4 @@
-lassign $argv netlist_file chains_file models_file out_dir
+lassign $argv netlist_file chains_file models_file out_dir polarity_file
 set failures {}
 
 # NETLIST
@@ -55,12 +55,14 @@ foreach master [lsort [dict keys $full_masters]] {
 set channel [open $chains_file]
 set chains [dict create]
 set on_chain [dict create]
+set stored_as [dict create]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
-  lassign $line chain position inst
+  lassign $line chain position inst clock gate stored
   set inst [string map {\\ {}} $inst]
+  dict set stored_as $inst $stored
   if {![string is integer -strict $chain] || ![string is integer -strict $position]} {
     lappend failures "bad line in $chains_file: $line"
     continue
@@ -72,6 +74,26 @@ foreach line [split [read $channel] \n] {
   dict set chains $chain $position $inst
 }
 close $channel
+
+# STORED POLARITY
+# With the polarity step's listing given, each chain entry must say what its flop stores, as that listing does.
+if {$polarity_file ne ""} {
+  set complemented [dict create]
+  set channel [open $polarity_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    dict set complemented [string map {\\ {}} [lindex $line 0]] 1
+  }
+  close $channel
+  dict for {inst stored} $stored_as {
+    set expected [expr {[dict exists $complemented $inst] ? "complement" : "true"}]
+    if {$stored ne $expected} {
+      lappend failures "$inst is listed as storing '$stored', the polarity step says '$expected'"
+    }
+  }
+}
 
 set lengths {}
 set flop_total 0
