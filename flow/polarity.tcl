@@ -100,20 +100,51 @@ proc complement_master {master} {
 }
 
 # TURN
+# Where QN also feeds other cells directly, only a flop whose D comes from an inverter is turned: the
+# inverter before D goes, and the loads of QN and of its inverter change places, so one cell is saved.
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set listing [open $out_dir/polarity.txt w]
 puts $listing "# instance stored how"
 set turned 0
 set removed 0
 set inverters_before 0
+set shared_turned 0
 foreach flop [$block getInsts] {
   if {![regexp {^(DFFHQN|SDFH)x} [[$flop getMaster] getName]]} {
     continue
   }
   set output [[$flop findITerm QN] getNet]
-  set inverter_pin [single_load $output]
-  if {$inverter_pin eq "" || ![string match INVx* [[[$inverter_pin getInst] getMaster] getName]]} {
+  if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
     continue
   }
+  set inverter_pins {}
+  set direct_pins {}
+  foreach load [loads_of $output] {
+    if {[string match INVx* [[[$load getInst] getMaster] getName]]} {
+      lappend inverter_pins $load
+    } else {
+      lappend direct_pins $load
+    }
+  }
+  if {[llength $inverter_pins] != 1} {
+    continue
+  }
+  set inverter [[lindex $inverter_pins 0] getInst]
+  set inverted [[$inverter findITerm Y] getNet]
+  set shared [expr {[llength $direct_pins] > 0}]
+  if {$shared && [llength [$inverted getBTerms]] > 0} {
+    continue
+  }
+
   set data_pin [$flop findITerm D]
   set data [$data_pin getNet]
   if {[single_load $data] eq ""} {
@@ -125,15 +156,23 @@ foreach flop [$block getInsts] {
   }
   set gate [$driver getInst]
   set gate_master [$gate getMaster]
+  if {$gate eq $inverter} {
+    continue
+  }
+  set gate_is_inverter [string match INVx* [$gate_master getName]]
+  if {$shared && !$gate_is_inverter} {
+    continue
+  }
 
   # D side: an inverter goes, any other cell becomes its complement.
-  if {[string match INVx* [$gate_master getName]]} {
+  if {$gate_is_inverter} {
     set source [[$gate findITerm A] getNet]
     $data_pin disconnect
     $data_pin connect $source
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $data
     incr removed
+    incr inverters_before
     set how "D inverter removed"
   } else {
     set new_master [complement_master $gate_master]
@@ -144,21 +183,31 @@ foreach flop [$block getInsts] {
     set how "[$gate_master getName] to [$new_master getName]"
   }
 
-  # Q side: QN takes over the inverter's net.
-  set inverter [$inverter_pin getInst]
-  set inverted [[$inverter findITerm Y] getNet]
-  [$flop findITerm QN] disconnect
-  odb::dbInst_destroy $inverter
-  odb::dbNet_destroy $output
-  [$flop findITerm QN] connect $inverted
-  incr removed
-  incr turned
-  if {[string match D* $how]} {
-    incr inverters_before
+  if {$shared} {
+    # Q side: the inverter stays, and its loads and those of QN trade nets.
+    set inverted_pins [loads_of $inverted]
+    foreach load $direct_pins {
+      $load disconnect
+      $load connect $inverted
+    }
+    foreach load $inverted_pins {
+      $load disconnect
+      $load connect $output
+    }
+    incr shared_turned
+    append how ", loads of QN and its inverter exchanged"
+  } else {
+    # Q side: QN takes over the inverter's net.
+    [$flop findITerm QN] disconnect
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $output
+    [$flop findITerm QN] connect $inverted
+    incr removed
   }
+  incr turned
   puts $listing "[$flop getName] complement [string map {{ } _} $how]"
 }
 close $listing
-puts "Flop polarity: $turned flops store the complement, $removed cells removed ($inverters_before of them before D)"
+puts "Flop polarity: $turned flops store the complement ($shared_turned with shared QN), $removed cells removed ($inverters_before of them before D)"
 
 write_verilog $netlist_file

@@ -58,12 +58,24 @@ reason = "the clock gate of the installed vector opens only in reset or for a wo
 # POLARITY
 # These registers store the complement of the RTL's value: the layout's first step takes the inverter from
 # their QN into the cell before D (flow/polarity.tcl, listed in build/flow/polarity.txt). The rtl check pairs
-# registers by value, so what they feed rests on its random runs; the project's own equivalence job proves
-# the netlist against the RTL with each register paired, either polarity allowed (make equiv-mapped).
+# registers by value, so what they feed rests on its random runs. The project's own equivalence jobs prove
+# synthesis's netlist equal to the RTL (make equiv) and this netlist equal to synthesis's (make equiv-mapped).
 
 [[retimed]]
 registers = [
+  "g_engine[0].u_engine.u_hash.acc_q",
+  "g_engine[0].u_engine.u_hash.key_q",
+  "g_engine[0].u_engine.u_key_expand.round_key",
+  "g_engine[0].u_engine.u_round.substituted_q",
+  "g_engine[1].u_engine.u_hash.acc_q",
   "g_engine[1].u_engine.u_hash.digit",
+  "g_engine[1].u_engine.u_hash.key_q",
+  "g_engine[1].u_engine.u_key_expand.round_key",
+  "g_engine[1].u_engine.u_round.substituted_q",
+  "g_engine[2].u_engine.u_hash.acc_q",
+  "g_engine[2].u_engine.u_hash.key_q",
+  "g_engine[2].u_engine.u_key_expand.round_key",
+  "g_engine[2].u_engine.u_round.substituted_q",
   "u_ctrl.u_axi.rresp_error",
   "u_drain.capture_line",
   "u_drain.wr_data",
@@ -74,6 +86,9 @@ registers = [
   "u_key_chain.kre_valid",
   "u_key_chain.middle_install_data",
   "u_key_chain.middle_install_pending",
+  "u_key_chain.middle_install_valid",
+  "u_key_chain.middle_install_word",
+  "u_key_pending.pending_key_id",
   "u_page_table.lk_resp_hit",
   "u_page_table.lk_resp_valid",
   "u_page_table.lookup_force_1",
