@@ -137,11 +137,11 @@ set clock_max_slew 60                 ;# ps at SS, at register clock pins
 set setup_margin 0.0
 # Hold margins as measured on release 1.0's layout (run 038). Before routing, 2 ps covers the routed hold
 # slack falling below the placement estimate (5th percentile 1.1 ps); the ECO round on the routed design
-# keeps 1 ps, since sign-off reads hold at most 0.32 ps below the flow there and abutment changes nothing
-# inside the block.
+# keeps 1.5 ps, since sign-off reads hold at most 1.01 ps below the flow at any register and abutment
+# changes nothing inside the block.
 set hold_margin 2.0                 ;# ps kept in hand at every hold end, at both corners
 set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 10.0]
-set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 1.0]
+set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 1.5]
 
 # FINISH
 # Each threshold voltage needs fillers of its own implant.

@@ -21,7 +21,9 @@ foreach corner $repair_corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap
-repair_timing -hold -hold_margin $eco_hold_margin
+set hold_options {}
+run_hook hold_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -53,11 +53,14 @@ Margins
 
 .. code-block:: text
 
-   setting                   1.0     1.1     resting on
-   before routing            5 ps    2 ps    5th percentile of routed - placement estimate (1.10 ps)
-   hold repair on groutes    5 ps    none    clock H read up to 15 ps late at FF on global routes
-   ECO round                 12 ps   1 ps    sign-off at most 0.32 ps below the flow; abutment 0.00 ps
+   setting                   1.0     1.1      resting on
+   before routing            5 ps    2 ps     5th percentile of routed - placement estimate (1.10 ps)
+   hold repair on groutes    5 ps    none     clock H read 12.5 and 13.4 ps late at FF on global routes
+   ECO round                 12 ps   1.5 ps   sign-off at most 1.01 ps below the flow at any register
+                                              end (0.32 ps under 20 ps of slack); abutment 0.00 ps
 
 The tail below the 5th percentile (3 endpoints beyond 5 ps) is left to the ECO round, which times the
-routed extraction. The 8 ps hold uncertainty stays. What these margins give on the 1.1 layout is in
+routed extraction. The router's hold repair also pads ends that meet the margin narrowly, which no
+margin setting controls: on the first 1.1 layout with a 1 ps margin the ECO round found no end below it
+(worst +4.7 ps) and still added 147 hold buffers. The 8 ps hold uncertainty stays. What these margins give on the 1.1 layout is in
 that release's run record. Not done here: no flow or sign-off run with the new margins.
