@@ -124,8 +124,8 @@ set leaf_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_AS
 set sram_gate_cell ICGx4_ASAP7_75t_L        ;# one a macro, straight off its tap
 set sram_gate_offset {2.0 3.0}            ;# um from the clock pin, away from the macro and down
 set gate_cell ICGx4_ASAP7_75t_L
-set gate_loads 32                   ;# registers a gate copy drives directly
-set gate_span 32.0                  ;# um, width plus height of their cluster
+set gate_loads 64                   ;# registers a gate copy drives directly
+set gate_span 48.0                  ;# um, width plus height of their cluster
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set balance_step 27.0               ;# ps, one delay buffer at SS
 set balance_fine 6.0                ;# ps left to a weaker tap cell

@@ -8,7 +8,7 @@ global_route -congestion_report_file $out_dir/8_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # Wires on their real layers read slower than the placement's estimate; the repaired nets are routed again.
-# Hold is left to the ECO round: on global routes the east half of the clock H reads up to 15 ps later at FF
+# Hold is left to the ECO round: on global routes the east half of the clock H reads 12.5 to 13.4 ps later at FF
 # than it does once routed and extracted, so hold repair here pads paths that meet hold in the end.
 time_with_tree -global_routing
 estimate_parasitics -global_routing
@@ -18,6 +18,7 @@ global_route -start_incremental
 run_hook repair_options
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+source [file join [file dirname [info script]] inverter_pairs.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt
 estimate_parasitics -global_routing

@@ -10,7 +10,12 @@ estimate_parasitics -placement
 run_hook repair_options
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] inverter_pairs.tcl]
+set hold_options {}
+run_hook hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+source [file join [file dirname [info script]] hold_strings.tcl]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # LEGALIZATION
 detailed_placement

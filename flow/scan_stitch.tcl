@@ -181,9 +181,9 @@ close $listing
 # SCAN ENABLE TREE
 # One buffer for every few flops of a chain, one more above each chain's buffers; the port drives the chain buffers.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set trunk_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set leaf_loads 24
+set leaf_loads 48
 set buffers 0
 
 proc add_buffer {master input_net name x y} {
