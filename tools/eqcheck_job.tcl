@@ -91,13 +91,6 @@ puts $job "coarse_cells: [expr {$golden eq {in/ref.v} ? {true} : {false}}]"
 puts $job {clock: ['core_clk', 'axi_clk']}
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
-# After the layout's polarity step some flops store the complement of their RTL value (build/flow/polarity.txt),
-# which eqcheck follows only for registers paired one to one, with plain clocks and clears.
-if {[info exists ::env(EQUIV_POLARITY)] && $::env(EQUIV_POLARITY) eq "either"} {
-  puts $job "registers: paired"
-  puts $job "controls: plain"
-  puts $job "polarity: either"
-}
 if {[llength $ignored]} {
   puts $job "ignored_cells: [quoted $ignored]"
 }

@@ -47,10 +47,11 @@ $(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/cts.def $(FLOW_OUT)/chains_final.txt &: flow/c
                                                                         $(FLOW_OUT)/polarity.txt
 	$(LAYPNR_RUN) flow/cts.tcl
 
-$(FLOW_OUT)/7_repair.odb: flow/repair.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/6_cts.odb $(FLOW_CONSTRAINTS)
+$(FLOW_OUT)/7_repair.odb: flow/repair.tcl flow/inverter_pairs.tcl flow/hold_strings.tcl tools/pnr_hooks/repair_options.tcl tools/pnr_hooks/hold_options.tcl \
+                          $(FLOW_OUT)/6_cts.odb $(FLOW_CONSTRAINTS)
 	$(LAYPNR_RUN) flow/repair.tcl
 
-$(FLOW_OUT)/8_grt.odb: flow/global_route.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/7_repair.odb
+$(FLOW_OUT)/8_grt.odb: flow/global_route.tcl flow/inverter_pairs.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/7_repair.odb
 	$(LAYPNR_RUN) flow/global_route.tcl
 
 # Detailed routing may take more threads than the other stages (FLOW_ROUTE_THREADS).
@@ -65,7 +66,7 @@ $(FLOW_OUT)/%.spef: flow/parasitics.tcl flow/config.tcl $(FLOW_OUT)/%.def
 	  -log $(FLOW_OUT)/parasitics_$*.log flow/parasitics.tcl > /dev/null
 
 # ECO round on the routed database, timed from the extracted parasitics at SS and FF.
-$(FLOW_OUT)/10_eco.odb: flow/eco.tcl $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.spef $(FLOW_CONSTRAINTS)
+$(FLOW_OUT)/10_eco.odb: flow/eco.tcl tools/pnr_hooks/hold_options.tcl $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.spef $(FLOW_CONSTRAINTS)
 	$(call laypnr_run,$(FLOW_ROUTE_THREADS),10_eco) flow/eco.tcl
 
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: flow/final.tcl $(FLOW_OUT)/10_eco.odb

@@ -21,6 +21,7 @@ SCAN_DB ?= $(SCAN_FLOW_DIR)/5_place.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/placed.v
 SCAN_CHAINS ?= $(SCAN_FLOW_DIR)/chains.txt
 SCAN_SEED ?= 1
+SCAN_POLARITY ?=
 
 SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(SCAN_LIB_DIR)/asap7sc7p5t_, \
@@ -46,7 +47,7 @@ $(SCAN_DIR)/cells.v: scripts/scan_shift/cell_models.tcl
 
 $(SCAN_DIR)/chains.svh $(SCAN_DIR)/physical_cells.v &: scripts/scan_shift/bench.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) \
                                                        $(SCAN_DIR)/cells.v scan-refresh
-	@tclsh $< $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v $(SCAN_DIR) > /dev/null
+	@tclsh $< $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v $(SCAN_DIR) $(SCAN_POLARITY) > /dev/null
 
 scan-shift: $(SCAN_DIR)/chains.svh $(SCAN_DIR)/physical_cells.v tests/scan/scan_shift_tb.sv
 	@$(SIM_RUN) --top scan_shift_tb -nospecify -I $(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical_cells.v \

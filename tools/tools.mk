@@ -71,8 +71,10 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_LIBS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
 
-# The netlist after the layout's polarity step, against synthesis's netlist, register by register with either
-# polarity allowed. make equiv proves synthesis's netlist against the RTL.
+# The netlist after the layout's polarity step, against synthesis's netlist, with registers free (eqcheck's
+# one-to-one pairing with either polarity gave no answer here, even for synthesis's netlist against the RTL:
+# INCONCLUSIVE, unmatched registers).
+# make equiv proves synthesis's netlist against the RTL.
 equiv-mapped: build/flow/mapped.v $(SYNTH_NETLIST)
 	EQUIV_GOLDEN=$(SYNTH_NETLIST) $(MAKE) --no-print-directory equiv \
 	  EQUIV_NETLIST=build/flow/mapped.v EQUIV_DIR=build/eq/mapped
