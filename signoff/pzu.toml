@@ -6,6 +6,18 @@ synth = "build/flow/mapped.v"      # synthesis's netlist after the flops' polari
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# TARGETS OF RELEASE 1.1
+# The workload's power at TT as sign-off measures it (72.17 mW at release 1.0), and the standard-cell area
+# (8,445.95 um2 at 1.0). Placed cells (at most 52,000) are the project's own count, make cell-report.
+
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8100
+
 # MODES
 
 [[mode]]
