@@ -124,7 +124,7 @@ set leaf_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_AS
 set sram_gate_cell ICGx4_ASAP7_75t_L        ;# one a macro, straight off its tap
 set sram_gate_offset {2.0 3.0}            ;# um from the clock pin, away from the macro and down
 set gate_cell ICGx4_ASAP7_75t_L
-set gate_loads 64                   ;# registers a gate copy drives directly
+set gate_loads 36                   ;# registers a gate copy drives directly; 40 and 64 broke the 60 ps clock slew at TT
 set gate_span 48.0                  ;# um, width plus height of their cluster
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set balance_step 27.0               ;# ps, one delay buffer at SS

@@ -7,9 +7,10 @@ run_hook trunk_layers
 global_route -congestion_report_file $out_dir/8_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Wires on their real layers read slower than the placement's estimate; the repaired nets are routed again.
-# Hold is left to the ECO round: on global routes the east half of the clock H reads 12.5 to 13.4 ps later at FF
-# than it does once routed and extracted, so hold repair here pads paths that meet hold in the end.
+# Slew, capacitance and fanout only; the repaired nets are routed again. Setup and hold are left to the ECO
+# round, which times the routed extraction. On global routes the east half of the clock H reads 12.5 to
+# 13.4 ps later at FF than once routed (run 038), and after its setup repair the worst setup read 28 to 42 ps
+# below the routed figure in five layouts of run 039, where that repair had bought up to 516 buffers.
 time_with_tree -global_routing
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -17,8 +18,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 run_hook repair_options
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 source [file join [file dirname [info script]] inverter_pairs.tcl]
+source [file join [file dirname [info script]] hold_strings.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt
 estimate_parasitics -global_routing

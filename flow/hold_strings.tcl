@@ -1,9 +1,11 @@
-# Hold repair strings buffers one after another. Each pair of hold buffers in a row, where the first drives
-# only the second, becomes one HB3 delay cell of the same threshold voltage: about the delay of the two
-# BUFx2 at SS and 3 ps less at FF, in one cell and 60% of their area. Hold repair runs again after it.
+# Hold repair strings buffers one after another, also behind an input's port buffer. Each pair of such
+# buffers (BUFx2 or BUFx4) in a row, where the first drives only the second, becomes one HB3 delay cell of
+# the slower threshold voltage of the two, in one cell and at most 60% of their area. HB3 is slower than
+# two BUFx2 at every corner, so no end loses hold; the setup it costs at SS is repaired on the global
+# routes. The cell keeps the first one's place and name, so a port keeps a buffer of its own.
 set merged_holds 0
 foreach second [[ord::get_db_block] getInsts] {
-  if {![string match hold* [$second getName]] || ![regexp {^BUFx2_ASAP7_75t_(\w+)$} [[$second getMaster] getName] -> vt]} {
+  if {![regexp {^(hold|input)[0-9]} [$second getName]] || ![regexp {^BUFx[24]_ASAP7_75t_(\w+)$} [[$second getMaster] getName] -> second_vt]} {
     continue
   }
   set between [[$second findITerm A] getNet]
@@ -19,9 +21,17 @@ foreach second [[ord::get_db_block] getInsts] {
       incr loads
     }
   }
-  if {$first eq "" || $loads != 1 || ![string match hold* [$first getName]]
-      || [[$first getMaster] getName] ne [[$second getMaster] getName]} {
+  if {$first eq "" || $loads != 1 || ![regexp {^(hold|input)[0-9]} [$first getName]]
+      || ![regexp {^BUFx[24]_ASAP7_75t_(\w+)$} [[$first getMaster] getName] -> first_vt]
+      || [$first isDoNotTouch] || [$second isDoNotTouch]} {
     continue
+  }
+  set vt SL
+  foreach slower {R L} {
+    if {$slower in [list $first_vt $second_vt]} {
+      set vt $slower
+      break
+    }
   }
   set out [[$second findITerm Y] getNet]
   $first swapMaster [[ord::get_db] findMaster HB3xp67_ASAP7_75t_$vt]

@@ -15,7 +15,6 @@ set hold_options {}
 run_hook hold_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 source [file join [file dirname [info script]] hold_strings.tcl]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # LEGALIZATION
 detailed_placement

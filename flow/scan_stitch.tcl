@@ -121,14 +121,27 @@ proc drop_drivers {net} {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       $iterm disconnect
-      set connected 0
+      # A cell with no output left goes, and so does whatever drove only it (the tie behind a tied scan_out).
+      set outputs 0
+      set inputs {}
       foreach other [$inst getITerms] {
-        if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
-          incr connected
+        if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$other isOutputSignal]} {
+          incr outputs
+        } else {
+          lappend inputs [$other getNet]
         }
       }
-      if {$connected == 0} {
+      if {$outputs == 0} {
         odb::dbInst_destroy $inst
+        foreach input $inputs {
+          if {[llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+            drop_drivers $input
+            odb::dbNet_destroy $input
+          }
+        }
       }
     }
   }
