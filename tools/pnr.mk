@@ -51,7 +51,7 @@ $(FLOW_OUT)/7_repair.odb: flow/repair.tcl flow/inverter_pairs.tcl flow/hold_stri
                           $(FLOW_OUT)/6_cts.odb $(FLOW_CONSTRAINTS)
 	$(LAYPNR_RUN) flow/repair.tcl
 
-$(FLOW_OUT)/8_grt.odb: flow/global_route.tcl flow/inverter_pairs.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/7_repair.odb
+$(FLOW_OUT)/8_grt.odb: flow/global_route.tcl flow/inverter_pairs.tcl flow/hold_strings.tcl tools/pnr_hooks/repair_options.tcl $(FLOW_OUT)/7_repair.odb
 	$(LAYPNR_RUN) flow/global_route.tcl
 
 # Detailed routing may take more threads than the other stages (FLOW_ROUTE_THREADS).
