@@ -1,9 +1,9 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then read by a reviewer who had no part in them and was given the requirements, the plan and the changes. R18 to R22 are that review's findings.
 
-The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
+The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of run 040 (commit 734f648, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
 Findings
 --------
@@ -97,6 +97,37 @@ Findings
      - medium
      - A register in the AXI slave samples at each AXI edge whether the core domain will be in reset in the first core cycle of the coming AXI cycle, and holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low in that AXI cycle. They are low from the AXI cycle after the one that contains s through the one that contains t+1. SLVERR remains only for an access taken before that and reaching the register file during the reset. A write with one half taken before the reset takes the other half after it and is performed then.
      - +test=reset_access presents a STATUS read, a CTRL write and a split CTRL write in each cycle of a minimum-length core reset, at both alignments of s with the AXI cycle, and checks that no handshake falls inside the reset and that the access in the first AXI cycle after it is taken and answered OKAY. +test=regs checks the readies over twelve core resets. Both pass (run 035); they failed on copies with the readies ungated and released one AXI cycle late.
+
+   * - R17
+     - Workload at TT on release 1.0 (run 035): the nine SRAM clock pins take 27.3 of 72.2 mW, 1.345 pJ an edge in every cycle, while ``ce_in`` is active in 0.1% of cycles on the key store and 9.9% on the line buffer. The requirements ask for clock gating throughout, and these pins were the largest load left ungated.
+     - medium
+     - A clock gate in each SRAM wrapper, enabled by that macro's ``ce``. An edge with ``ce`` low does nothing, so every port behaves as before. The test enable is tied low: no chain runs through a macro, so shift needs no edge there, and the macros see in shift the same accesses as before, with fewer edges. Each gate hangs straight off its region's clock tap, in place of release 1.0's buffer, so the macro stays one stage ahead of its registers.
+     - The locked bench on the RTL and on both netlists, equivalence, the enable's setup at SS, the clock check of the gated SRAM pins with the flops, and the workload's power, all in run 040.
+   * - R18
+     - The chain listing of the routed design marked 687 of the 695 flops that store the complement as storing their true value (``u_drain.wr_data[0]`` among them), because the listing compared escaped and plain names. No check read the column, so a pattern generator would have read those flops inverted.
+     - high
+     - Names are compared without escapes. The scan shift check now reads the stored column against the polarity step's listing and fails on any disagreement.
+     - ``make scan-shift-final`` in run 040; the planted fault ``scan_flipped_polarity`` (one entry flipped) in run 041.
+   * - R19
+     - Chains are numbered by where their flops sit, west to east. On an intermediate layout of release 1.1 the 68-flop ``axi_clk`` chain moved from ``scan_in[1]`` to ``scan_in[0]``, unlike release 1.0 and its integration notes, and no check saw it.
+     - medium
+     - The floorplan and scan check holds the ``axi_clk`` chain on scan pair 1, as the integration notes give. It failed on that intermediate layout. The released layout has the chain on pair 1 again.
+     - ``make floorplan-check`` in CI and in run 040.
+   * - R20
+     - The polarity step took a flop whose QN inverter drives its own D as a flop whose D comes from an inverter, removed that inverter and then used it again, and the stage stopped (seen on a small netlist of that form). The design has no such flop, since it would hold a constant.
+     - low
+     - Such a flop is passed over.
+     - None in the design; the step turns 986 flops and its netlist is proved equal to synthesis's (``make equiv-mapped``, run 040).
+   * - R21
+     - The ECO round's hold margin of 1 ps lay under the largest flow-to-sign-off hold difference that run 038 measured over all register ends (1.01 ps), so a repaired end could read -0.01 ps at sign-off. The records also quoted the late clock H on global routes as up to 15 ps where the figures are 12.5 and 13.4 ps.
+     - low
+     - The ECO round keeps 1.5 ps, and run 038 gives the measured figures.
+     - Sign-off hold at FF, both modes, run 040.
+   * - R22
+     - The interface specification and the README still said that each chain output reaches its pin through an inverter that restores the scan flop's polarity, which is no longer true for ``kie_valid``, ``kre_valid``, ``kre_busy`` and ``kre_key_id``. The equivalence comments named a paired proof that no target runs.
+     - low
+     - The documents and comments say what is built and run.
+     - None needed.
 
 Protocol model checking
 -----------------------
@@ -195,3 +226,5 @@ Three changes to the reviewed plan were made while the RTL was written.
 - Three engines instead of two. Trial synthesis gave 23,195, 36,035 and 49,566 cells at one, two and three engines, and three lands nearest the planned 52,000 placed cells. The block then writes a line every 20 cycles. +test=workload measures 20.00 cycles a line, and run 025 routed the three-engine layout. The rotation of R13 came with this change.
 - A registered copy of the page table's 16 valid bits and key IDs answers retire queries and the INSTALL_PENDING check, in place of 128 pending counters and a 128-bit pending vector. It gives the same answer, is exact for duplicate pages, has no count to overflow, and takes 136 flops instead of about 770. Its 16-way compare starts from registers beside the chain's middle stage, where a 128-way select would take about 690 ps. +test=chain covers a query in the cycle of a request and a full table of 16 keys, each met by a query and an install, and every retire query in the keys, stalls, core_reset and axi_reset runs is checked. The pipeline model describes the copy cycle by cycle and passes.
 - The hash reads c0 to c7 from the engine's held low and high output registers instead of copying them into its tail, which saves 256 flops an engine. The engine waits, freezing its round datapath, until those registers may change. The engine's unit test (64 random lines with a key change on every line under random back-pressure) and +test=keys and +test=stalls check every MAC. The line buffer grants writes within a few cycles, so the waits never hold the engine in any run, and their freeze branch is excluded from coverage.
+
+Release 1.1 changed the RTL once after freeze: a clock gate in front of each SRAM, for the power case of R17. Its reason is the power report of release 1.0 (run 037), and the implementation note gives its figures.

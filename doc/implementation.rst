@@ -3,8 +3,11 @@ Implementation
 
 Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines
 (``NUM_ENGINES`` = 3), and the chip abuts 32 instances east to west along the cache slices. The layout
-of record is run 035: ``make signoff`` from a clean checkout, from synthesis of the RTL to GDS through
-an ECO stage, then the sign-off command and the project's own checks. Every timing, clock and IR
+of record is release 1.1, run 040: ``make signoff`` from a clean checkout, from synthesis of the RTL to
+GDS through an ECO stage, then the sign-off command and the project's own checks. Release 1.1 kept
+release 1.0's function, outline, pins, clocks and constraints, and took the workload's power from
+72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to 51,568 (Power and
+area, below). Every timing, clock and IR
 figure in this note rests on the abstract, typical-only SRAM models and is an estimate. Areas, counts
 and router markers are not.
 
@@ -16,8 +19,8 @@ Floorplan
 
 The die is 240.948 x 96.390 um (2.5:1, long axis east-west), with a 1.08 um margin around a
 238.788 x 94.230 um core. The outline was fixed at RTL freeze and is a setting of the flow, so a later
-netlist keeps it and its pins. The synthesized netlist has 6,812.2 um2 of cells and 5,093.5 um2 of
-macros, a utilization of 52.91% against the 53% target (floorplan check, run 035). Global placement
+netlist keeps it and its pins. The netlist after synthesis and the polarity step has 6,740.5 um2 of cells
+and 5,093.5 um2 of macros, a utilization of 52.59% against the 53% target (floorplan check, run 040). Global placement
 aims at a density of 0.52.
 
 =======================  ===================  ===========  ========  =========================
@@ -37,6 +40,9 @@ key store words 3 and 4  2 x fakeram7_128x64  R0           39.360    73.680, 51.
 - The key store stands in two columns in the west third, with pin edges facing a 12.96 um channel.
 - Macros are never rotated. Each has a 1.08 um halo, and a soft placement blockage 6.48 um deep
   under the MAC SRAMs keeps room for the engines' write data at the channel's mouth (runs 006 to 011).
+- No cell is placed in the top 1.62 um of the drain channel. The write port's pins spread over both
+  data SRAMs, so most of its wires leave the channel there and turn along the macros' top edges, and
+  with the port buffers in those rows the router did not converge (run 039).
 
 =====  ===========================  =====  ====  =====================================
 edge   ports                        layer  pins  position (um)
@@ -76,8 +82,8 @@ instances continue and the chip grid joins. The M9 pitch is exactly a twelfth of
 vertical straps keep one pitch across the array. The 6 um MAC SRAMs get M6 straps of their own,
 because a single core M6 strap of one net crossed them and carried their whole current (run 027).
 
-Static IR drop, from ideal supplies on the M9 pins at the specification's SRAM powers, is 1.57% on VDD
-and 1.74% on VSS (sign-off, run 035).
+Static IR drop, from ideal supplies on the M9 pins at the specification's SRAM powers, is 0.58% on VDD
+and 0.57% on VSS (sign-off, run 040).
 
 Clocks
 ------
@@ -89,42 +95,75 @@ region of a 4 x 2 grid. The trunk and H route on M6 and M7 under a non-default r
 spacing only, because the kit's M6 and M7 width table (0.032, 0.16, 0.288 um and up) has no double
 width and the router writes such a wire at least width without the rule (run 021).
 
-- Every clock gate is copied until each copy drives at most 24 registers within 24 um (width plus
+- Every clock gate is copied until each copy drives at most 36 registers within 48 um (width plus
   height). The copies stand where leaf buffers would, so gated and free registers sit at one depth
-  (70 gates and 764 copies in run 034). The tree builder then grows a leaf tree under each tap.
-- Each SRAM clock pin hangs on its region's tap through one BUFx6f, a stage ahead of the registers
-  around it, because the macros' inputs need about 50 ps of hold.
+  (394 gates and copies in run 040, against 834 with 24 registers within 24 um at release 1.0). The
+  tree builder then grows a leaf tree under each tap. Copies of 64 registers put 3,237 register clock
+  pins over sign-off's 60 ps slew limit at TT, and of 40 registers 18 (run 039).
+- Each SRAM clock passes a clock gate (ICGx4) that opens only in a cycle that accesses the macro. The
+  gate hangs straight off its region's tap, 2 um beside and 3 um below the macro's clock pin, so the
+  macro is clocked a stage ahead of the registers around it, because its inputs need about 50 ps of
+  hold. The gate's test enable is tied low: no chain runs through a macro, so shift needs no edge
+  there. The enable's worst setup at SS is +70.6 ps, on the MAC SRAMs, and +346 ps or more on the key store (run 040).
 - A tap whose registers see the clock early gets a BUFx4 ahead of it or a weaker cell, until every
   tap lies within a few ps of the latest.
 - ``axi_clk`` runs through its own chain of trunk cells (five trunk cells and six delay cells in run 034) to one tap by the AXI
   registers, which delays it to the insertion of ``core_clk``, since the two clocks exchange
   single-cycle paths.
 
-=======  ==============  ============  ===============  ==============
-corner   core_clk        core_clk      axi_clk          exchange
-         insertion (ps)  skew (ps)     insertion (ps)   skew (ps)
-=======  ==============  ============  ===============  ==============
-SS       327.7           42.7          313.0            13.2
-TT       252.0           35.9          232.3            4.6
-FF       208.8           31.6          185.4            4.9
-=======  ==============  ============  ===============  ==============
+=======  ==============  ==========  ===============  ==========  ==============  ==============
+corner   core_clk        core_clk    axi_clk          exchange    core_clk and    core_clk and
+         insertion (ps)  skew (ps)   insertion (ps)   skew (ps)   SRAMs, insert.  SRAMs, skew
+=======  ==============  ==========  ===============  ==========  ==============  ==============
+SS       317.2           34.3        313.4            23.1        317.2           40.2
+TT       242.4           27.7        232.6            11.8        242.4           34.1
+FF       200.9           24.5        185.5            5.1         200.9           31.7
+=======  ==============  ==========  ===============  ==========  ==============  ==============
 
-These are the clock check's figures on run 035 (OpenROAD, from the DEF and the flow's SPEF, functional
-mode; shift mode reads the same), against limits of 350 ps and 80 ps. The insertion at SS is 28 ps over
-the 300 ps planned, because the die is longer than planned and lengthens the trunk and the H.
+These are the clock check's figures on run 040 (OpenROAD, from the DEF and the flow's SPEF, functional
+mode; shift mode reads the same), against limits of 350 ps and 80 ps. The last two columns hold the
+gated SRAM clock pins and the flops together. The insertion at SS is over the 300 ps planned, because
+the die is longer than planned and lengthens the trunk and the H.
 
 Scan
 ----
 
 Every flop is a scan flop. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered west to
 east. Chain 1 holds the 68 ``axi_clk`` registers, and the other 15 hold the ``core_clk`` registers,
-595 each and 591 in chain 15 (run 035). Within a chain the flops follow their clock-gate group and
-then a column walk by location. The ASAP7 scan flops have QN only, so every hop inverts, which the
-pattern generator takes from the netlist. ``scan_en`` drives a BUFx8 for each chain and a BUFx4 for
-every 24 flops (394 buffers in run 035).
+595 each and 591 in chain 15 (run 040); the floorplan check holds the ``axi_clk`` chain on pair 1.
+The chains are stitched after global placement and stitched again once the tree is built, keeping
+each chain's flops: a chain then takes the flops of one leaf clock driver (a gate copy or a leaf
+buffer) at a time, so that a link joins two flops whose clock paths split only at the last stage.
+At release 1.0, 1,940 of the 1,974 links with hold buffers joined flops on different drivers. Driver
+changes along the chains fell from 3,212 to 969, and hold buffers on scan inputs from 1,914 to 41
+(run 039). The ASAP7 scan flops have QN only, so every hop inverts. ``scan_en`` drives a BUFx8 for
+each chain and a BUFx6f for every 48 flops (213 buffers, with repair's buffers behind them).
 
-The scan shift simulation (``make scan-shift-final``) shifts a pattern through all 16 chains of the
-routed netlist and checks every ``scan_out`` bit and every flop's state (run 035).
+The routed chain listing gives each flop's stored polarity, and the scan shift simulation
+(``make scan-shift-final``) shifts a pattern through all 16 chains of the routed netlist, checks every
+``scan_out`` bit and every flop's state, and fails where the listing's polarity disagrees with the
+polarity step (run 040).
+
+Flop polarity
+-------------
+
+Synthesis keeps each register's polarity, and every scan flop has only QN, so at release 1.0 4,552
+inverters sat directly on a QN. Before the floorplan, a step of the layout flow turns a flop so that it
+stores the complement of its RTL value where the inversion can go into the cell before D: its QN then
+gives the true value. A flop whose QN feeds only an inverter is turned where D comes from a cell that
+nothing else reads and that has a complement of the same pins (an inverter goes, any other cell becomes
+its complement), and the inverter after QN goes. A flop whose QN also feeds cells directly is turned
+where D comes from such an inverter alone, and the loads of QN and of its inverter change nets. The step
+turns 986 flops and removes 1,674 cells; the flops keep their names, and ``build/flow/polarity.txt``
+lists them. About 3,100 inverters remain on a QN, on flops whose value the logic reads in both
+polarities.
+
+Sign-off's equivalence check compares the final netlist with the netlist after this step, so the two
+pair register by register. Its rtl check pairs registers with the RTL by value, so the turned registers
+are listed to it and what they feed rests on its random runs (1,960 of 26,887 compare points).
+The project's own proofs close the chain from the RTL: ``make equiv`` (synthesis against the RTL),
+``make equiv-mapped`` (this step's netlist against synthesis's) and ``make equiv-placed`` (the placed
+netlist against this step's), each with registers free.
 
 Timing closure
 --------------
@@ -132,39 +171,77 @@ Timing closure
 Placement repairs by sizing, buffering and cloning, and keeps the threshold voltage of synthesis
 (run 005). After the tree is built the clocks are propagated and the SDC is read again, so the port
 budgets count from the registers' mean arrival. Repair then runs design, setup without threshold
-swaps and hold with a 5 ps margin, with SS and FF loaded together, and once more on the global
-routes.
+swaps, and hold with a 2 ps margin, with SS and FF loaded together. Setup repair gives slack beyond
+its target back for area. Where it leaves two inverters in a row, the first driving only the second,
+the pair becomes one buffer (151 pairs in run 040). Where hold repair leaves two buffers in a row
+(BUFx2 or BUFx4, hold buffers or an input's port buffer), the first driving only the second, the pair
+becomes one HB3 delay cell (429 pairs), which is slower than the pair at every corner, so no end
+loses hold. On the global routes only slew, capacitance and fanout are repaired. There the east half of
+the clock H reads 12.5 to 13.4 ps later at FF than once routed (run 038), and after setup repair the
+worst setup read 28 to 42 ps below the routed figure, while the repair bought up to 516 buffers (run
+039).
 
 After detailed routing, OpenROAD extracts the routed DEF as sign-off does, and an ECO stage repairs
-the routed database from that file at SS and FF, to 10 ps of setup and 12 ps of hold, with an
-incremental global and detailed route of the nets that changed. The hold margin is kept because flat
-timing across abutted instances can read hold inside a block a few ps worse than the block alone. In
-run 035 the round found no setup end under its margin and 265 hold ends under 12 ps, and inserted
-1,313 hold buffers (3,599 hold buffers in all). The router's own extraction read the worst setup path
-19 ps slower than sign-off (run 031), so the flow no longer uses it.
+the routed database from that file at SS and FF, to 10 ps of setup and 1.5 ps of hold, with an
+incremental global and detailed route of the nets that changed. No hold repair pads an end that
+already meets its margin. The margins rest on run 038: the routed hold slack falls below the placement
+estimate by 1.1 ps at the 5th percentile, sign-off reads hold at most 1.01 ps below the flow at any
+register, and two abutted instances read the same hold inside the block as one alone. Release 1.0
+kept 5 and 12 ps, and its ECO round added 1,313 hold buffers to ends that already met hold by 7 ps.
 
 ==============================  ===============================
-figure (run 035)                value
+figure (run 040)                value
 ==============================  ===============================
-setup at SS, functional         +23.3 ps (+22.8 in the flow's report)
-hold at FF, both modes          +13.5 ps (+13.3 in the flow's report)
+setup at SS, functional         +12.2 ps (+12.3 in the flow's report)
+hold at FF, both modes          +1.5 ps (+1.6 in the flow's report)
 total negative slack            0
 router markers                  0
-SLVT share                      1.81% of 58,106 cells (limit 28%)
+hold buffers and delay cells    359 (3,599 at release 1.0)
+SLVT share                      1.13% of 51,568 cells (limit 28%)
 ==============================  ===============================
+
+Power and area
+--------------
+
+Power is sign-off's figure for the sustained workload at TT, with the activity of its gate-level
+simulation and the specification's SRAM powers added (``make power-report``). Cells are the routed
+layout's standard cells, without taps, fillers and SRAMs (``make cell-report``).
+
+=========================================  =========  =======  =========  =======
+group                                      1.0 cells  1.0 mW   1.1 cells  1.1 mW
+=========================================  =========  =======  =========  =======
+SRAM macros, Liberty                       9          28.5     9          2.4
+SRAM macros, specification powers (fixed)  9          18.6     9          18.6
+combinational logic                        34,280     11.6     33,565     11.5
+flops                                      8,989      6.1      8,989      6.2
+clock tree buffers                         424        3.8      295        2.4
+INVx1                                      9,980      2.0      7,966      1.8
+clock gates                                834        1.4      394        0.9
+hold buffers and delay cells               3,599      0.2      359        0.0
+total                                                 72.2                43.8
+=========================================  =========  =======  =========  =======
+
+Release 1.0's column is run 035 (reported in run 037), release 1.1's run 040. Cell area went from
+8,445.95 to 7,883.95 um2.
+
+The SRAM clock gates took the macros' Liberty power from 28.5 to 2.4 mW, the saving nearly all in the clock
+pins' internal power, since ``ce_in`` is active in 0.1% of cycles on the key store and 9.9% on the line
+buffer. Fewer gate copies and tree buffers took the clock from 5.2 to 3.3 mW. The cells went down by
+6,538: 3,240 hold buffers, 440 gate copies, 181 scan enable buffers, 129 clock tree
+buffers, and 2,548 in logic and repair, where the polarity step had taken 1,674 cells out of
+synthesis's netlist. Run 039 gives each step with its figures.
 
 Chain ports
 -----------
 
 The interface specification says that no logic stands between a chain pin and its register, and the
-layout keeps this only in part. The chain registers are scan flops with QN only, so synthesis puts
-an inverter after each east register, and placement buffers every port, which sign-off's electrical
-check asks for (run 019). Repair adds buffers of its own. In the routed netlists the chain pins sit behind
-or ahead of several buffers each, hold buffers among them (counted at 2 to 5 on run 025, not counted
-again since). None of these cells has a logic function, and the abutted check
-times the chain paths through them, but the east pins' clock-to-output and the west pins' hold
-depend on them. A register that holds the inverted value would remove the inverter, which has not
-been tried.
+layout keeps this only in part. The chain registers are scan flops with QN only, so an east register
+that stores its true value drives its pin through an inverter, and placement buffers every port, which
+sign-off's electrical check asks for (run 019). The polarity step turned the registers of
+``kie_valid``, ``kre_valid``, ``kre_busy`` and ``kre_key_id``, which need no such inverter. Repair adds
+buffers and inverter pairs of its own, hold buffers among them. None of these cells has a logic
+function, and the abutted check times the chain paths through them, but the east pins'
+clock-to-output and the west pins' hold depend on them.
 
 Timing views
 ------------
@@ -178,26 +255,31 @@ of the larger of 10 ps and 3%.
 =======  ================  =================  ==========================================
 corner   worst arc (ps)    median arc (ps)    two abutted instances, worst chain slack (ps)
 =======  ================  =================  ==========================================
-SS       +9.68             0.27               setup 287.84 from the views, 270.06 flat
-TT       +7.29             0.07
-FF       +5.89             0.19               hold 147.43 from the views, 134.50 flat
+SS       +11.70 (limit 10) 0.26               setup 257.48 from the views, 239.15 flat
+TT       +9.79             0.13
+FF       +8.17             0.15               hold 156.88 from the views, 144.14 flat
 =======  ================  =================  ==========================================
 
-These are run 035's figures, 3,948 arcs a corner. The worst arcs at every corner are the hold figures
-of ``s_axi_awvalid`` and ``s_axi_wvalid``, where the view asks for up to 9.7 ps more hold than the
-netlist needs. Setup, clock-to-output and insertion agree within 1.3 ps. From the views the chains read
-up to 18 ps more setup slack and 13 ps more hold slack than flat timing, because the views carry no
-derate.
+These are run 040's figures. The arc check at SS fails: the hold arc of ``req_valid`` rising asks
+for 172.99 ps of hold where the netlist needs 161.29 ps, 11.70 ps more, against the limit of 10 ps,
+and the same arc is the worst at TT and FF. Release 1.0 read 0.10 ps on it. In the netlist the rising
+input needs 16 ps less hold than the falling one, and the view gives the rising arc nearly the falling
+one's figure; the cause inside the view writer was not found, and the item stands in the pending list.
+The next worst arcs are the AXI valid inputs' hold figures (up to 9.74 ps), as at release 1.0.
+Setup, clock-to-output and insertion agree within 1.3 ps. From the views the chains read 18 ps more
+setup slack and 13 ps more hold slack than flat timing, because the views carry no derate.
 
 What was run
 ------------
 
-Run 035 ran ``make signoff`` from a clean checkout: synthesis, every layout stage with the ECO round,
-the GDS merge, the sign-off command with ``--record``, and the own checks (four-state, floorplan and
-scan targets, clock insertion and skew, scan shift on the routed netlist, the hand-off SDC check, the
-arc check at three corners and the abutted pair). The release run (``signoff run --release``, run 036) also
-planted one bad input for each own check, and each check failed on it. The Murphi models (``make model``) and the mutant proofs
-(``make mutant-proofs``) run outside ``make signoff``.
+Run 040 ran ``make signoff`` from a clean checkout: synthesis, the polarity step, every layout stage
+with the ECO round, the GDS merge, the sign-off command with ``--record``, the power report, and the
+own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed
+netlist with the stored polarity, the hand-off SDC check, the arc check at three corners, the abutted
+pair and the placed-cell count). The release run (``signoff run --release``, run 041) also planted one
+bad input for each own check, and each check failed on it. The Murphi models (``make model``), the
+mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make equiv-mapped``,
+``make equiv-placed``, which CI runs) run outside ``make signoff``.
 
 Not run: timing of the real SRAMs (the kit has only abstract views), any power or IR figure from
 activity other than the sustained workload, and flat timing of more than two instances.

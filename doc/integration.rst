@@ -90,10 +90,11 @@ straps, so that every block strap is joined. The floorplan check (``make floorpl
 when a chip-joined layer does not repeat at the die width. M5 and M7 straps (5.4 um pitch) and the
 M6 straps end inside the core and are not seen by the chip.
 
-Static IR drop inside the block, from ideal supplies on its own M9 straps, is 1.57% on VDD and 1.74%
-on VSS at the specification's SRAM powers (an estimate, run 032). The specification's 2.5% per rail
-covers the chip's grid and the block together, because their drops add, so the chip's own drop at the
-block's M9 straps must stay under 0.76% of the supply.
+Static IR drop inside the block, from ideal supplies on its own M9 straps, is 0.58% on VDD and 0.57%
+on VSS at the specification's SRAM powers (an estimate, run 040; release 1.0 drew 1.57% and
+1.74%). The specification's 2.5% per rail covers the chip's grid and the block
+together, because their drops add, so the chip's own drop at the block's M9 straps must stay under
+1.92% of the supply.
 
 Scan
 ----
@@ -118,8 +119,16 @@ chains are not balanced:
      - ``core_clk``
      - 591
 
-A pattern needs 595 shift cycles. The scan flops have QN only, so every hop inverts the shifted bit,
-and the pattern generator must read the polarity of each position from the netlist.
+A pattern needs 595 shift cycles. The scan flops have QN only, so every hop inverts the shifted bit.
+In addition, 986 flops store the complement of their RTL value, so that their QN gives the true value
+without an inverter. The routed chain listing (``build/flow/chains_final.txt``, written by the layout
+flow) gives for each chain and position the flop, its clock, its leaf clock driver and what it stores
+(``true`` or ``complement``), and the pattern generator must take both inversions from it. The scan
+shift check fails when the listing disagrees with the netlist or with the polarity step.
+
+The SRAM macros are in no chain. Each is clocked through a clock gate that opens only in a cycle that
+accesses the macro, and its test enable is tied low, so in shift the macros see the accesses that the
+shifted values make, as in release 1.0, with fewer clock edges.
 
 Timing views
 ------------
@@ -130,8 +139,10 @@ figures, as it does any cell. We chose this rule so that the chip's own on-chip 
 the block too, with no exception for its instances. Note that a delay derate does not reach inside the
 setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
-18 ps more setup slack at SS and 14 ps more hold slack at FF than flat timing, so the chip must keep that
-margin at the block's inputs or time those paths flat.
+18 ps more setup slack at SS and 13 ps more hold slack at FF than flat timing (run 040), so the chip must
+keep that margin at the block's inputs or time those paths flat. The SS view also asks 11.7 ps more hold
+at ``req_valid`` rising than the netlist needs (implementation note, Timing views), which is on the safe
+side for the chip.
 
 Views
 -----
@@ -167,6 +178,10 @@ committed.
      - ``pzu_func.sdc``, ``pzu_shift.sdc``
      - one self-contained file a mode, as sign-off read it; ``make sdc-check`` reads each against the
        netlist and the SPEF and fails on any warning
+   * - scan chains
+     - ``chains_final.txt``, in ``build/flow``
+     - written by the layout flow's clock tree stage: chain, position, flop, clock, leaf clock driver and
+       what each flop stores (see Scan)
 
 The abutment check (``make abut-check``) times two instances through both chains, from the views and
 flat from the two routed netlists with their SPEF.

@@ -171,7 +171,7 @@ A read of a line that got a miss may therefore go ahead, and a read that got a h
 Key installs
 ~~~~~~~~~~~~
 
-A transfer on ``kiw_*`` in cycle t leaves on ``kie_*`` in cycle t+3, with every field unchanged, whatever its word index. There is no ready and no gap is needed between transfers. Each chain pin reaches its register through buffers alone: the port buffer and, on an output, the inverter that restores the polarity of the scan flop's inverted output. No logic stands between a pin and its register.
+A transfer on ``kiw_*`` in cycle t leaves on ``kie_*`` in cycle t+3, with every field unchanged, whatever its word index. There is no ready and no gap is needed between transfers. Each chain pin reaches its register through buffers and inverters alone: the port buffer, buffers and inverter pairs that repair adds and, on an output whose register stores its true value, the inverter after the scan flop's inverted output. Registers that store the complement (``kie_valid``, ``kre_valid``, ``kre_busy`` and ``kre_key_id``) need no such inverter. No logic stands between a pin and its register.
 
 Between the west and east registers the word is written into the key store at address ``kiw_key_id``. The word index selects the key word:
 

@@ -33,3 +33,7 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,make-signoff-trial,49434,signoff,23.3,0.0,13.5,,0,13637,make signoff in a clean clone of 206ce7e without --record; every group but record passes (cell area 2% above the old record); own checks pass with the earlier views scripts
 035,make-signoff,49434,signoff,23.3,0.0,13.5,,0,13637,make signoff in a clean clone of 91976d8 in 79 min; SIGNOFF PASS; own checks pass; IR 1.74%; arcs 9.68/7.29/5.89 ps; abutted +287.8/+147.4 views +270.1/+134.5 flat
 036,release-1.0,49434,release,23.3,0.0,13.5,,0,13637,signoff run --release on commit 3c290af over run 035's build; SIGNOFF PASS 30 passed; faults 6 of 6; record 17 of 17; make handoff; 35 min
+037,power-and-cells-1.0,49434,report,,,,,,,power and cells by group read from run 035's files: 72.2 mW (SRAM clock pins 27.3); 58106 placed cells; 4552 inverters on QN; 3599 hold buffers
+038,hold-margins,49434,measurement,,,,,,,run 035's files: flow to sign-off hold at most 1.01 ps; routed below placement estimate 1.10 ps at the 5th percentile; abutment 0.00 ps; margins 2 and 1.5 ps
+039,power-area-closure,47739,flow,12.3,0.0,1.6,,0,13075,eleven layout changes in own build folders; placed cells 56978 to 51568; a whole sign-off of change 8 failed clock slew (88.5 ps at TT with gate copies of 64)
+040,make-signoff-1.1,47739,signoff,12.2,0.0,1.5,,0,13075,make signoff in a clean clone of 734f648; SIGNOFF PASS; power 43.85 mW; cell area 7883.95; 51568 placed cells; IR 0.58%; own checks 5 of 6 (arc SS 11.70 ps on req_valid hold)

@@ -8,92 +8,105 @@ slices. Three AES-128 line engines, a 16-entry in-flight page table, a key store
 one-page line buffer of four SRAMs sit behind a page request port, a hazard lookup port, a line
 write port, two west-to-east key chains and an AXI4-Lite control port.
 
-![Routed layout, run 035](doc/layout.png)
+![Routed layout, run 040](doc/layout.png)
+
+**Release 1.1** is the layout of run 040, built by `make signoff` from a clean checkout of commit
+734f648, and released by `signoff run --release` @RELEASERESULT@ on commit @RELEASECOMMIT@ of
+the same build (`runs/041-release-1.1.rst`, with the checksum of every handed-over view). It keeps
+release 1.0's function, outline, pins, clocks, constraints and sign-off bars, and takes the workload's
+power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to
+51,568.
 
 **Release 1.0** is the layout of run 035, built by `make signoff` from a clean checkout of commit
-91976d8, and released by `signoff run --release` (SIGNOFF PASS, nothing open, every own check failing
-on its planted fault) on commit 3c290af of the same build (`runs/036-release-1.0.rst`, with the
-checksum of every handed-over view). The macro is signed off.
+91976d8 and released on commit 3c290af (`runs/036-release-1.0.rst`). It rebuilds from its own
+commit: `git checkout 3c290af && make signoff` (or `make handoff` for the views alone).
 
 ## Targets and results
 
-The installed `signoff` command gives **SIGNOFF PASS** on commit 91976d8 from one `make signoff` in a
-clean checkout (run 035, `runs/035-make-signoff.rst`), and every own check of that run passes. Later
-commits change only documents, run records and the landing checks' equivalence job, none of which
-`make signoff` builds from. Figures marked (est.) rest on the abstract SRAM models
-(typical-only timing, the specification's SRAM powers).
+The installed `signoff` command gives **SIGNOFF PASS** on commit 734f648 from one `make signoff` in a
+clean checkout (run 040, `runs/040-make-signoff-1.1.rst`), and the new goals (power, cell area) pass in
+it. Of the own checks, every one passes but the arc check at SS, which misses by 1.70 ps on one arc;
+that miss stands in `tb/pending`, so release 1.1 is not signed off on that item. Later commits change
+only documents, run records and the pending list. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
+specification's SRAM powers).
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification, and release 1.1) | Limit | Release 1.1 (run 040) | Release 1.0 (run 035) |
 |---|---|---|---|
-| Setup, `core_clk` 888.9 ps and `axi_clk` 1.78 ns, SS 0.63 V 100 C | slack >= 0 | +23.3 ps (est.) | 035 sign-off |
-| Hold, FF, both modes | slack >= 0 | +13.5 ps (est.) | 035 sign-off |
-| Scan shift at 200 MHz | slack >= 0 | setup +2.53 ns at SS, hold +13.5 ps at FF | 035 sign-off |
-| Clock insertion, every corner | <= 350 ps | 327.7 ps at SS (est.) | 035 own check |
-| Clock skew, every corner | <= 80 ps | 42.7 ps at SS (est.) | 035 own check |
-| SLVT share of cells | <= 28% | 1.81% | 035 own script |
-| Starting utilization, fixed at RTL freeze | 53% | 52.91% (6,812.2 um2 cells + 5,093.5 um2 macros) | 035 floorplan check |
-| Outline, long axis east-west | 2.5:1, die area <= 23,230 um2 | die 240.948 x 96.390 um (2.4997:1, 23,225 um2) | 035 |
-| Static IR drop per rail, block alone | <= 2.5% | 1.74% (VSS), 1.57% (VDD) (est.) | 035 sign-off |
-| Throughput | one line every 64/N = 21.3 cycles | 20 cycles a line | 035 bench workload |
-| Lookup latency, pin to pin | <= 3 cycles | 3 | 035 bench workload |
-| Chain latency, pin to pin | <= 3 cycles | 3 | 035 bench workload |
-| Placed cells | about 52,000 | 58,106 (49,434 after synthesis) | 035 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's; LVS and routing pass | 035 sign-off |
-| Liberty arcs against the extracted netlist | 10 ps or 3% | worst 9.68 ps at SS, 7.29 at TT, 5.89 at FF (est.) | 035 own check |
-| Two abutted instances through the chains | setup SS, hold FF >= 0 | +287.8 ps, +147.4 ps from the views; +270.1, +134.5 flat (est.) | 035 own check |
-| Coverage | 90% lines and branches | 100% and 100% | 035 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 035 sign-off |
+| Setup, `core_clk` 888.9 ps and `axi_clk` 1.78 ns, SS 0.63 V 100 C | slack >= 0 | +12.2 ps (est.) | +23.3 ps (est.) |
+| Hold, FF, both modes | slack >= 0 | +1.5 ps (est.) | +13.5 ps (est.) |
+| Scan shift at 200 MHz | slack >= 0 | setup +2.50 ns at SS, hold +1.5 ps at FF | setup +2.53 ns, hold +13.5 ps |
+| Clock insertion, every corner | <= 350 ps | 317.2 ps at SS (est.) | 327.7 ps (est.) |
+| Clock skew, every corner, flops with the gated SRAM pins | <= 80 ps | 34.3 ps, 40.2 ps with the SRAM pins, at SS (est.) | 42.7 ps (est.) |
+| Register clock slew (sign-off) | <= 60 ps | 50.8 ps at TT (est.) | passed |
+| SLVT share of cells | <= 28% | 1.13% | 1.81% |
+| Starting utilization, fixed at RTL freeze | 53% | 52.59% (after the polarity step) | 52.91% |
+| Outline, long axis east-west | 2.5:1, die area <= 23,230 um2 | die 240.948 x 96.390 um (23,225 um2), unchanged | the same |
+| Static IR drop per rail, block alone | <= 2.5% | 0.58% (VDD), 0.57% (VSS) (est.) | 1.74% (VSS), 1.57% (VDD) (est.) |
+| Throughput | one line every 64/N = 21.3 cycles | 20 cycles a line | 20 |
+| Lookup latency, pin to pin | <= 3 cycles | 3 | 3 |
+| Chain latency, pin to pin | <= 3 cycles | 3 | 3 |
+| Power, workload at TT (release 1.1) | <= 50.0 mW | 43.85 mW (est.) | 72.17 mW (est.) |
+| Standard-cell area (release 1.1) | <= 8,100 um2 | 7,883.95 um2 | 8,445.95 um2 |
+| Placed cells, own count (release 1.1, the specification's estimate) | <= 52,000 | 51,568 | 58,106 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's; LVS and routing pass | the same |
+| Liberty arcs against the extracted netlist | 10 ps or 3% | **missed at SS**: 11.70 ps (hold of `req_valid` rising); 9.79 at TT, 8.17 at FF (est.) | 9.68, 7.29, 5.89 ps (est.) |
+| Two abutted instances through the chains | setup SS, hold FF >= 0 | +257.5 ps, +156.9 ps from the views; +239.2, +144.1 flat (est.) | +287.8, +147.4; +270.1, +134.5 |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
-RTL freeze was declared at commit 1588b0f: synthesized standard-cell area 6,807.8 um2, macro area
-5,093.5 um2, and at 53% starting utilization and 2.5:1 an outline of 238.788 x 94.230 um of core
-(240.948 x 96.390 um of die). The outline is fixed since. One RTL change followed, for a review finding
-(the AXI readies held low while the core domain is in reset, review R16), and two assertions that add
-no logic.
+RTL freeze was declared at commit 1588b0f, and the outline (240.948 x 96.390 um die, 53% starting
+utilization, 2.5:1) is fixed since. Two RTL changes followed: the AXI readies held low while the core
+domain is in reset (review R16, release 1.0) and a clock gate in front of each SRAM (review R17,
+release 1.1), besides two assertions that add no logic.
 
 ## Closed and open
 
 Closed, with the run that shows it:
 
-- One `make signoff` from a clean checkout reaches GDS through a scripted ECO stage and gives SIGNOFF
-  PASS at the locked limits, with every own check passing (run 035).
-- Release 1.0: `signoff run --release` passes with nothing open, and each own check fails on its
-  planted fault (run 036). `make handoff` builds all seven kinds of view.
-- The flow's last timing report reads sign-off's parasitics and agrees with sign-off within 0.5 ps
-  (runs 031 and 032).
-- The M9 supply straps repeat exactly at the die width (12 x 20.079 um), and the floorplan check fails
-  when they do not (run 032).
-- The second design review of the three-engine design: R14 to R16 in `doc/design_review.rst`, each
-  with its assertion or test.
-- The Murphi pipeline model describes the 16-entry pending copy, and every check of both models is
-  seen to fail on a seeded fault (`make model`, 26 runs, about 4 minutes).
-- Hand-off views from `make handoff`, with one derate rule (none in any arc) and an SDC a mode.
+- Release 1.1's three targets: the workload's power 43.85 mW (goal 50.0), cell area 7,883.95 um2
+  (goal 8,100) and 51,568 placed cells (at most 52,000), with SIGNOFF PASS at the locked limits and the
+  same function (the locked bench on the RTL and both netlists, equivalence, scan shift) (run 040).
+- A clock gate in front of each SRAM, enabled by its access, with its test enable low in shift and its
+  enable timed at SS (+70.6 ps); the gated SRAM pins and the flops meet 350 ps and 80 ps together
+  (review R17, run 040).
+- The flops' polarity step: 986 flops store the complement where the inversion goes into the cell
+  before D, proved equal to synthesis's netlist; the routed chain listing gives each flop's stored
+  polarity, and the scan shift check reads it (R18, R20).
+- Chains ordered by leaf clock driver after the tree, and hold margins from measured figures (run 038):
+  hold buffers and delay cells 3,599 to 359, 17 of them on scan inputs (runs 039 and 040).
+- Power and cell reports by group for release 1.0 and 1.1 side by side (runs 037 and 040); the
+  placed-cell count is an own check with a planted fault.
+- The changes of release 1.1 were reviewed by a reader who had no part in them: R18 to R22, each fixed
+  or answered.
+- From release 1.0: one `make signoff` to GDS through an ECO stage, the flow's timing on sign-off's
+  parasitics, the M9 straps repeating at the die width, the Murphi models, hand-off views with one
+  derate rule.
 
-Open or weak, as found by runs, probes and reading:
+Open or weak, as found by runs, reviews and reading:
 
-- Mutant 18 survives (the pending copy's reset stuck inactive). A proof shows that it changes only
-  `kre_busy` while `kre_valid` is low, which the interface specification leaves undefined, and nothing
-  else (run 033). Mutant 7 is proved invisible under the minimum reset length but still counts as a
-  survivor in sign-off's draw. The bars are met (28 of 30, 20 of 20).
-- The worst Liberty arc at SS is a hold figure of `s_axi_awvalid`, 9.68 ps pessimistic against the
-  10 ps limit, after the ECO round's hold buffers lengthened the AXI input paths (run 035).
-- The Liberty views carry no derate, so timed from the views the chains read up to 18 ps more setup
-  slack and 14 ps more hold slack than flat timing. The integration notes ask the chip to keep that
-  margin or time those paths flat.
-- Clock insertion is 327.7 ps at SS, inside the 350 ps limit but above the 300 ps plan. The clock
-  trunk's non-default rule doubles spacing only, because the kit has no double width on M6 and M7.
-- The block's own IR drop leaves the chip's grid 0.76% of the supply at the block's straps, out of the
-  specification's 2.5% for both levels together.
-- Each chain pin reaches its register through a port buffer, hold buffers and, on outputs, the
-  inverter that restores the polarity of the QN-only scan flop. There is no logic, but there are
-  cells.
+- **The SS hold arc of `req_valid` rising misses the arc tolerance by 1.70 ps** (the view asks 172.99
+  ps, the netlist 161.29 ps; limit 10 ps). Release 1.0 read 0.10 ps on that arc. The cause inside the
+  view writer was not found. The miss, and the planted arc fault that cannot be caught while it stands,
+  are in `tb/pending`; the release run is therefore not a clean pass (run 041).
+- Hold at FF is +1.5 ps and setup at SS +12.2 ps, thinner than release 1.0's, because the ECO round
+  keeps only the measured margins (1.5 ps hold, 10 ps setup) and setup is no longer repaired on
+  global routes.
+- The rtl check pairs registers by value, so what the 30 turned registers feed (1,960 of 26,887
+  compare points) rests on its random runs; the full proof is the chain of the project's equivalence
+  jobs in CI.
+- Placed cells are 432 under the estimate; a few hundred cells of repair noise between layouts were
+  seen in run 039. About 3,100 inverters remain on a QN, where the logic reads both polarities.
+- Mutant 18 survives, and mutant 7 counts as a survivor though proved invisible under the minimum
+  reset (run 033). The bars are met (28 of 30, 20 of 20).
+- The Liberty views carry no derate, so the chains read up to 18 ps more setup slack and 13 ps more
+  hold slack from the views than flat. The integration notes ask the chip to keep that margin.
+- Clock insertion is 317.2 ps at SS, above the 300 ps plan, inside the 350 ps limit.
 - The scan chains are unbalanced (one `axi_clk` chain of 68 flops, fifteen `core_clk` chains of up
-  to 595), because balancing would mix the two clocks.
+  to 595), and a pattern generator must read each flop's stored polarity from the chain listing.
 - The timer warns that `axi_clk` has no path from `core_clk` (STA-1062) whenever the delivered SDC is
-  timed, because the divider is outside the block. Sign-off shows the same warning.
-- Placed cells are 58,106, 12% above the specification's estimate of 52,000, most of the difference
-  being hold buffers (3,599).
-- The engine's freeze on a held write never triggers in any run, and its branch is excluded from
-  coverage with its reason.
+  timed, because the divider is outside the block.
+- The flow times `scan_en` at its port budget, and repair adds about 450 buffers behind the
+  hand-built scan enable tree.
 
 ## Building
 
@@ -102,9 +115,10 @@ installed `signoff` command, which is the project's sign-off: only SIGNOFF PASS 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | landing checks: model tests; sign-off's lock, design, bench, coverage and mutant checks; the four-state check; synthesis; layout through placement; equivalence of the placed netlist; early sign-off; floorplan and scan targets; scan shift |
-| `make signoff` | everything from a clean checkout to GDS through the ECO stage, the whole sign-off run with `--record`, then the project's own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed netlist, hand-off SDC, arc tolerance, abutted instances); about 80 minutes |
+| `bash .ci/run` (`make ci`) | landing checks: model tests; sign-off's lock, design, bench, coverage and mutant checks; the four-state check; synthesis; layout through placement; equivalence from the RTL to synthesis, to the polarity step's netlist and to the placed netlist; early sign-off; floorplan and scan targets; scan shift |
+| `make signoff` | everything from a clean checkout to GDS through the ECO stage, the whole sign-off run with `--record`, the power report, then the project's own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed netlist, hand-off SDC, arc tolerance, abutted instances, placed-cell count); about 80 minutes |
 | `make handoff` | the layout if it is missing, then GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and one SDC a mode under `build/views/`, with the SDC check |
+| `make power-report`, `make cell-report` | power and cells by group, from the last sign-off run and the routed layout |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make mutant-proofs` | the proofs for the surviving mutants (outside CI) |
 
