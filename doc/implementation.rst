@@ -277,7 +277,8 @@ with the ECO round, the GDS merge, the sign-off command with ``--record``, the p
 own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed
 netlist with the stored polarity, the hand-off SDC check, the arc check at three corners, the abutted
 pair and the placed-cell count). The release run (``signoff run --release``, run 041) also planted one
-bad input for each own check, and each check failed on it. The Murphi models (``make model``), the
+bad input for each own check: seven checks failed on theirs, and the arc check's fault could not be
+judged because that check already fails on the clean layout, so the release run failed. The Murphi models (``make model``), the
 mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make equiv-mapped``,
 ``make equiv-placed``, which CI runs) run outside ``make signoff``.
 

@@ -11,8 +11,11 @@ write port, two west-to-east key chains and an AXI4-Lite control port.
 ![Routed layout, run 040](doc/layout.png)
 
 **Release 1.1** is the layout of run 040, built by `make signoff` from a clean checkout of commit
-734f648, and released by `signoff run --release` @RELEASERESULT@ on commit @RELEASECOMMIT@ of
-the same build (`runs/041-release-1.1.rst`, with the checksum of every handed-over view). It keeps
+734f648 (SIGNOFF PASS), with its views from `make handoff` (`runs/041-release-1.1.rst`, with the
+checksum of every handed-over view). **It is not signed off**: one own check, the arc tolerance at SS,
+misses by 1.70 ps on one arc, so `signoff run --release` on commit 8373335 of the same build gives
+SIGNOFF FAIL (29 passed; the planted fault of that check cannot be caught while the check misses, and
+the release allows nothing open). The item stands in `tb/pending`. It keeps
 release 1.0's function, outline, pins, clocks, constraints and sign-off bars, and takes the workload's
 power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to
 51,568.
