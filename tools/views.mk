@@ -17,7 +17,7 @@ VIEWS_MODES := func shift
 # Threads of each session, so make -jN runs N times as many.
 VIEWS_THREADS ?= 1
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
-  FLOW_THREADS=$(VIEWS_THREADS) VIEWS_CORNERS="$(VIEWS_CORNERS)"
+  FLOW_THREADS=$(VIEWS_THREADS) VIEWS_CORNERS="$(VIEWS_CORNERS)" FLOW_HOOKS=$(abspath tools/pnr_hooks)
 VIEWS_CONSTRAINTS = $(wildcard constraints/*.sdc)
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).spef)
@@ -58,7 +58,7 @@ $(VIEWS_OUT)/pzu.lef: flow/views_lef.tcl flow/config.tcl $(VIEWS_LAYOUT)
 
 # TIMING VIEWS
 # One corner a session: with several corners loaded, every view gets the slow corner's clock-to-output.
-$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl flow/config.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl tools/pnr_hooks/view_options.tcl flow/config.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
 	$(VIEWS_ENV) VIEWS_CORNER=$* $(LAYPNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $(VIEWS_OUT)/liberty_$*.log \
 	  flow/views_liberty.tcl > /dev/null
 	grep -h "worst slack" $(VIEWS_OUT)/liberty_$*.log | sed 's/^/$* /'
