@@ -28,6 +28,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING VIEW
+# The view is timed as sign-off's timer reads the netlist (the hook sets how gate inputs on one net count).
+run_hook view_options
 # Every arc is written without the block's derates, so the chip derates each instance once, with its own
 # figures. With the derates left in, the checks would carry them and the clock-to-output arcs would not.
 unset_timing_derate
