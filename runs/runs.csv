@@ -38,3 +38,5 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 039,power-area-closure,47739,flow,12.3,0.0,1.6,,0,13075,eleven layout changes in own build folders; placed cells 56978 to 51568; a whole sign-off of change 8 failed clock slew (88.5 ps at TT with gate copies of 64)
 040,make-signoff-1.1,47739,signoff,12.2,0.0,1.5,,0,13075,make signoff in a clean clone of 734f648; SIGNOFF PASS; power 43.85 mW; cell area 7883.95; 51568 placed cells; IR 0.58%; own checks 5 of 6 (arc SS 11.70 ps on req_valid hold)
 041,release-1.1,47739,release,12.2,0.0,1.5,,0,13075,signoff run --release on commit 8373335 over run 040's build; SIGNOFF FAIL 29 passed: faults 7 of 8 (the arc fault cannot be caught while the SS arc check misses by 1.70 ps); record 17 of 17; make handoff
+042,make-signoff-1.1-views,47739,signoff,12.2,0.0,1.5,,0,13075,make signoff in a clean clone of c9849b5; layout equal to run 040; views time each gate input on its own; SIGNOFF PASS 28; own checks 6 of 6; arcs worst 1.22/0.71/0.68 ps at SS/TT/FF
+043,release-1.1,47739,release,12.2,0.0,1.5,,0,13075,signoff run --release on c9849b5 over run 042's build; SIGNOFF PASS 30 passed; faults 8 of 8; record 17 of 17; make handoff
