@@ -1,9 +1,9 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then read by a reviewer who had no part in them and was given the requirements, the plan and the changes. R18 to R22 are that review's findings.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23.
 
-The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of run 040 (commit 734f648, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
+The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of runs 040 (commit 734f648) and 043 (commit c9849b5, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
 Findings
 --------
@@ -128,6 +128,11 @@ Findings
      - low
      - The documents and comments say what is built and run.
      - None needed.
+   * - R23
+     - The SS Liberty view asked 11.70 ps more hold at ``req_valid`` rising than the routed netlist needs (limit 10 ps), so the arc check failed and release 1.1's first release run failed with it (runs 040 and 041). The polarity step had left one net on two inputs of an OA332x1 and an AO332x1 cell of ``u_page_table``; the view writer timed such inputs as switching together, sign-off's timer one by one, and the cells were 6 to 12 ps faster in the view.
+     - medium
+     - The view sessions time each input of a gate on its own, as sign-off's timer does. The layout is unchanged.
+     - The arc check at SS, TT and FF (worst 1.22 ps) and the release run with the planted arc fault caught, runs 042 and 043.
 
 Protocol model checking
 -----------------------

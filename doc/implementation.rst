@@ -4,7 +4,9 @@ Implementation
 Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines
 (``NUM_ENGINES`` = 3), and the chip abuts 32 instances east to west along the cache slices. The layout
 of record is release 1.1, run 040: ``make signoff`` from a clean checkout, from synthesis of the RTL to
-GDS through an ECO stage, then the sign-off command and the project's own checks. Release 1.1 kept
+GDS through an ECO stage, then the sign-off command and the project's own checks. Run 042 rebuilt the
+same layout, file for file, with the timing views written as described under Timing views, and is the
+run of the released views. Release 1.1 kept
 release 1.0's function, outline, pins, clocks and constraints, and took the workload's power from
 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to 51,568 (Power and
 area, below). Every timing, clock and IR
@@ -248,37 +250,38 @@ Timing views
 
 The Liberty views carry no derate in any arc, and the chip derates each instance with its own figures
 (integration notes, Timing views). Each corner's view is written in a session of its own, because with
-several corners loaded the fast view takes the slow clock-to-output. The arc check times every port
-arc of each view against the routed netlist with its SPEF, at input slews of 0 and 40 ps, with a limit
-of the larger of 10 ps and 3%.
+several corners loaded the fast view takes the slow clock-to-output, and each view session times every
+input of a gate on its own, as sign-off's timer does (below). The arc check times every port arc of each
+view against the routed netlist with its SPEF, at input slews of 0 and 40 ps, with a limit of the larger
+of 10 ps and 3%.
 
 =======  ================  =================  ==========================================
 corner   worst arc (ps)    median arc (ps)    two abutted instances, worst chain slack (ps)
 =======  ================  =================  ==========================================
-SS       +11.70 (limit 10) 0.26               setup 257.48 from the views, 239.15 flat
-TT       +9.79             0.13
-FF       +8.17             0.15               hold 156.88 from the views, 144.14 flat
+SS       +1.22             0.25               setup 257.48 from the views, 239.15 flat
+TT       +0.71             0.12
+FF       +0.68             0.14               hold 156.88 from the views, 144.14 flat
 =======  ================  =================  ==========================================
 
-These are run 040's figures. The arc check at SS fails: the hold arc of ``req_valid`` rising asks
-for 172.99 ps of hold where the netlist needs 161.29 ps, 11.70 ps more, against the limit of 10 ps,
-and the same arc is the worst at TT and FF. Release 1.0 read 0.10 ps on it. In the netlist the rising
-input needs 16 ps less hold than the falling one, and the view gives the rising arc nearly the falling
-one's figure; the cause inside the view writer was not found, and the item stands in the pending list.
-The next worst arcs are the AXI valid inputs' hold figures (up to 9.74 ps), as at release 1.0.
-Setup, clock-to-output and insertion agree within 1.3 ps. From the views the chains read 18 ps more
-setup slack and 13 ps more hold slack than flat timing, because the views carry no derate.
+These are run 042's figures. The worst arcs are now clock-to-output (late); the worst hold arc reads
+0.12 ps and the worst setup arc 0.26 ps at SS. In run 040, on the same layout, the SS hold arc of
+``req_valid`` rising read 11.70 ps over the netlist and failed the check. The polarity step had left one
+net on two inputs of an OA332x1 and an AO332x1 cell on its paths, and the router's timer, which wrote the
+views, times such inputs as switching together by default; that made the two cells 6 to 12 ps faster
+than sign-off's timer reads them. The view sessions now time each input on its own (run 042, and
+``tools/README.rst`` for the setting). From the views the chains read 18 ps more setup slack and 13 ps
+more hold slack than flat timing, because the views carry no derate.
 
 What was run
 ------------
 
-Run 040 ran ``make signoff`` from a clean checkout: synthesis, the polarity step, every layout stage
+Runs 040 and 042 ran ``make signoff`` from a clean checkout: synthesis, the polarity step, every layout stage
 with the ECO round, the GDS merge, the sign-off command with ``--record``, the power report, and the
 own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed
 netlist with the stored polarity, the hand-off SDC check, the arc check at three corners, the abutted
-pair and the placed-cell count). The release run (``signoff run --release``, run 041) also planted one
-bad input for each own check: seven checks failed on theirs, and the arc check's fault could not be
-judged because that check already fails on the clean layout, so the release run failed. The Murphi models (``make model``), the
+pair and the placed-cell count). The release run (``signoff run --release``) also plants one bad input
+for each own check. In run 041 seven checks failed on theirs, and the arc check's fault could not be
+judged because that check failed on the clean layout; run 043 repeats the release after run 042. The Murphi models (``make model``), the
 mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make equiv-mapped``,
 ``make equiv-placed``, which CI runs) run outside ``make signoff``.
 

@@ -140,9 +140,9 @@ the block too, with no exception for its instances. Note that a delay derate doe
 setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
 18 ps more setup slack at SS and 13 ps more hold slack at FF than flat timing (run 040), so the chip must
-keep that margin at the block's inputs or time those paths flat. The SS view also asks 11.7 ps more hold
-at ``req_valid`` rising than the netlist needs (implementation note, Timing views), which is on the safe
-side for the chip.
+keep that margin at the block's inputs or time those paths flat. Every arc of the views lies within
+1.22 ps of the routed netlist timed with its SPEF (run 042), and the views time each input of a gate on
+its own, as OpenSTA does (implementation note, Timing views).
 
 Views
 -----

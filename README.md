@@ -8,17 +8,16 @@ slices. Three AES-128 line engines, a 16-entry in-flight page table, a key store
 one-page line buffer of four SRAMs sit behind a page request port, a hazard lookup port, a line
 write port, two west-to-east key chains and an AXI4-Lite control port.
 
-![Routed layout, run 040](doc/layout.png)
+![Routed layout, run 040 (the layout of runs 042 and 043)](doc/layout.png)
 
-**Release 1.1** is the layout of run 040, built by `make signoff` from a clean checkout of commit
-734f648 (SIGNOFF PASS), with its views from `make handoff` (`runs/041-release-1.1.rst`, with the
-checksum of every handed-over view). **It is not signed off**: one own check, the arc tolerance at SS,
-misses by 1.70 ps on one arc, so `signoff run --release` on commit 8373335 of the same build gives
-SIGNOFF FAIL (29 passed; the planted fault of that check cannot be caught while the check misses, and
-the release allows nothing open). The item stands in `tb/pending`. It keeps
-release 1.0's function, outline, pins, clocks, constraints and sign-off bars, and takes the workload's
-power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to
-51,568.
+**Release 1.1** is signed off on commit c9849b5: `make signoff` from a clean checkout (run 042,
+SIGNOFF PASS and every own check), then `signoff run signoff/pzu.toml --release` on the same build
+(run 043, **SIGNOFF PASS**, 30 passed, each of the 8 planted faults caught) and `make handoff`
+(`runs/043-release-1.1.rst`, with the checksum of every handed-over view). The pending list is empty.
+It keeps release 1.0's function, outline, pins, clocks, constraints and sign-off bars, and takes the
+workload's power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from
+58,106 to 51,568. Its layout is that of run 040 (commit 734f648), file for file; run 041, the first
+release run, failed on the arc check, whose cause run 042 found and removed in the view sessions.
 
 **Release 1.0** is the layout of run 035, built by `make signoff` from a clean checkout of commit
 91976d8 and released on commit 3c290af (`runs/036-release-1.0.rst`). It rebuilds from its own
@@ -26,14 +25,14 @@ commit: `git checkout 3c290af && make signoff` (or `make handoff` for the views 
 
 ## Targets and results
 
-The installed `signoff` command gives **SIGNOFF PASS** on commit 734f648 from one `make signoff` in a
-clean checkout (run 040, `runs/040-make-signoff-1.1.rst`), and the new goals (power, cell area) pass in
-it. Of the own checks, every one passes but the arc check at SS, which misses by 1.70 ps on one arc;
-that miss stands in `tb/pending`, so release 1.1 is not signed off on that item. Later commits change
-only documents, run records and the pending list. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
+The installed `signoff` command gives **SIGNOFF PASS** on commit c9849b5 from one `make signoff` in a
+clean checkout (run 042, `runs/042-make-signoff-1.1-views.rst`), every own check passes there, and the
+release run passes on the same build (run 043). The new goals (power, cell area) pass in both. The
+layout is run 040's file for file, so the figures below come from runs 040 and 042 alike; later
+commits change only documents and run records. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
 specification's SRAM powers).
 
-| Target (specification, and release 1.1) | Limit | Release 1.1 (run 040) | Release 1.0 (run 035) |
+| Target (specification, and release 1.1) | Limit | Release 1.1 (runs 040, 042, 043) | Release 1.0 (run 035) |
 |---|---|---|---|
 | Setup, `core_clk` 888.9 ps and `axi_clk` 1.78 ns, SS 0.63 V 100 C | slack >= 0 | +12.2 ps (est.) | +23.3 ps (est.) |
 | Hold, FF, both modes | slack >= 0 | +1.5 ps (est.) | +13.5 ps (est.) |
@@ -52,7 +51,7 @@ specification's SRAM powers).
 | Standard-cell area (release 1.1) | <= 8,100 um2 | 7,883.95 um2 | 8,445.95 um2 |
 | Placed cells, own count (release 1.1, the specification's estimate) | <= 52,000 | 51,568 | 58,106 |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's; LVS and routing pass | the same |
-| Liberty arcs against the extracted netlist | 10 ps or 3% | **missed at SS**: 11.70 ps (hold of `req_valid` rising); 9.79 at TT, 8.17 at FF (est.) | 9.68, 7.29, 5.89 ps (est.) |
+| Liberty arcs against the extracted netlist | 10 ps or 3% | 1.22 ps at SS, 0.71 at TT, 0.68 at FF (run 042, est.) | 9.68, 7.29, 5.89 ps (est.) |
 | Two abutted instances through the chains | setup SS, hold FF >= 0 | +257.5 ps, +156.9 ps from the views; +239.2, +144.1 flat (est.) | +287.8, +147.4; +270.1, +134.5 |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
@@ -66,9 +65,14 @@ release 1.1), besides two assertions that add no logic.
 
 Closed, with the run that shows it:
 
+- Release 1.1 signed off: `signoff run --release` gives SIGNOFF PASS with every planted fault caught
+  (run 043, commit c9849b5), after `make signoff` from a clean checkout with every own check (run 042).
 - Release 1.1's three targets: the workload's power 43.85 mW (goal 50.0), cell area 7,883.95 um2
   (goal 8,100) and 51,568 placed cells (at most 52,000), with SIGNOFF PASS at the locked limits and the
-  same function (the locked bench on the RTL and both netlists, equivalence, scan shift) (run 040).
+  same function (the locked bench on the RTL and both netlists, equivalence, scan shift) (runs 040, 042).
+- The arc tolerance: run 040's SS hold arc of `req_valid` (11.70 ps over) came from the view writer
+  timing two inputs of one gate on one net as switching together, which sign-off's timer does not; the
+  view sessions now time each input on its own, and every arc lies within 1.22 ps (run 042).
 - A clock gate in front of each SRAM, enabled by its access, with its test enable low in shift and its
   enable timed at SS (+70.6 ps); the gated SRAM pins and the flops meet 350 ps and 80 ps together
   (review R17, run 040).
@@ -79,18 +83,14 @@ Closed, with the run that shows it:
   hold buffers and delay cells 3,599 to 359, 17 of them on scan inputs (runs 039 and 040).
 - Power and cell reports by group for release 1.0 and 1.1 side by side (runs 037 and 040); the
   placed-cell count is an own check with a planted fault.
-- The changes of release 1.1 were reviewed by a reader who had no part in them: R18 to R22, each fixed
-  or answered.
+- A design review of the changes of release 1.1 gave R18 to R22 (`doc/design_review.rst`), each
+  fixed or answered.
 - From release 1.0: one `make signoff` to GDS through an ECO stage, the flow's timing on sign-off's
   parasitics, the M9 straps repeating at the die width, the Murphi models, hand-off views with one
   derate rule.
 
 Open or weak, as found by runs, reviews and reading:
 
-- **The SS hold arc of `req_valid` rising misses the arc tolerance by 1.70 ps** (the view asks 172.99
-  ps, the netlist 161.29 ps; limit 10 ps). Release 1.0 read 0.10 ps on that arc. The cause inside the
-  view writer was not found. The miss, and the planted arc fault that cannot be caught while it stands,
-  are in `tb/pending`; the release run is therefore not a clean pass (run 041).
 - Hold at FF is +1.5 ps and setup at SS +12.2 ps, thinner than release 1.0's, because the ECO round
   keeps only the measured margins (1.5 ps hold, 10 ps setup) and setup is no longer repaired on
   global routes.
@@ -102,7 +102,10 @@ Open or weak, as found by runs, reviews and reading:
 - Mutant 18 survives, and mutant 7 counts as a survivor though proved invisible under the minimum
   reset (run 033). The bars are met (28 of 30, 20 of 20).
 - The Liberty views carry no derate, so the chains read up to 18 ps more setup slack and 13 ps more
-  hold slack from the views than flat. The integration notes ask the chip to keep that margin.
+  hold slack from the views than flat.
+- The layout stages still time inputs of one gate on one net as switching together (only the view
+  sessions were changed), so the flow's own hold figures on such gates read shorter paths than
+  sign-off does; sign-off's figures, not the flow's, are the ones reported. The integration notes ask the chip to keep that margin.
 - Clock insertion is 317.2 ps at SS, above the 300 ps plan, inside the 350 ps limit.
 - The scan chains are unbalanced (one `axi_clk` chain of 68 flops, fifteen `core_clk` chains of up
   to 595), and a pattern generator must read each flop's stored polarity from the chain listing.
