@@ -16,7 +16,8 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_SYNTH=$(a
 laypnr_run = $(FLOW_ENV) FLOW_THREADS=$(1) $(LAYPNR) -threads $(1) -no_splash -exit -log $(FLOW_OUT)/$(2).log
 LAYPNR_RUN = $(call laypnr_run,$(FLOW_THREADS),$(basename $(notdir $@)))
 
-FLOW_SETTINGS = flow/config.tcl
+# Every stage times gate inputs as the hook sets, so a change to it starts the layout again.
+FLOW_SETTINGS = flow/config.tcl tools/pnr_hooks/timer_options.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/pzu_boundary.sdc
 
 # Flops read through an inverter on QN store the complement where the cell before D can take the inversion.
@@ -24,7 +25,7 @@ $(FLOW_OUT)/mapped.v $(FLOW_OUT)/polarity.txt &: flow/polarity.tcl $(FLOW_SETTIN
 	@mkdir -p $(FLOW_OUT)
 	$(call laypnr_run,$(FLOW_THREADS),0_polarity) flow/polarity.tcl
 
-$(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/short_rows.tcl flow/scan_swap.tcl \
+$(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/short_rows.tcl flow/scan_swap.tcl flow/spares.tcl \
                              $(FLOW_SETTINGS) $(FLOW_NETLIST)
 	$(LAYPNR_RUN) flow/floorplan.tcl
 
@@ -72,12 +73,43 @@ $(FLOW_OUT)/10_eco.odb: flow/eco.tcl tools/pnr_hooks/hold_options.tcl $(FLOW_OUT
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: flow/final.tcl $(FLOW_OUT)/10_eco.odb
 	$(LAYPNR_RUN) flow/final.tcl
 
+# METAL-ONLY ECO
+# The edit (ECO_EDIT) on a routed database (ECO_START), in the ECO's own FLOW_OUT, where no other stage runs.
+ECO_START ?= build/flow/final.odb
+ECO_EDIT ?=
+.PHONY: flow-eco-metal
+flow-eco-metal: flow/eco_metal.tcl $(ECO_START) $(ECO_EDIT)
+	@mkdir -p $(FLOW_OUT)
+	$(FLOW_ENV) ECO_START=$(abspath $(ECO_START)) ECO_EDIT=$(abspath $(ECO_EDIT)) \
+	  $(call laypnr_run,$(FLOW_ROUTE_THREADS),eco_metal) flow/eco_metal.tcl
+
 # Timing of the routed design with extracted parasitics, one corner and mode a session.
 FLOW_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_OUT)/final_$(mode)_$(corner).rpt))
 $(FLOW_OUT)/final_%.rpt: flow/report.tcl $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef constraints/pzu_func.sdc \
                          constraints/pzu_shift.sdc
 	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(call laypnr_run,$(FLOW_THREADS),report_$*) flow/report.tcl
+
+# FLOW TIMER AGAINST OPENSTA
+# Slack at every register data pin of the routed design, from the same DEF and SPEF, in the router's timer
+# (with its hooks) and in OpenSTA, sign-off's timer: setup at SS and hold at FF, in the functional mode.
+CORRELATION_OUT = $(FLOW_OUT)/correlation
+.PHONY: timer-correlation
+timer-correlation: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef scripts/endpoint_slacks.tcl scripts/compare_slacks.py
+	@mkdir -p $(CORRELATION_OUT)
+	for corner in SS FF; do \
+	  $(FLOW_ENV) SLACK_CORNER=$$corner SLACK_OUT=$(abspath $(CORRELATION_OUT))/flow_$$corner.tsv $(LAYPNR) \
+	    -threads $(FLOW_THREADS) -no_splash -exit -log $(CORRELATION_OUT)/flow_$$corner.log scripts/endpoint_slacks.tcl \
+	    > /dev/null || exit 1; \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) SLACK_CORNER=$$corner \
+	    SLACK_OUT=$(abspath $(CORRELATION_OUT))/sta_$$corner.tsv openroad -no_splash -exit -threads $(FLOW_THREADS) \
+	    -log $(CORRELATION_OUT)/sta_$$corner.log scripts/endpoint_slacks.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/compare_slacks.py --flow $(CORRELATION_OUT)/flow_SS.tsv --sta $(CORRELATION_OUT)/sta_SS.tsv \
+	  --label "setup SS" > $(CORRELATION_OUT)/correlation.rpt
+	python3 scripts/compare_slacks.py --flow $(CORRELATION_OUT)/flow_FF.tsv --sta $(CORRELATION_OUT)/sta_FF.tsv \
+	  --label "hold FF" >> $(CORRELATION_OUT)/correlation.rpt
+	cat $(CORRELATION_OUT)/correlation.rpt
 
 # The picture comes from OpenROAD, which reads DEF but not this tool's databases.
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.def
@@ -130,5 +162,5 @@ flow: flow-gds flow-report flow-clocks $(FLOW_OUT)/final.png
 
 flow-check: $(FLOW_OUT)/placed.def $(FLOW_OUT)/chains.txt
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --netlist $(FLOW_NETLIST) \
-	  --chains $(FLOW_OUT)/chains.txt --settings $(FLOW_SETTINGS)
+	  --chains $(FLOW_OUT)/chains.txt --settings flow/config.tcl
 	python3 scripts/slvt_share.py --def $(FLOW_OUT)/placed.def

@@ -6,6 +6,7 @@ SIM_TIME_LIMIT_S := 1200
 SIM_RUN = timeout $(SIM_TIME_LIMIT_S) $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
   --build-threads $(SIM_THREADS)
 SIM_MACRO_MODELS := rtl/sim/fakeram7_128x64.sv rtl/sim/fakeram7_64x256.sv rtl/sim/fakeram7_64x28.sv
+SIM_CELL_MODELS := rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/TIEHIx1_ASAP7_75t_L.sv rtl/sim/TIELOx1_ASAP7_75t_L.sv
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= laypnr
@@ -65,7 +66,7 @@ XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) rtl/sim/ICGx1_ASAP7_75t_L.sv $(SIM_MACRO_MODELS) $(XCHECK_RTL) \
+	@$(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(XCHECK_RTL) \
 	  tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	status=$$?; \
 	grep -h "^UNKNOWN\|^WRONG\|^TRAFFIC" $(XCHECK_DIR)/xcheck.log | head -5; \

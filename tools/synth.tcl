@@ -54,6 +54,10 @@ set_clock_uncertainty -setup [expr {54 + $scan_swap_ps}] [get_clocks axi_clk]
 # A clock gate whose enable never falls would be removed, so every instantiated gate is held.
 set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
 
+# The version's tie cells stay by name, each with its own net, so that a metal-only change can move a bit
+# to a tie of the other value; their constants must not be folded into the read logic.
+set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ TIE*"]
+
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/pzu.v

@@ -58,7 +58,7 @@ $(VIEWS_OUT)/pzu.lef: flow/views_lef.tcl flow/config.tcl $(VIEWS_LAYOUT)
 
 # TIMING VIEWS
 # One corner a session: with several corners loaded, every view gets the slow corner's clock-to-output.
-$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl tools/pnr_hooks/view_options.tcl flow/config.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl tools/pnr_hooks/timer_options.tcl flow/config.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
 	$(VIEWS_ENV) VIEWS_CORNER=$* $(LAYPNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $(VIEWS_OUT)/liberty_$*.log \
 	  flow/views_liberty.tcl > /dev/null
 	grep -h "worst slack" $(VIEWS_OUT)/liberty_$*.log | sed 's/^/$* /'
