@@ -3,6 +3,7 @@
   "files": [
     "rtl/pzu_reset_sync.sv",
     "rtl/pzu_clock_gate.sv",
+    "rtl/pzu_tie.sv",
     "rtl/pzu_sram_128x64.sv",
     "rtl/pzu_sram_64x256.sv",
     "rtl/pzu_sram_64x28.sv",

@@ -37,7 +37,19 @@ module pzu_regs #(
   localparam logic [2:0] REG_STALL_CYCLES  = 3'd6;
   localparam logic [2:0] REG_INSTALLS      = 3'd7;
 
-  localparam logic [31:0] ID_VALUE = {16'h505A, 8'h01, 8'(NUM_ENGINES)};
+  localparam logic [7:0] VERSION = 8'h01;
+
+  // VERSION
+  // Each bit comes from a tie cell of its own, which a metal-only change can swap for one of the other value.
+  logic [7:0] version;
+
+  for (genvar i = 0; i < 8; i++) begin : g_version
+    pzu_tie #(
+      .VALUE (VERSION[i])
+    ) u_tie (
+      .value (version[i])
+    );
+  end
 
   // HANDSHAKE
   // A request is taken in the first core cycle that sees it outside reset, and the acknowledge
@@ -128,7 +140,7 @@ module pzu_regs #(
 
   always_comb begin
     case (index)
-      REG_ID:            read_value = ID_VALUE;
+      REG_ID:            read_value = {16'h505A, version, 8'(NUM_ENGINES)};
       REG_CTRL:          read_value = {31'd0, ctrl_enable};
       REG_STATUS:        read_value = {27'd0, status_pages};
       REG_ERROR:         read_value = {29'd0, error_bits};

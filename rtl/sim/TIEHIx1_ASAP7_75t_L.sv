@@ -1,0 +1,9 @@
+// Behavioural model of the library's tie-high cell for simulation.
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule

@@ -1,0 +1,9 @@
+// Behavioural model of the library's tie-low cell for simulation.
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
