@@ -83,6 +83,19 @@ set key_channel 12.96
 set mouth_depth 6.48
 set north_mouth_depth 1.62           ;# um of rows kept free at the top of the channel
 
+# SPARE CELLS
+# Clusters on a grid of 24 um (10 x 4 over the core) leave every cell within 17 um of a cluster's centre,
+# with 3 um for clusters pushed off the macros, against the specification's 20 um.
+set spare_prefix spare_
+set spare_pitch_um {24.0 24.0}
+set spare_span_um 5.4               ;# row length a cluster fills before it takes the next row
+set spare_vt L
+set spare_tie TIELOx1
+set spare_cluster {
+  INVx2 2 BUFx4 2 NAND2x1 3 NOR2x1 3 AOI22x1 2 OAI22x1 1 AO22x1 2 XOR2x1 1 XNOR2x1 1 SDFHx1 4 ICGx1 1 TIEHIx1 1
+}
+set version_tie_place_um {22.0 5.0}  ;# beside the ID register's read logic of release 1.1
+
 # POWER GRID
 # Width, pitch and offset from the core edge, with the gap between a VDD strap and the next VSS strap.
 # The chip grid joins M9 across the abutted array, so its pitch divides the die width (12 x 20.079 um)
@@ -111,6 +124,7 @@ set clock_layers M4-M7
 set place_density 0.52
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set scan_chain_count 16
+set axi_scan_pair 1                 ;# the axi_clk chain's scan_in and scan_out, as the integration notes give
 
 # CLOCK TREE
 set tap_columns 4
@@ -135,13 +149,15 @@ set clock_max_slew 60                 ;# ps at SS, at register clock pins
 
 # TIMING REPAIR
 set setup_margin 0.0
-# Hold margins as measured on release 1.0's layout (run 038). Before routing, 2 ps covers the routed hold
-# slack falling below the placement estimate (5th percentile 1.1 ps); the ECO round on the routed design
-# keeps 1.5 ps, since sign-off reads hold at most 1.01 ps below the flow at any register and abutment
-# changes nothing inside the block.
+# Before routing, 2 ps of hold covers the routed hold slack falling below the placement estimate (5th
+# percentile 1.1 ps, run 038). The ECO round's margins rest on the first layouts in which every stage timed
+# gate inputs as sign-off does (runs 044 and 045). At no register data pin was the flow more optimistic than
+# OpenSTA by over 0.32 ps at FF, so hold keeps 0.5 ps, or by over 1.16 ps at SS, where an input port's
+# budget counted from another register at the mean clock arrival, so setup keeps 1.5 ps. The ECO trial's
+# spare flop, one more sink on a leaf clock, took 1.05 ps from the worst setup end of run 044.
 set hold_margin 2.0                 ;# ps kept in hand at every hold end, at both corners
-set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 10.0]
-set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 1.5]
+set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 1.5]
+set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 0.5]
 
 # FINISH
 # Each threshold voltage needs fillers of its own implant.
@@ -186,6 +202,7 @@ proc open_stage {name {corners {}}} {
   set_layer_parasitics
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  run_hook timer_options
 }
 
 # Clocks propagate through the built tree, and the constraints are read again so that port budgets

@@ -307,7 +307,7 @@ foreach tap_net [concat [dict values $tap_nets] [list $axi_tap_net]] {
 }
 foreach pin [all_registers -clock_pins] {
   set iterm [$block findITerm [get_full_name $pin]]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[[[$iterm getInst] getMaster] isBlock] || [string match $spare_prefix* [[$iterm getInst] getName]]} {
     continue
   }
   set net [$iterm getNet]

@@ -70,6 +70,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/spares.tcl
 global_connect
 
 save_stage 1_floorplan

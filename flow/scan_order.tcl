@@ -91,7 +91,7 @@ estimate_parasitics -placement
 set flop_arrival [dict create]
 foreach pin [all_registers -clock_pins] {
   set inst [[$block findITerm [get_full_name $pin]] getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     dict set flop_arrival $inst [sta::time_sta_ui [$path arrival]]
   }

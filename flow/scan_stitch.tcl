@@ -46,7 +46,7 @@ proc clock_origin {iterm} {
 
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   lassign [clock_origin [$inst findITerm CLK]] clock gate
@@ -149,8 +149,16 @@ proc drop_drivers {net} {
 
 set listing [open $out_dir/chains.txt w]
 puts $listing "# chain position instance clock gate"
+# Chains take the scan pins west to east, but the axi_clk chain keeps its own pair wherever its flops sit.
+set ordered [lsort -integer -index 0 $chains]
+set axi_chain [lsearch -exact -index 1 $ordered axi_clk]
+if {$axi_chain < 0} {
+  error "no axi_clk chain"
+}
+set ordered [linsert [lreplace $ordered $axi_chain $axi_chain] $axi_scan_pair [lindex $ordered $axi_chain]]
+
 set index 0
-foreach chain [lsort -integer -index 0 $chains] {
+foreach chain $ordered {
   lassign $chain centre clock members
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -221,8 +229,16 @@ proc centre_of {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
+# Chains take the scan pins west to east, but the axi_clk chain keeps its own pair wherever its flops sit.
+set ordered [lsort -integer -index 0 $chains]
+set axi_chain [lsearch -exact -index 1 $ordered axi_clk]
+if {$axi_chain < 0} {
+  error "no axi_clk chain"
+}
+set ordered [linsert [lreplace $ordered $axi_chain $axi_chain] $axi_scan_pair [lindex $ordered $axi_chain]]
+
 set index 0
-foreach chain [lsort -integer -index 0 $chains] {
+foreach chain $ordered {
   set insts {}
   foreach flop [lindex $chain 2] {
     lappend insts [lindex $flop 0]

@@ -29,7 +29,7 @@ report_worst_slack -min -digits 1
 
 # TIMING VIEW
 # The view is timed as sign-off's timer reads the netlist (the hook sets how gate inputs on one net count).
-run_hook view_options
+run_hook timer_options
 # Every arc is written without the block's derates, so the chip derates each instance once, with its own
 # figures. With the derates left in, the checks would carry them and the clock-to-output arcs would not.
 unset_timing_derate
