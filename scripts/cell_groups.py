@@ -22,7 +22,9 @@ GROUPS = [
     ("single_inverter", "INVx1"),
     ("clock_gate", "clock gates"),
     ("hold", "hold buffers"),
+    ("spare", "spare cells"),
 ]
+AND_OR = re.compile(r"^(AO|OA|AOI|OAI)(\d+)(x\w+?)_ASAP7_75t_(\w+)$")
 POWER_TOLERANCE_MW = 0.01
 
 
@@ -161,8 +163,9 @@ def read_def(path):
 
 
 class Layout:
-    def __init__(self, def_path, masters, macro_names):
+    def __init__(self, def_path, masters, macro_names, spare_prefix):
         self.components, nets = read_def(def_path)
+        self.spare_prefix = spare_prefix
         self.masters = masters
         self.pins_of = defaultdict(dict)
         self.nets = nets
@@ -234,7 +237,9 @@ class Layout:
         group = {}
         for instance in self.components:
             kind = self.kind(instance)
-            if kind in ("macro", "tap", "filler", "flop", "clock_gate"):
+            if kind not in ("macro", "tap", "filler") and instance.startswith(self.spare_prefix):
+                group[instance] = "spare"
+            elif kind in ("macro", "tap", "filler", "flop", "clock_gate"):
                 group[instance] = kind
             elif instance in tree:
                 group[instance] = "clock_tree"
@@ -246,8 +251,9 @@ class Layout:
                 group[instance] = "combinational"
         return group
 
+    # The design's placed cells; spares are counted beside them.
     def placed(self):
-        return [i for i, g in self.group.items() if g not in ("macro", "tap", "filler")]
+        return [i for i, g in self.group.items() if g not in ("macro", "tap", "filler", "spare")]
 
     def loads(self, instance):
         loads = []
@@ -336,7 +342,7 @@ def power_report(args):
     if not macro_names or set(macro_mw) != macro_names:
         raise Failure(f"{args.config}: the SRAM macros {sorted(macro_names)} and their fixed powers {sorted(macro_mw)} differ")
     masters = read_lefs([os.path.join(args.lef_dir, lef) for lef in CELL_LEFS])
-    layout = Layout(args.def_file, masters, macro_names)
+    layout = Layout(args.def_file, masters, macro_names, args.spare_prefix)
     power = read_instances(args.instances, layout)
     with open_input(args.report, "sign-off report") as handle:
         try:
@@ -377,7 +383,7 @@ def power_report(args):
     lines += table(["group", "cells", "mW"], rows)
     lines += [
         "",
-        f"placed cells {number(len(layout.placed()))} (without taps, fillers and SRAM macros)",
+        f"placed cells {number(len(layout.placed()))} (without spares, taps, fillers and SRAM macros)",
         f"sign-off power_mw {reported_mw:.3f}, sum of the groups {total_mw:.3f}",
     ]
     write(args.out, lines)
@@ -406,7 +412,7 @@ def cell_report(args):
     if not macro_names:
         raise Failure(f"{args.config} names no SRAM macros")
     masters = read_lefs([os.path.join(args.lef_dir, lef) for lef in CELL_LEFS])
-    layout = Layout(args.def_file, masters, macro_names)
+    layout = Layout(args.def_file, masters, macro_names, args.spare_prefix)
     placed = layout.placed()
 
     def area(names):
@@ -459,14 +465,64 @@ def cell_report(args):
     lines += table(["load", "buffers", "load pins"], hold_rows)
     lines += ["", "OTHER BUFFERS"]
     lines += table(["type", "cells", "area um2"], buffer_rows)
+    lines += ["", "AND-OR CELLS WITH ONE NET ON TWO INPUTS"]
+    lines += table(["type", "cells", "in one group", "across groups", "simpler cell", "area change um2"],
+                   shared_input_rows(layout, placed, masters))
+    lines += ["", "SPARE CELLS BY TYPE"]
+    spare_count = Counter(layout.components[i] for i in members["spare"])
+    lines += table(["type", "cells", "area um2"], [[t, number(n), f"{n * masters[t]['area']:,.2f}"]
+                                                  for t, n in sorted(spare_count.items())])
     lines += ["", "PLACED CELLS BY TYPE"]
     lines += table(["type", "cells", "area um2"], type_rows)
     verdict = "PASS" if len(placed) <= args.limit else "FAIL"
-    summary = f"cell_count {verdict}: {len(placed)} placed cells, limit {args.limit}"
+    summary = (f"cell_count {verdict}: {len(placed)} placed cells, limit {args.limit}; "
+               f"{len(members['spare'])} spare cells beside, {area(members['spare']):.2f} um2")
     lines += ["", summary]
     write(args.out, lines)
     print(summary)
     return 0 if verdict == "PASS" else 1
+
+
+# AND-OR cells whose inputs share a net. Within one group the gate acts as one with a smaller group, which
+# the library may or may not hold; the smallest such cell and its area against the one placed are listed.
+def shared_input_rows(layout, placed, masters):
+    found = defaultdict(lambda: [0, 0, 0])
+    for instance in placed:
+        match = AND_OR.match(layout.components[instance])
+        if not match:
+            continue
+        kind, digits, drive, vt = match.groups()
+        inputs = {pin: net for pin, net in layout.pins_of[instance].items() if not layout.is_output(instance, pin)}
+        groups = defaultdict(list)
+        for pin, net in inputs.items():
+            groups[pin[0]].append(net)
+        within = {letter for letter, nets in groups.items() if len(set(nets)) < len(nets)}
+        distinct = [len(set(nets)) for letter, nets in sorted(groups.items())]
+        across = len(set(inputs.values())) < sum(distinct)
+        if not within and not across:
+            continue
+        key = (layout.components[instance], "".join(str(n) for n in distinct) if within else "")
+        found[key][0] += 1
+        found[key][1] += bool(within)
+        found[key][2] += bool(across)
+    rows = []
+    for (master, smaller), (cells, within, across) in sorted(found.items(), key=lambda x: (-x[1][0], x[0])):
+        kind, digits, drive, vt = AND_OR.match(master).groups()
+        simpler, change = "", ""
+        if smaller:
+            name = kind + "".join(sorted(smaller, reverse=True))
+            candidates = [m for m in masters if re.match(rf"^{name}x\w+_ASAP7_75t_{vt}$", m) and "xp" not in m]
+            if candidates:
+                best = min(candidates, key=lambda m: masters[m]["area"])
+                simpler = best
+                change = f"{masters[best]['area'] - masters[master]['area']:+.4f}"
+            else:
+                simpler = f"none ({name})"
+        rows.append([master, number(cells), number(within), number(across), simpler, change])
+    total = sum(v[0] for v in found.values())
+    rows.append(["all", number(total), number(sum(v[1] for v in found.values())),
+                 number(sum(v[2] for v in found.values())), "", ""])
+    return rows
 
 
 def write(path, lines):
@@ -482,6 +538,7 @@ def main():
     common.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     common.add_argument("--out", required=True)
+    common.add_argument("--spare-prefix", default="spare_")
     parser = argparse.ArgumentParser(description="Power and cell counts of a routed layout, by group of cells.")
     commands = parser.add_subparsers(dest="command", required=True)
     power = commands.add_parser("power", parents=[common])

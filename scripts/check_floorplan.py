@@ -409,9 +409,13 @@ def main():
                 broken.append(f"chain {index} does not reach scan_out[{index}]")
         if len(clocks) != 1 or None in clocks:
             wrong_clock.append(f"chain {index}: {sorted(str(c) for c in clocks)}")
-    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    spare_prefix = settings.get("spare_prefix", "spare_")
+    spare_flops = {n for n, c in components.items() if c[0].startswith("SDFH") and n.startswith(spare_prefix)}
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")} - spare_flops
     report.figure("scan_flops_on_chains", f"{len(listed & scan_flops)} of {len(scan_flops)}",
                   scan_flops <= listed)
+    report.figure("spare_flops_off_chains", f"{len(spare_flops - listed)} of {len(spare_flops)}",
+                  not (listed & spare_flops))
     report.figure("chains_stitched_in_layout", len(chains) - len({b.split()[1] for b in broken if b.startswith('chain')}),
                   not broken, "; ".join(broken[:4]))
     report.figure("chain_clocks_traced_in_layout", "one port each" if not wrong_clock else "mixed",

@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+REACH_LIMIT_UM = 20.0
+
+
+class Failure(Exception):
+    pass
+
+
+def read_settings(path):
+    if not os.path.isfile(path):
+        raise Failure(f"settings {path} do not exist")
+    text = open(path).read()
+    prefix = re.search(r"^set\s+spare_prefix\s+(\S+)\s*$", text, flags=re.M)
+    tie = re.search(r"^set\s+spare_tie\s+(\S+)\s*$", text, flags=re.M)
+    cluster = re.search(r"^set\s+spare_cluster\s+\{([^}]*)\}", text, flags=re.M)
+    if not (prefix and tie and cluster):
+        raise Failure(f"{path} sets no spare_prefix, spare_tie or spare_cluster")
+    words = cluster.group(1).split()
+    if len(words) % 2:
+        raise Failure(f"{path}: spare_cluster is not a list of kinds and counts")
+    kinds = Counter()
+    for kind, count in zip(words[0::2], words[1::2]):
+        kinds[kind] += int(count)
+    kinds[tie.group(1)] += 1
+    return prefix.group(1), kinds
+
+
+def read_lefs(paths):
+    sizes = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"LEF {path} does not exist")
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["CLASS"] and "BLOCK" in words:
+                sizes.pop(macro, None)
+                macro = None
+    return sizes
+
+
+# Components with master, place and status.
+def read_def(path):
+    if not os.path.isfile(path):
+        raise Failure(f"DEF {path} does not exist")
+    components = {}
+    dbu = None
+    section = None
+    pending = ""
+    for line in open(path):
+        stripped = line.strip()
+        if stripped.startswith("UNITS DISTANCE MICRONS"):
+            dbu = int(stripped.split()[3])
+        if section is None:
+            match = re.match(r"^(COMPONENTS) \d+ ;", stripped)
+            if match:
+                section = match.group(1)
+            continue
+        if stripped == f"END {section}":
+            section = None
+            continue
+        if section == "COMPONENTS":
+            pending += " " + stripped
+            if not pending.rstrip().endswith(";"):
+                continue
+            words = pending.split()
+            pending = ""
+            if words[0] != "-":
+                raise Failure(f"{path}: unreadable component: {' '.join(words)}")
+            name, master = words[1].replace("\\", ""), words[2]
+            match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
+            if not match:
+                components[name] = (master, None, None, "UNPLACED")
+            else:
+                components[name] = (master, int(match.group(2)), int(match.group(3)), match.group(1))
+    if dbu is None or not components:
+        raise Failure(f"{path}: no UNITS or COMPONENTS")
+    return dbu, components
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Distance from every design cell to the nearest complete spare cluster.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--limit", type=float, default=REACH_LIMIT_UM)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        prefix, kinds = read_settings(args.settings)
+        sizes = read_lefs([os.path.join(args.lef_dir, lef) for lef in CELL_LEFS])
+        dbu, components = read_def(args.def_file)
+    except Failure as error:
+        print(f"spare_reach FAIL: {error}")
+        return 1
+
+    failures = []
+    def centre(name):
+        master, x, y, _ = components[name]
+        width, height = sizes[master]
+        return x / dbu + width / 2, y / dbu + height / 2
+
+    # CLUSTERS
+    clusters = defaultdict(list)
+    version_spares = []
+    for name, (master, x, y, status) in components.items():
+        if not name.startswith(prefix):
+            continue
+        if status != "FIXED":
+            failures.append(f"spare {name} is {status}, not FIXED")
+        match = re.match(re.escape(prefix) + r"c(\d+)_", name)
+        if match:
+            clusters[int(match.group(1))].append(name)
+        elif name.startswith(prefix + "version_"):
+            version_spares.append(name)
+        else:
+            failures.append(f"spare {name} belongs to no cluster")
+
+    complete = {}
+    for number, members in sorted(clusters.items()):
+        found = Counter(re.sub(r"_ASAP7_75t_\w+$", "", components[m][0]) for m in members)
+        missing = kinds - found
+        if missing:
+            failures.append(f"cluster {number} lacks {', '.join(f'{k} x{n}' for k, n in sorted(missing.items()))}")
+            continue
+        points = [centre(m) for m in members]
+        complete[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if not complete:
+        print("spare_reach FAIL: no complete spare cluster")
+        return 1
+
+    # REACH
+    worst = (0.0, None, None)
+    design = 0
+    for name, (master, x, y, status) in components.items():
+        if name.startswith(prefix) or master not in sizes or x is None:
+            continue
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        design += 1
+        cx, cy = centre(name)
+        number, place = min(complete.items(), key=lambda item: math.hypot(item[1][0] - cx, item[1][1] - cy))
+        distance = math.hypot(place[0] - cx, place[1] - cy)
+        if distance > worst[0]:
+            worst = (distance, name, number)
+    if design == 0:
+        failures.append("no placed design cell")
+
+    lines = [f"Spare clusters of {args.def_file}", ""]
+    lines.append(f"clusters {len(clusters)}, complete {len(complete)}, cells a cluster {sum(kinds.values())}")
+    lines.append(f"spare ties beside the version ties {len(version_spares)}")
+    lines.append(f"design cells {design}")
+    lines.append(f"largest distance to a complete cluster {worst[0]:.2f} um ({worst[1]} to cluster {worst[2]}), limit {args.limit:.1f} um")
+    lines.append("")
+    lines.append("cluster  x um     y um")
+    for number, (x, y) in sorted(complete.items()):
+        lines.append(f"{number:7d}  {x:7.2f}  {y:6.2f}")
+    if worst[0] > args.limit:
+        failures.append(f"{worst[1]} lies {worst[0]:.2f} um from the nearest complete cluster")
+    verdict = "FAIL" if failures else "PASS"
+    summary = f"spare_reach {verdict}: largest distance {worst[0]:.2f} um, limit {args.limit:.1f} um, {len(complete)} of {len(clusters)} clusters complete"
+    lines += [""] + failures + [summary]
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for failure in failures[:5]:
+        print(failure)
+    print(summary)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
