@@ -38,7 +38,8 @@ early: $(FLOW_OUT)/placed.def
 floorplan-check: flow-check
 
 # LANDING CHECKS
-CI_STEPS := test-model function xcheck synth flow-place equiv equiv-mapped equiv-placed early floorplan-check scan-shift
+CI_STEPS := test-model function xcheck synth flow-place equiv equiv-mapped equiv-placed early floorplan-check spare-reach-placed \
+  scan-shift
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -46,7 +47,7 @@ ci:
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command, then the project's own checks.
 # Each step runs even if one before it failed, and the target fails if any did.
-SIGNOFF_STEPS := signoff-run power-report own-checks
+SIGNOFF_STEPS := signoff-run power-report own-checks timer-correlation
 
 # The run renews runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
@@ -54,7 +55,8 @@ signoff-run: flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 own-checks: flow
-	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check cell-report
+	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check cell-report \
+	  spare-reach
 
 # The routed design's chains are those that the tree stage ordered.
 scan-shift-final: $(FLOW_OUT)/final.v $(FLOW_OUT)/chains_final.txt
@@ -66,7 +68,7 @@ signoff:
 
 # POWER AND CELL REPORTS
 # Both read the routed layout and the last sign-off run as they stand, so neither names them as prerequisites.
-.PHONY: power-report cell-report
+.PHONY: power-report cell-report spare-reach spare-reach-placed
 SIGNOFF_OUT := build/signoff/pzu
 REPORTS_OUT := build/reports
 CELL_LIMIT ?= 52000
@@ -79,10 +81,79 @@ cell-report:
 	$(PYTHON) scripts/cell_groups.py cells --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
 	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/cells.rpt
 
+# Every cell of the design within 20 um of a complete spare cluster, on the routed layout and, in CI, the placed one.
+SPARE_DEF ?= $(FLOW_OUT)/final.def
+spare-reach:
+	$(PYTHON) scripts/spare_reach.py --def $(SPARE_DEF) --settings flow/config.tcl --out $(REPORTS_OUT)/spares.rpt
+
+spare-reach-placed: $(FLOW_OUT)/placed.def
+	$(MAKE) --no-print-directory spare-reach SPARE_DEF=$(FLOW_OUT)/placed.def
+
 # The layout first (nothing to do after make signoff), then the views, which read it and never rebuild it.
 handoff:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory views sdc-check
+
+# METAL-ONLY ECO
+# eco/NAME holds a change after release: the RTL patch, the bench's patched expectations and the gate-level
+# edit. A patched copy of the sources, its netlist and the changed layout go to build/eco/NAME; the
+# release's sources and layout stay as they are. The edit starts from the routed database in ECO_START.
+ECO ?= trial
+ECO_DIR := build/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_START ?= $(FLOW_OUT)/final.odb
+ECO_CONFIG := signoff/pzu_eco.toml
+ECO_CHECKS ?= frozen,equiv,rtl,structure,routing,drc,lvs,slack,clocks
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DERIVED = final.gds final.spef final_*.rpt clocks.rpt clocks_*.log views
+
+.PHONY: eco eco-source eco-synth eco-layout eco-finish eco-equiv eco-signoff eco-bench
+eco: eco-source eco-synth eco-layout eco-finish eco-equiv eco-signoff eco-bench
+
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/$(ECO)/rtl.patch
+	if [ -f eco/$(ECO)/bench.patch ]; then patch -s -p1 -d $(ECO_SRC) < eco/$(ECO)/bench.patch; fi
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
+
+# The patched RTL's netlist, with the flops that the release stores complemented turned the same way, is
+# the ECO's synthesis netlist for sign-off (flow/eco_polarity.tcl, in OpenROAD).
+eco-synth:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
+	FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(ECO_DIR)) ECO_SYNTH=$(abspath $(ECO_DIR))/synth/pzu.v \
+	  ECO_POLARITY=$(abspath $(FLOW_OUT))/polarity.txt ECO_NETLIST=$(abspath $(ECO_DIR))/mapped.v \
+	  openroad -no_splash -exit -threads 4 -log $(ECO_DIR)/eco_polarity.log flow/eco_polarity.tcl > /dev/null
+	grep "^ECO polarity" $(ECO_DIR)/eco_polarity.log
+
+eco-layout:
+	rm -rf $(addprefix $(ECO_DIR)/,$(ECO_DERIVED))
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_DIR) ECO_START=$(ECO_START) ECO_EDIT=eco/$(ECO)/edit.tcl flow-eco-metal
+
+# GDS, parasitics, timing reports, clock check and views of the changed layout.
+eco-finish:
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def \
+	  -o $(ECO_DIR)/final.v flow-gds flow-report flow-clocks
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_DIR) VIEWS_OUT=$(ECO_DIR)/views views
+
+# The patched RTL against its netlist, that netlist against the one after the polarity step, and that
+# against the changed layout's netlist.
+eco-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/synth/pzu.v EQUIV_DIR=$(ECO_DIR)/eq/synth \
+	  RTL_FILES="$(ECO_RTL)"
+	EQUIV_GOLDEN=$(ECO_DIR)/synth/pzu.v $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/mapped.v \
+	  EQUIV_DIR=$(ECO_DIR)/eq/mapped
+	EQUIV_GOLDEN=$(ECO_DIR)/mapped.v $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/final.v \
+	  EQUIV_DIR=$(ECO_DIR)/eq/final
+
+eco-signoff:
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/pzu-eco-$(ECO) -j $(SIGNOFF_JOBS)
+
+# The bench of the patched copy, on its RTL and on the changed layout's netlist.
+eco-bench:
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only bench,gatesim --out build/signoff/pzu-eco-$(ECO)-bench -j $(SIGNOFF_JOBS)
 
 # The README's picture: the routed layout, scaled down from the flow's own picture.
 doc/layout.png: $(FLOW_OUT)/final.png
