@@ -93,6 +93,8 @@ spare-reach-placed: $(FLOW_OUT)/placed.def
 handoff:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory views sdc-check
+	$(PYTHON) scripts/spare_reach.py --def $(FLOW_OUT)/final.def --settings flow/config.tcl \
+	  --out $(REPORTS_OUT)/spares.rpt --listing build/views/spares.txt
 
 # METAL-ONLY ECO
 # eco/NAME holds a change after release: the RTL patch, the bench's patched expectations and the gate-level

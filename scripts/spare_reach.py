@@ -83,12 +83,36 @@ def read_def(path):
             name, master = words[1].replace("\\", ""), words[2]
             match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
             if not match:
-                components[name] = (master, None, None, "UNPLACED")
+                components[name] = (master, None, None, "UNPLACED", "")
             else:
-                components[name] = (master, int(match.group(2)), int(match.group(3)), match.group(1))
+                components[name] = (master, int(match.group(2)), int(match.group(3)), match.group(1), match.group(4))
     if dbu is None or not components:
         raise Failure(f"{path}: no UNITS or COMPONENTS")
     return dbu, components
+
+
+# Hand-off listing: each spare with its cell and lower-left corner, then each version bit's tie and the
+# spare tie of the other value beside it.
+def write_listing(path, def_file, prefix, components, dbu):
+    lines = [f"# spare cells and version ties of {def_file}; x and y of the lower-left corner in um",
+             "# instance cell x_um y_um orient"]
+    for name in sorted(n for n in components if n.startswith(prefix) and not n.startswith(prefix + "version_")):
+        master, x, y, _, orient = components[name]
+        lines.append(f"{name} {master} {x / dbu:.3f} {y / dbu:.3f} {orient}")
+    lines.append("# version bit, its tie, value, x_um y_um, spare tie of the other value, x_um y_um")
+    for bit in range(8):
+        ties = [n for n in components if re.search(rf"g_version\[{bit}\]\.", n) and components[n][0].startswith("TIE")]
+        spare = f"{prefix}version_{bit}"
+        if len(ties) != 1 or spare not in components:
+            raise SystemExit(f"spare_reach FAIL: version bit {bit} has {len(ties)} tie cells and spare {spare} "
+                             f"{'is' if spare in components else 'is not'} placed")
+        tie = ties[0]
+        value = 1 if components[tie][0].startswith("TIEHI") else 0
+        lines.append(f"{bit} {tie} {value} {components[tie][1] / dbu:.3f} {components[tie][2] / dbu:.3f} "
+                     f"{spare} {components[spare][1] / dbu:.3f} {components[spare][2] / dbu:.3f}")
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -98,6 +122,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--limit", type=float, default=REACH_LIMIT_UM)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--listing", help="also write every spare and version tie with its kind and place")
     args = parser.parse_args()
 
     try:
@@ -110,14 +135,14 @@ def main():
 
     failures = []
     def centre(name):
-        master, x, y, _ = components[name]
+        master, x, y = components[name][:3]
         width, height = sizes[master]
         return x / dbu + width / 2, y / dbu + height / 2
 
     # CLUSTERS
     clusters = defaultdict(list)
     version_spares = []
-    for name, (master, x, y, status) in components.items():
+    for name, (master, x, y, status, _) in components.items():
         if not name.startswith(prefix):
             continue
         if status != "FIXED":
@@ -146,7 +171,7 @@ def main():
     # REACH
     worst = (0.0, None, None)
     design = 0
-    for name, (master, x, y, status) in components.items():
+    for name, (master, x, y, status, _) in components.items():
         if name.startswith(prefix) or master not in sizes or x is None:
             continue
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -171,6 +196,8 @@ def main():
         lines.append(f"{number:7d}  {x:7.2f}  {y:6.2f}")
     if worst[0] > args.limit:
         failures.append(f"{worst[1]} lies {worst[0]:.2f} um from the nearest complete cluster")
+    if args.listing:
+        write_listing(args.listing, args.def_file, prefix, components, dbu)
     verdict = "FAIL" if failures else "PASS"
     summary = f"spare_reach {verdict}: largest distance {worst[0]:.2f} um, limit {args.limit:.1f} um, {len(complete)} of {len(clusters)} clusters complete"
     lines += [""] + failures + [summary]
