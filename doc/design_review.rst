@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26.
 
 The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of runs 040 (commit 734f648) and 043 (commit c9849b5, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
@@ -129,10 +129,25 @@ Findings
      - The documents and comments say what is built and run.
      - None needed.
    * - R23
-     - The SS Liberty view asked 11.70 ps more hold at ``req_valid`` rising than the routed netlist needs (limit 10 ps), so the arc check failed and release 1.1's first release run failed with it (runs 040 and 041). The polarity step had left one net on two inputs of an OA332x1 and an AO332x1 cell of ``u_page_table``; the view writer timed such inputs as switching together, sign-off's timer one by one, and the cells were 6 to 12 ps faster in the view.
+     - The SS Liberty view asked 11.70 ps more hold at ``req_valid`` rising than the routed netlist needs (limit 10 ps), so the arc check failed and release 1.1's first release run failed with it (runs 040 and 041). One net drove two inputs of an OA332x1 and an AO332x1 cell of ``u_page_table``; the view writer timed such inputs as switching together, sign-off's timer one by one, and the cells were 6 to 12 ps faster in the view. The record of run 042 blamed the polarity step for the shared net. Synthesis made it: its netlist already holds both cells so wired, among about 6,200 AND-OR cells with one net on two inputs, and the polarity step adds none (run 044).
      - medium
      - The view sessions time each input of a gate on its own, as sign-off's timer does. The layout is unchanged.
      - The arc check at SS, TT and FF (worst 1.22 ps) and the release run with the planted arc fault caught, runs 042 and 043.
+   * - R24
+     - Release 1.1's layout stages still timed gate inputs on one net as switching together, while sign-off's timer does not. The ECO round's margins (1.5 ps hold, 10 ps setup) rested on the flow-to-sign-off difference that this made, so they were no longer measured figures once only the views changed.
+     - medium
+     - Every layout stage times each input on its own, through the same hook as the views. The slack of every register data pin is compared between the flow's timer and OpenSTA on the routed design (``make timer-correlation``), and the ECO round keeps 0.5 ps of hold and 1.5 ps of setup, from the largest differences measured (0.32 ps at FF, 1.16 ps at SS).
+     - ``make timer-correlation`` in runs 044 and 045, and sign-off's slack in run 045.
+   * - R25
+     - Release 1.1 could take no logic fix in metal alone: it has no spare cells, and the version field of the ID register is folded into the read logic. Across 32 instances every fix would then need new base masks.
+     - medium
+     - 40 clusters of spare cells, fixed at the floorplan, and a version field from eight tie cells, each beside a spare tie of the other value. This changed the RTL after freeze (the ``pzu_tie`` instances in ``pzu_regs``). A scripted metal-only ECO stage connects spares on the routed database.
+     - Every run of the locked bench, on the RTL and on the netlist, reads the ID register as 0x505A01NN, equivalence and the scan shift check pass, the spare reach check passes (run 045), and the ECO trial (run 047) passes frozen, equivalence with its patched RTL, routing, DRC, LVS, slack and the clocks.
+   * - R26
+     - With the spares in, the ``axi_clk`` chain's flops sat east of a ``core_clk`` chain's, so the chain took scan pair 2 (run 044). The floorplan check caught it, as R19 intended, but the chain's pair still rested on where its flops happened to sit.
+     - low
+     - The scan stitch gives the ``axi_clk`` chain pair 1 wherever its flops sit, and the other chains the remaining pairs west to east.
+     - ``make floorplan-check`` in CI and in run 045.
 
 Protocol model checking
 -----------------------
@@ -233,3 +248,5 @@ Three changes to the reviewed plan were made while the RTL was written.
 - The hash reads c0 to c7 from the engine's held low and high output registers instead of copying them into its tail, which saves 256 flops an engine. The engine waits, freezing its round datapath, until those registers may change. The engine's unit test (64 random lines with a key change on every line under random back-pressure) and +test=keys and +test=stalls check every MAC. The line buffer grants writes within a few cycles, so the waits never hold the engine in any run, and their freeze branch is excluded from coverage.
 
 Release 1.1 changed the RTL once after freeze: a clock gate in front of each SRAM, for the power case of R17. Its reason is the power report of release 1.0 (run 037), and the implementation note gives its figures.
+
+Release 1.2 changed the RTL once after freeze: each bit of the ID register's version field comes from a tie cell of its own (``pzu_tie``), for the metal-only ECOs of R25. The field still reads 0x01. Every run of the locked bench reads the ID register after reset and checks 0x505A01NN, on the RTL and on the routed netlist, equivalence proves the netlist, and the ECO trial of run 047 moves two bits to the spare ties to read 0x02.

@@ -183,13 +183,19 @@ the clock H reads 12.5 to 13.4 ps later at FF than once routed (run 038), and af
 worst setup read 28 to 42 ps below the routed figure, while the repair bought up to 516 buffers (run
 039).
 
-After detailed routing, OpenROAD extracts the routed DEF as sign-off does, and an ECO stage repairs
-the routed database from that file at SS and FF, to 10 ps of setup and 1.5 ps of hold, with an
+After detailed routing, OpenROAD extracts the routed DEF as sign-off does, and an ECO round repairs
+the routed database from that file at SS and FF, to 1.5 ps of setup and 0.5 ps of hold, with an
 incremental global and detailed route of the nets that changed. No hold repair pads an end that
-already meets its margin. The margins rest on run 038: the routed hold slack falls below the placement
-estimate by 1.1 ps at the 5th percentile, sign-off reads hold at most 1.01 ps below the flow at any
-register, and two abutted instances read the same hold inside the block as one alone. Release 1.0
-kept 5 and 12 ps, and its ECO round added 1,313 hold buffers to ends that already met hold by 7 ps.
+already meets its margin. Since release 1.2 every stage times each input of a gate on its own, as
+sign-off's timer does, and ``make timer-correlation`` compares the flow's slack with OpenSTA's at every
+register data pin of the routed design, from the same DEF and SPEF. Over runs 044 and 045 the flow was
+at most 0.32 ps more optimistic than OpenSTA for hold at FF, and at most 1.16 ps for setup at SS, on
+input ports whose budget counts from another register at the mean clock arrival. The margins cover
+these figures, and the setup margin also covers the 1.05 ps that the ECO trial's spare flop, one more
+sink on a leaf clock, took from the worst end (run 044). Before routing, the 2 ps of hold rests on run
+038: the routed hold slack falls below the placement estimate by 1.1 ps at the 5th percentile.
+Release 1.1 kept 1.5 and 10 ps, which rested on the flow reading shared gate inputs as switching
+together, and release 1.0 kept 5 and 12 ps.
 
 ==============================  ===============================
 figure (run 040)                value
@@ -232,6 +238,50 @@ buffer. Fewer gate copies and tree buffers took the clock from 5.2 to 3.3 mW. Th
 6,538: 3,240 hold buffers, 440 gate copies, 181 scan enable buffers, 129 clock tree
 buffers, and 2,548 in logic and repair, where the polarity step had taken 1,674 cells out of
 synthesis's netlist. Run 039 gives each step with its figures.
+
+Spare cells
+-----------
+
+The floorplan stage places 40 spare clusters on a 10 x 4 grid and the eight version ties in one row,
+all fixed and under dont_touch, before the design is placed (``flow/spares.tcl``, specification,
+Spare cells and metal-only changes). A cluster fills 5.4 um of the nearest free rows, west to east
+(about three rows), starting from its grid point; where the point falls on a macro or its halo, the
+cluster takes the nearest rows outside it. The scan stitch, the tree stage and the chain order pass
+over every ``spare_`` instance, and repair leaves the clusters' tie nets alone (dont_touch). ``make
+spare-reach`` measures the largest distance from any cell of the design to the centre of a complete
+cluster on the routed layout, and ``make handoff`` lists every spare and version tie with its place
+(``build/views/spares.txt``).
+
+Metal-only ECO stage
+--------------------
+
+``make eco ECO=NAME`` applies a change in ``eco/NAME`` to the routed database of the release
+(``build/flow/final.odb``) without touching the base layers:
+
+1. ``eco-source`` copies the sources to ``build/eco/NAME/src`` and applies ``rtl.patch`` and
+   ``bench.patch``. ``eco-synth`` synthesises the patched RTL and turns, behind an inverter at D and
+   on QN, every flop that the release stores complemented (``flow/eco_polarity.tcl``), so that
+   sign-off pairs the ECO's registers with the patched netlist's.
+2. ``eco-layout`` runs ``flow/eco_metal.tcl``. The edit (``edit.tcl``) names cells and pins: it moves
+   loads between nets, gives a spare's output a net of its own and connects spare inputs, with
+   ``eco_connect``, ``eco_output``, ``eco_move_loads``, ``eco_net_of`` and ``eco_driver``. The stage
+   lifts dont_touch only from what the edit changes, checks that every cell keeps its master, place
+   and orientation, and stops otherwise. A touched net that lost a pin loses its wire, and one that
+   only gained pins keeps it, so that the router adds only the new branches. A leaf clock net that a
+   new flop taps therefore keeps its wire to the other sinks. The global route is incremental, and
+   the detailed router routes the touched nets against the fixed wires of every other net. It
+   reports the spares taken, the cells reconnected and the nets routed again (``eco_edit.rpt``).
+3. ``eco-finish`` writes the GDS, the SPEF, the timing reports at SS and FF in both modes, the clock
+   check and the views; ``eco-equiv`` proves the patched RTL equal to its netlist, that netlist equal
+   to the one with the release's polarity, and that one equal to the ECO's layout.
+4. ``eco-signoff`` runs sign-off's ``frozen``, ``equiv``, ``rtl``, ``structure``, ``routing``, ``drc``,
+   ``lvs``, ``slack`` and ``clocks`` with ``signoff/pzu_eco.toml``, which includes the locked limits,
+   keeps the release's base layers, pins, pin order and outline under ``[frozen]``, and reads the
+   patched copy's design description. ``eco-bench`` runs the patched bench on the patched RTL and on
+   the ECO's netlist.
+
+Sign-off's OpenROAD cannot read the router's database (a newer schema), so ``[frozen]`` starts from
+the release's ``final.def``, written in the same stage as ``final.odb``.
 
 Chain ports
 -----------

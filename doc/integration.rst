@@ -135,14 +135,47 @@ Timing views
 
 The Liberty views at SS, TT and FF carry no derate in any arc. Setup, hold, clock-to-output and clock
 insertion are the nominal figures of their corner, and the chip derates each instance once with its own
-figures, as it does any cell. We chose this rule so that the chip's own on-chip variation settings govern
-the block too, with no exception for its instances. Note that a delay derate does not reach inside the
+figures, as it does any cell. The chip's own on-chip variation settings thus govern the block too, with
+no exception for its instances. Note that a delay derate does not reach inside the
 setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
 18 ps more setup slack at SS and 13 ps more hold slack at FF than flat timing (run 040), so the chip must
 keep that margin at the block's inputs or time those paths flat. Every arc of the views lies within
 1.22 ps of the routed netlist timed with its SPEF (run 042), and the views time each input of a gate on
 its own, as OpenSTA does (implementation note, Timing views).
+
+Metal-only changes
+------------------
+
+Every instance is the same macro, so a fix after tape-out changes the macro once and all 32 instances
+with it. Release 1.2 is ready for such fixes in metal alone. Its base layers hold 40 clusters of spare
+cells and a version field made of tie cells (specification, Spare cells and metal-only changes), and
+the chip keeps the macro's pins, pin order and outline through any such change.
+
+A metal-only ECO is ordered as follows.
+
+1. The chip team gives the failing case and the wanted behaviour. The block team writes the RTL change
+   and the bench's new expectations as patches, and the gate-level edit that builds the change from
+   spares and version ties, into ``eco/NAME``. The version field goes up by one.
+2. ``make eco ECO=NAME`` applies the patches to a copy of the sources, synthesises it, runs the edit on
+   the routed database of the release, routes again only the nets that the edit touched, and writes a
+   new database, GDS, SPEF, Liberty views and reports into ``build/eco/NAME``. No cell is added,
+   removed, moved or resized.
+3. The ECO's own sign-off configuration (``signoff/pzu_eco.toml``, with the locked limits) holds the
+   new layout to the release's base layers, pins, pin order and outline, and checks equivalence with
+   the patched RTL, routing, DRC, LVS, slack in both modes and the clocks. The patched bench runs on the
+   patched RTL and on the new netlist.
+4. The chip replaces the macro's layout and views with the new ones. Only the metal and via layers of
+   the macro differ (M2 to M7 and their vias; M1 only inside cells), so the chip's base masks stay.
+
+What the spares allow:
+
+- In reach of every cell, within 20 um: 4 flops, 1 clock gate, 17 gates (2 INV, 2 BUF, 3 NAND2, 3 NOR2,
+  2 AOI22, 1 OAI22, 2 AO22, 1 XOR2, 1 XNOR2) and a tie of each value; 160 flops and 680 gates in all.
+- Any new value of the version field, by moving each changed bit to the spare tie beside it.
+- A new flop is clocked from a leaf net near it. The leaf's other sinks then arrive up to about 1 ps
+  later, so a fix is easiest away from the paths with the least slack (setup at SS is within a few ps
+  of its limit on about 30 register pins). Ports, SRAM connections and the scan chains cannot change.
 
 Views
 -----

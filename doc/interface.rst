@@ -220,6 +220,7 @@ Offset Name          Access Reset      Contents
 
 - CTRL.ENABLE at 1 lets requests be accepted. At 0 it holds ``req_ready`` low, and pages already in the table finish. Lookups and the chains do not depend on it. It resets to 1, so the block runs without software.
 - ERROR bits are sticky and cleared by writing 1. INSTALL_PENDING is set by an install of index 0 to 4 to a key that is busy in the sense of Retire queries, taking the install's cycle at the west pins as t. BAD_WORD is set by an install of index 5 to 7. NOT_INSTALLED is set by a request accepted for a key whose installed bit is 0.
+- The version field reads 0x01 in release 1.2. Each of its bits comes from a tie cell that a metal-only change can swap for one of the other value, so a later metal fix may raise it without a change of the base layers.
 - The counters are 32 bits wide, wrap, and count in the core domain in every core cycle.
 - CTRL, ERROR and the counters live in the core domain and are cleared by the core reset only.
 

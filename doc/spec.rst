@@ -529,6 +529,62 @@ Power grid
 Static IR drop is at most 2.5% per rail (VDD and VSS), fed at the M8 and M9 pins. This is the
 block's share of the chip's budget, since the drops of the chip grid and the block add.
 
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro is arrayed 32 times, so a logic fix found after tape-out must be made in metal alone, in
+every instance at once. Spare cells in the base layers make that possible. They are placed in
+clusters, and each cluster holds every kind, all in LVT:
+
+=============  =====  ======================================================
+cell           count  use in a fix
+=============  =====  ======================================================
+INVx2          2      inversion, a flop's QN made true
+BUFx4          2      a long or loaded branch
+NAND2x1        3      AND and OR with inverted inputs
+NOR2x1         3
+AOI22x1        2      two-level logic
+OAI22x1        1
+AO22x1         2      2:1 multiplexer with an inverted select (the library has no MUX2)
+XOR2x1         1      parity, compare, toggle
+XNOR2x1        1
+SDFHx1         4      a new register (scan flop, QN only)
+ICGx1          1      a clock gate for new registers
+TIEHIx1        1      a constant 1
+TIELOx1        1      ties every input of the cluster low
+=============  =====  ======================================================
+
+A cluster is 24 cells and 3.70 um2. 40 clusters stand on a 10 x 4 grid over the core (23.88 x 23.56 um
+pitch), 148.1 um2 in all, and the version's eight spare ties (below) bring the spares to 148.5 um2, 1.9%
+of release 1.1's standard-cell area (7,884 um2). A grid point is at most 16.8 um from any point of
+its cell, and a cluster whose grid point falls on a macro moves to the nearest free rows, so every
+placed cell of the design lies within 20 um of a complete cluster. ``make spare-reach`` measures that
+distance on the layout.
+
+- Every spare instance is named ``spare_``: ``spare_cNN_KIND_K`` in cluster NN and ``spare_version_B``
+  beside version bit B. The ECO stage and the frozen check find them by that prefix.
+- Every input of a cluster, the flops' clock, scan enable and scan input included, is tied low
+  through the cluster's own TIELOx1 on a net a few microns long. Outputs are left open.
+- Spares are placed and fixed at the floorplan stage, before the design is placed, under dont_touch,
+  so no repair, buffer removal, pair merge or legalization takes or moves one. Only the ECO stage
+  connects them.
+- Spare flops are in no scan chain and off the clock tree, since their clock pins are tied low.
+- Placed cells are counted without the spares (at most 52,000), and the spares are reported beside
+  them. The power and area goals hold with the spares in.
+
+An ECO that uses a spare flop connects its clock pin to the nearest leaf net of the right clock (a
+leaf buffer or a clock gate's output). The leaf net keeps its wire and gains one branch, so the
+flop is clocked at that leaf's arrival, and the leaf's other sinks arrive up to about 1 ps later
+from the added load. The ECO trial measured 1.05 ps of setup lost at the worst end. The spare ICG
+can gate new registers from such a leaf.
+
+The version field of the ID register ([15:8], 0x01 in release 1.2) comes from eight tie cells, one a
+bit, that synthesis, the polarity step and repair keep by name. They stand in one row near the
+south-west corner, at x = 18.04 to 20.47 um and y = 4.86 um, where the ID register's read logic is
+placed, and each is followed on its east side by a spare tie of the other value (``spare_version_B``).
+A new version is a metal-only change of a few microns a bit: the read logic's pin moves from the
+bit's tie to the spare tie beside it.
+
 Clock plan
 ----------
 
