@@ -118,9 +118,15 @@ foreach chain [dict keys $chains] {
   }
 }
 
-# Every scan flop must sit on a chain, and every chain entry must be a scan flop of the netlist.
+# Every scan flop must sit on a chain, and every chain entry must be a scan flop of the netlist. Spare
+# flops, named by the flow's spare prefix, stay off the chains.
+set settings [open [file join [file dirname [file normalize [info script]]] .. .. flow config.tcl]]
+if {![regexp -line {^set spare_prefix (\S+)$} [read $settings] -> spare_prefix]} {
+  error "flow/config.tcl sets no spare_prefix"
+}
+close $settings
 dict for {inst master} $masters {
-  if {[string match SDFH* $master] && ![dict exists $on_chain $inst]} {
+  if {[string match SDFH* $master] && ![dict exists $on_chain $inst] && ![string match $spare_prefix* $inst]} {
     lappend failures "scan flop $inst is on no chain"
   }
 }
