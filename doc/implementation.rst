@@ -3,13 +3,13 @@ Implementation
 
 Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines
 (``NUM_ENGINES`` = 3), and the chip abuts 32 instances east to west along the cache slices. The layout
-of record is release 1.1, run 040: ``make signoff`` from a clean checkout, from synthesis of the RTL to
-GDS through an ECO stage, then the sign-off command and the project's own checks. Run 042 rebuilt the
-same layout, file for file, with the timing views written as described under Timing views, and is the
-run of the released views. Release 1.1 kept
-release 1.0's function, outline, pins, clocks and constraints, and took the workload's power from
-72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to 51,568 (Power and
-area, below). Every timing, clock and IR
+of record is release 1.2, run 045: ``make signoff`` from a clean checkout, from synthesis of the RTL to
+GDS through an ECO round, then the sign-off command and the project's own checks. Release 1.2 keeps
+release 1.1's function, outline, pins, clocks and constraints, adds 40 clusters of spare cells and a
+version field on tie cells for metal-only ECOs (Spare cells, Metal-only ECO stage), and times gate
+inputs in every stage as sign-off does. Release 1.1 had taken the workload's power from 72.2 to 43.8
+mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to 51,568 (Power and area, below).
+Every timing, clock and IR
 figure in this note rests on the abstract, typical-only SRAM models and is an estimate. Areas, counts
 and router markers are not.
 
@@ -22,7 +22,7 @@ Floorplan
 The die is 240.948 x 96.390 um (2.5:1, long axis east-west), with a 1.08 um margin around a
 238.788 x 94.230 um core. The outline was fixed at RTL freeze and is a setting of the flow, so a later
 netlist keeps it and its pins. The netlist after synthesis and the polarity step has 6,740.5 um2 of cells
-and 5,093.5 um2 of macros, a utilization of 52.59% against the 53% target (floorplan check, run 040). Global placement
+and 5,093.5 um2 of macros, a utilization of 52.57% against the 53% target, spares aside (floorplan check, run 045). Global placement
 aims at a density of 0.52.
 
 =======================  ===================  ===========  ========  =========================
@@ -84,8 +84,8 @@ instances continue and the chip grid joins. The M9 pitch is exactly a twelfth of
 vertical straps keep one pitch across the array. The 6 um MAC SRAMs get M6 straps of their own,
 because a single core M6 strap of one net crossed them and carried their whole current (run 027).
 
-Static IR drop, from ideal supplies on the M9 pins at the specification's SRAM powers, is 0.58% on VDD
-and 0.57% on VSS (sign-off, run 040).
+Static IR drop, from ideal supplies on the M9 pins at the specification's SRAM powers, is 0.57% on VDD
+and 0.57% on VSS (sign-off, run 045).
 
 Clocks
 ------
@@ -99,7 +99,7 @@ width and the router writes such a wire at least width without the rule (run 021
 
 - Every clock gate is copied until each copy drives at most 36 registers within 48 um (width plus
   height). The copies stand where leaf buffers would, so gated and free registers sit at one depth
-  (394 gates and copies in run 040, against 834 with 24 registers within 24 um at release 1.0). The
+  (399 gates and copies in run 045, against 834 with 24 registers within 24 um at release 1.0). The
   tree builder then grows a leaf tree under each tap. Copies of 64 registers put 3,237 register clock
   pins over sign-off's 60 ps slew limit at TT, and of 40 registers 18 (run 039).
 - Each SRAM clock passes a clock gate (ICGx4) that opens only in a cycle that accesses the macro. The
@@ -117,12 +117,12 @@ width and the router writes such a wire at least width without the rule (run 021
 corner   core_clk        core_clk    axi_clk          exchange    core_clk and    core_clk and
          insertion (ps)  skew (ps)   insertion (ps)   skew (ps)   SRAMs, insert.  SRAMs, skew
 =======  ==============  ==========  ===============  ==========  ==============  ==============
-SS       317.2           34.3        313.4            23.1        317.2           40.2
-TT       242.4           27.7        232.6            11.8        242.4           34.1
-FF       200.9           24.5        185.5            5.1         200.9           31.7
+SS       308.4           29.5        299.3            12.4        308.4           29.5
+TT       234.3           20.9        222.5            3.8         234.3           22.7
+FF       193.1           16.8        177.9            5.2         193.1           21.6
 =======  ==============  ==========  ===============  ==========  ==============  ==============
 
-These are the clock check's figures on run 040 (OpenROAD, from the DEF and the flow's SPEF, functional
+These are the clock check's figures on run 045 (OpenROAD, from the DEF and the flow's SPEF, functional
 mode; shift mode reads the same), against limits of 350 ps and 80 ps. The last two columns hold the
 gated SRAM clock pins and the flops together. The insertion at SS is over the 300 ps planned, because
 the die is longer than planned and lengthens the trunk and the H.
@@ -130,9 +130,10 @@ the die is longer than planned and lengthens the trunk and the H.
 Scan
 ----
 
-Every flop is a scan flop. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered west to
-east. Chain 1 holds the 68 ``axi_clk`` registers, and the other 15 hold the ``core_clk`` registers,
-595 each and 591 in chain 15 (run 040); the floorplan check holds the ``axi_clk`` chain on pair 1.
+Every flop of the design is a scan flop; the spare flops are in no chain. The 16 chains run from
+``scan_in[n]`` to ``scan_out[n]``, numbered west to east, except that chain 1 always holds the 68
+``axi_clk`` registers wherever they sit (review R26). The other 15 hold the ``core_clk`` registers, 595
+each and 591 in chain 15 (run 045); the floorplan check holds the ``axi_clk`` chain on pair 1.
 The chains are stitched after global placement and stitched again once the tree is built, keeping
 each chain's flops: a chain then takes the flops of one leaf clock driver (a gate copy or a leaf
 buffer) at a time, so that a link joins two flops whose clock paths split only at the last stage.
@@ -144,7 +145,7 @@ each chain and a BUFx6f for every 48 flops (213 buffers, with repair's buffers b
 The routed chain listing gives each flop's stored polarity, and the scan shift simulation
 (``make scan-shift-final``) shifts a pattern through all 16 chains of the routed netlist, checks every
 ``scan_out`` bit and every flop's state, and fails where the listing's polarity disagrees with the
-polarity step (run 040).
+polarity step (run 045).
 
 Flop polarity
 -------------
@@ -156,13 +157,14 @@ gives the true value. A flop whose QN feeds only an inverter is turned where D c
 nothing else reads and that has a complement of the same pins (an inverter goes, any other cell becomes
 its complement), and the inverter after QN goes. A flop whose QN also feeds cells directly is turned
 where D comes from such an inverter alone, and the loads of QN and of its inverter change nets. The step
-turns 986 flops and removes 1,674 cells; the flops keep their names, and ``build/flow/polarity.txt``
-lists them. About 3,100 inverters remain on a QN, on flops whose value the logic reads in both
-polarities.
+turns 1,028 flops and removes 1,716 cells (run 045; 986 and 1,674 at release 1.1); the flops keep
+their names, and ``build/flow/polarity.txt`` lists them. About 3,070 inverters remain on a QN, on flops
+whose value the logic reads in both polarities.
 
 Sign-off's equivalence check compares the final netlist with the netlist after this step, so the two
 pair register by register. Its rtl check pairs registers with the RTL by value, so the turned registers
-are listed to it and what they feed rests on its random runs (1,960 of 26,887 compare points).
+are listed to it and what they feed rests on its random runs (2,475 of 26,548 compare points, run
+045).
 The project's own proofs close the chain from the RTL: ``make equiv`` (synthesis against the RTL),
 ``make equiv-mapped`` (this step's netlist against synthesis's) and ``make equiv-placed`` (the placed
 netlist against this step's), each with registers free.
@@ -175,9 +177,9 @@ Placement repairs by sizing, buffering and cloning, and keeps the threshold volt
 budgets count from the registers' mean arrival. Repair then runs design, setup without threshold
 swaps, and hold with a 2 ps margin, with SS and FF loaded together. Setup repair gives slack beyond
 its target back for area. Where it leaves two inverters in a row, the first driving only the second,
-the pair becomes one buffer (151 pairs in run 040). Where hold repair leaves two buffers in a row
+the pair becomes one buffer (166 pairs in run 045). Where hold repair leaves two buffers in a row
 (BUFx2 or BUFx4, hold buffers or an input's port buffer), the first driving only the second, the pair
-becomes one HB3 delay cell (429 pairs), which is slower than the pair at every corner, so no end
+becomes one HB3 delay cell (438 pairs), which is slower than the pair at every corner, so no end
 loses hold. On the global routes only slew, capacitance and fanout are repaired. There the east half of
 the clock H reads 12.5 to 13.4 ps later at FF than once routed (run 038), and after setup repair the
 worst setup read 28 to 42 ps below the routed figure, while the repair bought up to 516 buffers (run
@@ -191,21 +193,22 @@ sign-off's timer does, and ``make timer-correlation`` compares the flow's slack 
 register data pin of the routed design, from the same DEF and SPEF. Over runs 044 and 045 the flow was
 at most 0.32 ps more optimistic than OpenSTA for hold at FF, and at most 1.16 ps for setup at SS, on
 input ports whose budget counts from another register at the mean clock arrival. The margins cover
-these figures, and the setup margin also covers the 1.05 ps that the ECO trial's spare flop, one more
-sink on a leaf clock, took from the worst end (run 044). Before routing, the 2 ps of hold rests on run
+these figures. A metal ECO costs slack of its own: in run 044 the trial's spare flop, one more sink on
+a leaf clock, took 1.05 ps from the worst setup end, and in run 047 it made that leaf 2.3 ps later, away
+from the worst ends. Before routing, the 2 ps of hold rests on run
 038: the routed hold slack falls below the placement estimate by 1.1 ps at the 5th percentile.
 Release 1.1 kept 1.5 and 10 ps, which rested on the flow reading shared gate inputs as switching
 together, and release 1.0 kept 5 and 12 ps.
 
 ==============================  ===============================
-figure (run 040)                value
+figure (run 045)                value
 ==============================  ===============================
-setup at SS, functional         +12.2 ps (+12.3 in the flow's report)
-hold at FF, both modes          +1.5 ps (+1.6 in the flow's report)
+setup at SS, functional         +11.3 ps (+12.3 in the flow's report)
+hold at FF, both modes          +0.6 ps (+0.6 in the flow's report)
 total negative slack            0
 router markers                  0
-hold buffers and delay cells    359 (3,599 at release 1.0)
-SLVT share                      1.13% of 51,568 cells (limit 28%)
+hold buffers and delay cells    336 (359 at release 1.1)
+SLVT share                      1.03% of 52,590 cells (limit 28%)
 ==============================  ===============================
 
 Power and area
@@ -215,73 +218,33 @@ Power is sign-off's figure for the sustained workload at TT, with the activity o
 simulation and the specification's SRAM powers added (``make power-report``). Cells are the routed
 layout's standard cells, without taps, fillers and SRAMs (``make cell-report``).
 
-=========================================  =========  =======  =========  =======
-group                                      1.0 cells  1.0 mW   1.1 cells  1.1 mW
-=========================================  =========  =======  =========  =======
-SRAM macros, Liberty                       9          28.5     9          2.4
-SRAM macros, specification powers (fixed)  9          18.6     9          18.6
-combinational logic                        34,280     11.6     33,565     11.5
-flops                                      8,989      6.1      8,989      6.2
-clock tree buffers                         424        3.8      295        2.4
-INVx1                                      9,980      2.0      7,966      1.8
-clock gates                                834        1.4      394        0.9
-hold buffers and delay cells               3,599      0.2      359        0.0
-total                                                 72.2                43.8
-=========================================  =========  =======  =========  =======
+===========================================  =========  =======  =========  =======  =========  =======
+group                                        1.0 cells  1.0 mW   1.1 cells  1.1 mW   1.2 cells  1.2 mW
+===========================================  =========  =======  =========  =======  =========  =======
+SRAM macros, Liberty                         9          28.5     9          2.4      9          2.4
+SRAM macros, specification powers (fixed)    9          18.6     9          18.6     9          18.6
+combinational logic                          34,280     11.6     33,565     11.5     33,645     11.3
+flops                                        8,989      6.1      8,989      6.2      8,989      6.2
+clock tree buffers                           424        3.8      295        2.4      279        2.4
+INVx1                                        9,980      2.0      7,966      1.8      7,974      1.8
+clock gates                                  834        1.4      394        0.9      399        0.9
+hold buffers and delay cells                 3,599      0.2      359        0.0      336        0.0
+spare cells                                                                          968        0.0
+total                                                   72.2                43.8                43.7
+===========================================  =========  =======  =========  =======  =========  =======
 
-Release 1.0's column is run 035 (reported in run 037), release 1.1's run 040. Cell area went from
-8,445.95 to 7,883.95 um2.
+Release 1.0's column is run 035 (reported in run 037), release 1.1's run 040 and release 1.2's run
+045. Cell area went from 8,445.95 to 7,883.95 um2 at release 1.1, and to 8,025.60 um2 at release 1.2,
+of which the spares are 148.48 um2 and the design's own cells 7,877.12 um2. The spares draw their
+leakage only, 0.0013 mW at TT.
 
-The SRAM clock gates took the macros' Liberty power from 28.5 to 2.4 mW, the saving nearly all in the clock
-pins' internal power, since ``ce_in`` is active in 0.1% of cycles on the key store and 9.9% on the line
-buffer. Fewer gate copies and tree buffers took the clock from 5.2 to 3.3 mW. The cells went down by
-6,538: 3,240 hold buffers, 440 gate copies, 181 scan enable buffers, 129 clock tree
+Release 1.1's SRAM clock gates took the macros' Liberty power from 28.5 to 2.4 mW, the saving nearly
+all in the clock pins' internal power, since ``ce_in`` is active in 0.1% of cycles on the key store and
+9.9% on the line buffer. Fewer gate copies and tree buffers took the clock from 5.2 to 3.3 mW. The cells
+went down by 6,538 there: 3,240 hold buffers, 440 gate copies, 181 scan enable buffers, 129 clock tree
 buffers, and 2,548 in logic and repair, where the polarity step had taken 1,674 cells out of
-synthesis's netlist. Run 039 gives each step with its figures.
-
-Spare cells
------------
-
-The floorplan stage places 40 spare clusters on a 10 x 4 grid and the eight version ties in one row,
-all fixed and under dont_touch, before the design is placed (``flow/spares.tcl``, specification,
-Spare cells and metal-only changes). A cluster fills 5.4 um of the nearest free rows, west to east
-(about three rows), starting from its grid point; where the point falls on a macro or its halo, the
-cluster takes the nearest rows outside it. The scan stitch, the tree stage and the chain order pass
-over every ``spare_`` instance, and repair leaves the clusters' tie nets alone (dont_touch). ``make
-spare-reach`` measures the largest distance from any cell of the design to the centre of a complete
-cluster on the routed layout, and ``make handoff`` lists every spare and version tie with its place
-(``build/views/spares.txt``).
-
-Metal-only ECO stage
---------------------
-
-``make eco ECO=NAME`` applies a change in ``eco/NAME`` to the routed database of the release
-(``build/flow/final.odb``) without touching the base layers:
-
-1. ``eco-source`` copies the sources to ``build/eco/NAME/src`` and applies ``rtl.patch`` and
-   ``bench.patch``. ``eco-synth`` synthesises the patched RTL and turns, behind an inverter at D and
-   on QN, every flop that the release stores complemented (``flow/eco_polarity.tcl``), so that
-   sign-off pairs the ECO's registers with the patched netlist's.
-2. ``eco-layout`` runs ``flow/eco_metal.tcl``. The edit (``edit.tcl``) names cells and pins: it moves
-   loads between nets, gives a spare's output a net of its own and connects spare inputs, with
-   ``eco_connect``, ``eco_output``, ``eco_move_loads``, ``eco_net_of`` and ``eco_driver``. The stage
-   lifts dont_touch only from what the edit changes, checks that every cell keeps its master, place
-   and orientation, and stops otherwise. A touched net that lost a pin loses its wire, and one that
-   only gained pins keeps it, so that the router adds only the new branches. A leaf clock net that a
-   new flop taps therefore keeps its wire to the other sinks. The global route is incremental, and
-   the detailed router routes the touched nets against the fixed wires of every other net. It
-   reports the spares taken, the cells reconnected and the nets routed again (``eco_edit.rpt``).
-3. ``eco-finish`` writes the GDS, the SPEF, the timing reports at SS and FF in both modes, the clock
-   check and the views; ``eco-equiv`` proves the patched RTL equal to its netlist, that netlist equal
-   to the one with the release's polarity, and that one equal to the ECO's layout.
-4. ``eco-signoff`` runs sign-off's ``frozen``, ``equiv``, ``rtl``, ``structure``, ``routing``, ``drc``,
-   ``lvs``, ``slack`` and ``clocks`` with ``signoff/pzu_eco.toml``, which includes the locked limits,
-   keeps the release's base layers, pins, pin order and outline under ``[frozen]``, and reads the
-   patched copy's design description. ``eco-bench`` runs the patched bench on the patched RTL and on
-   the ECO's netlist.
-
-Sign-off's OpenROAD cannot read the router's database (a newer schema), so ``[frozen]`` starts from
-the release's ``final.def``, written in the same stage as ``final.odb``.
+synthesis's netlist. Run 039 gives each step with its figures. Release 1.2 has 54 more placed cells of
+the design than 1.1, within the repair noise seen between layouts (run 039).
 
 Chain ports
 -----------
@@ -308,32 +271,34 @@ of 10 ps and 3%.
 =======  ================  =================  ==========================================
 corner   worst arc (ps)    median arc (ps)    two abutted instances, worst chain slack (ps)
 =======  ================  =================  ==========================================
-SS       +1.22             0.25               setup 257.48 from the views, 239.15 flat
-TT       +0.71             0.12
-FF       +0.68             0.14               hold 156.88 from the views, 144.14 flat
+SS       +1.17             0.19               setup 231.66 from the views, 213.73 flat
+TT       +0.60             0.09
+FF       +0.65             0.09               hold 157.48 from the views, 145.47 flat
 =======  ================  =================  ==========================================
 
-These are run 042's figures. The worst arcs are now clock-to-output (late); the worst hold arc reads
-0.12 ps and the worst setup arc 0.26 ps at SS. In run 040, on the same layout, the SS hold arc of
-``req_valid`` rising read 11.70 ps over the netlist and failed the check. The polarity step had left one
-net on two inputs of an OA332x1 and an AO332x1 cell on its paths, and the router's timer, which wrote the
-views, times such inputs as switching together by default; that made the two cells 6 to 12 ps faster
-than sign-off's timer reads them. The view sessions now time each input on its own (run 042, and
-``tools/README.rst`` for the setting). From the views the chains read 18 ps more setup slack and 13 ps
-more hold slack than flat timing, because the views carry no derate.
+These are run 045's figures. The worst arcs are clock-to-output (late); the worst hold arc reads 0.11
+ps and the worst setup arc 0.26 ps at SS. In run 040 the SS hold arc of ``req_valid`` rising read 11.70
+ps over the netlist and failed the check. One net drove two inputs of an OA332x1 and an AO332x1 cell on
+its paths, and the router's timer, which wrote the views, times such inputs as switching together by
+default; that made the two cells 6 to 12 ps faster than sign-off's timer reads them. Synthesis leaves
+one net on two inputs of about 6,200 AND-OR cells (run 044). The view sessions time each input on its
+own since run 042, and every layout stage since release 1.2 (``tools/README.rst`` for the setting).
+From the views the chains read 18 ps more setup slack and 12 ps more hold slack than flat timing,
+because the views carry no derate.
 
 What was run
 ------------
 
-Runs 040 and 042 ran ``make signoff`` from a clean checkout: synthesis, the polarity step, every layout stage
-with the ECO round, the GDS merge, the sign-off command with ``--record``, the power report, and the
-own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on the routed
-netlist with the stored polarity, the hand-off SDC check, the arc check at three corners, the abutted
-pair and the placed-cell count). The release run (``signoff run --release``) also plants one bad input
-for each own check. In run 041 seven checks failed on theirs, and the arc check's fault could not be
-judged because that check failed on the clean layout; run 043 repeats the release after run 042. The Murphi models (``make model``), the
-mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make equiv-mapped``,
-``make equiv-placed``, which CI runs) run outside ``make signoff``.
+Run 045 ran ``make signoff`` from a clean checkout: synthesis, the polarity step, every layout stage
+with the spares and the ECO round, the GDS merge, the sign-off command with ``--record``, the power
+report, the own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on
+the routed netlist with the stored polarity, the hand-off SDC check, the arc check at three corners,
+the abutted pair, the placed-cell count and the spare clusters' reach), and the flow's timer against
+OpenSTA. The release run (``signoff run --release``, run 046) also plants one bad input for each own
+check. Run 047 ran ``make eco`` for the trial on run 045's database. The Murphi models (``make
+model``), the mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make
+equiv-mapped``, ``make equiv-placed``, which CI runs) run outside ``make signoff``.
 
 Not run: timing of the real SRAMs (the kit has only abstract views), any power or IR figure from
-activity other than the sustained workload, and flat timing of more than two instances.
+activity other than the sustained workload, flat timing of more than two instances, and a chip-level
+check of a metal-only ECO across the array.

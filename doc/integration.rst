@@ -90,11 +90,11 @@ straps, so that every block strap is joined. The floorplan check (``make floorpl
 when a chip-joined layer does not repeat at the die width. M5 and M7 straps (5.4 um pitch) and the
 M6 straps end inside the core and are not seen by the chip.
 
-Static IR drop inside the block, from ideal supplies on its own M9 straps, is 0.58% on VDD and 0.57%
-on VSS at the specification's SRAM powers (an estimate, run 040; release 1.0 drew 1.57% and
+Static IR drop inside the block, from ideal supplies on its own M9 straps, is 0.57% on VDD and 0.57%
+on VSS at the specification's SRAM powers (an estimate, run 045; release 1.0 drew 1.57% and
 1.74%). The specification's 2.5% per rail covers the chip's grid and the block
 together, because their drops add, so the chip's own drop at the block's M9 straps must stay under
-1.92% of the supply.
+1.93% of the supply.
 
 Scan
 ----
@@ -120,11 +120,12 @@ chains are not balanced:
      - 591
 
 A pattern needs 595 shift cycles. The scan flops have QN only, so every hop inverts the shifted bit.
-In addition, 986 flops store the complement of their RTL value, so that their QN gives the true value
+In addition, 1,028 flops store the complement of their RTL value, so that their QN gives the true value
 without an inverter. The routed chain listing (``build/flow/chains_final.txt``, written by the layout
 flow) gives for each chain and position the flop, its clock, its leaf clock driver and what it stores
 (``true`` or ``complement``), and the pattern generator must take both inversions from it. The scan
-shift check fails when the listing disagrees with the netlist or with the polarity step.
+shift check fails when the listing disagrees with the netlist or with the polarity step. The 160
+spare flops are in no chain, so a flop that a metal-only ECO takes from the spares is not scanned.
 
 The SRAM macros are in no chain. Each is clocked through a clock gate that opens only in a cycle that
 accesses the macro, and its test enable is tied low, so in shift the macros see the accesses that the
@@ -139,9 +140,9 @@ figures, as it does any cell. The chip's own on-chip variation settings thus gov
 no exception for its instances. Note that a delay derate does not reach inside the
 setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
-18 ps more setup slack at SS and 13 ps more hold slack at FF than flat timing (run 040), so the chip must
+18 ps more setup slack at SS and 12 ps more hold slack at FF than flat timing (run 045), so the chip must
 keep that margin at the block's inputs or time those paths flat. Every arc of the views lies within
-1.22 ps of the routed netlist timed with its SPEF (run 042), and the views time each input of a gate on
+1.17 ps of the routed netlist timed with its SPEF (run 045), and the views time each input of a gate on
 its own, as OpenSTA does (implementation note, Timing views).
 
 Metal-only changes
@@ -173,9 +174,10 @@ What the spares allow:
 - In reach of every cell, within 20 um: 4 flops, 1 clock gate, 17 gates (2 INV, 2 BUF, 3 NAND2, 3 NOR2,
   2 AOI22, 1 OAI22, 2 AO22, 1 XOR2, 1 XNOR2) and a tie of each value; 160 flops and 680 gates in all.
 - Any new value of the version field, by moving each changed bit to the spare tie beside it.
-- A new flop is clocked from a leaf net near it. The leaf's other sinks then arrive up to about 1 ps
-  later, so a fix is easiest away from the paths with the least slack (setup at SS is within a few ps
-  of its limit on about 30 register pins). Ports, SRAM connections and the scan chains cannot change.
+- A new flop is clocked from a leaf net near it. The leaf's other sinks then arrive a few ps later
+  (2.3 ps at SS in the ECO trial), so a fix is easiest away from the paths with the least slack (setup
+  at SS is within 50 ps of its limit on about 30 register pins, and hold at FF within 1 ps on five).
+  Ports, SRAM connections and the scan chains cannot change.
 
 Views
 -----
@@ -211,6 +213,10 @@ committed.
      - ``pzu_func.sdc``, ``pzu_shift.sdc``
      - one self-contained file a mode, as sign-off read it; ``make sdc-check`` reads each against the
        netlist and the SPEF and fails on any warning
+   * - spare cells
+     - ``spares.txt``
+     - every spare cell with its cell, place and orientation, then each version bit's tie, its value and
+       place, and the spare tie of the other value beside it (see Metal-only changes)
    * - scan chains
      - ``chains_final.txt``, in ``build/flow``
      - written by the layout flow's clock tree stage: chain, position, flop, clock, leaf clock driver and

@@ -574,9 +574,10 @@ distance on the layout.
 
 An ECO that uses a spare flop connects its clock pin to the nearest leaf net of the right clock (a
 leaf buffer or a clock gate's output). The leaf net keeps its wire and gains one branch, so the
-flop is clocked at that leaf's arrival, and the leaf's other sinks arrive up to about 1 ps later
-from the added load. The ECO trial measured 1.05 ps of setup lost at the worst end. The spare ICG
-can gate new registers from such a leaf.
+flop is clocked at that leaf's arrival, and the leaf's other sinks arrive later from the added load:
+2.3 ps at SS in the ECO trial (run 047), for a branch of about 14 um. Paths launched from that leaf
+lose as much setup, and paths captured there as much hold. The spare ICG can gate new registers from
+such a leaf.
 
 The version field of the ID register ([15:8], 0x01 in release 1.2) comes from eight tie cells, one a
 bit, that synthesis, the polarity step and repair keep by name. They stand in one row near the

@@ -72,11 +72,11 @@ The trial change (``eco/trial``) was made on the first layout three times.
      - 15, 0
      - -1.48 ps, hold loss only at ends with 16 ps or more
    * - the new flop's D from the strobe's own D net through a spare buffer (the committed edit)
-     - 12, 0
+     - 12, 1 (``net4154``, a scan enable net beside the new wires)
      - -1.05 ps at ``page_q[5]`` (one more sink on the leaf clock), hold loss only at ends with 16 ps
        or more
 
-Comparing the DEF's routing net by net, only the touched nets changed in each case. The 1.05 ps is
+The nets that the router moved were found by comparing the DEF's routing net by net. The 1.05 ps is
 the cost of a new flop on a leaf clock and sets the setup margin above.
 
 Sign-off judged the ECO's netlist in three ways:

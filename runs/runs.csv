@@ -40,3 +40,7 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 041,release-1.1,47739,release,12.2,0.0,1.5,,0,13075,signoff run --release on commit 8373335 over run 040's build; SIGNOFF FAIL 29 passed: faults 7 of 8 (the arc fault cannot be caught while the SS arc check misses by 1.70 ps); record 17 of 17; make handoff
 042,make-signoff-1.1-views,47739,signoff,12.2,0.0,1.5,,0,13075,make signoff in a clean clone of c9849b5; layout equal to run 040; views time each gate input on its own; SIGNOFF PASS 28; own checks 6 of 6; arcs worst 1.22/0.71/0.68 ps at SS/TT/FF
 043,release-1.1,47739,release,12.2,0.0,1.5,,0,13075,signoff run --release on c9849b5 over run 042's build; SIGNOFF PASS 30 passed; faults 8 of 8; record 17 of 17; make handoff
+044,spares-and-timer,47701,signoff,11.3,0.0,0.6,,0,13216,release 1.2 development in the working tree: spares and version ties at the floorplan; every stage times gate inputs one by one (flow within 1.16 ps setup and 0.32 ps hold of OpenSTA); ECO margins 0.5/1.5 ps; axi_clk chain kept on pair 1; ECO trial method decided; rehearsal of make signoff SIGNOFF PASS 28
+045,make-signoff-1.2,47701,signoff,11.3,0.0,0.6,,0,13216,make signoff in a clean clone of 9b5dd62; layout equal to run 044's; SIGNOFF PASS 28; own checks 7 of 7; spare reach 16.96 um; arcs worst 1.17/0.60/0.65 ps at SS/TT/FF
+046,release-1.2,47701,release,11.3,0.0,0.6,,0,13216,signoff run --release on 9b5dd62 over run 045's build; SIGNOFF PASS 30 passed; faults 9 of 9 (spare reach fault new); record 17 of 17; make handoff with the spare listing
+047,eco-trial,47701,eco,12.7,0.0,0.6,,0,13216,make eco ECO=trial on run 045's database: version 0x02 and a stall register from 1 spare flop and 3 spare gates (BUF INV NOR2) of clusters 0 and 1; 12 nets routed again; ECO sign-off frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench and gatesim pass; not released
