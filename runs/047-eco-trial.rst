@@ -61,7 +61,7 @@ description, and the patched RTL's netlist with the release's flop polarity as `
 ``make eco-bench`` runs the patched bench in the patched copy, on the patched RTL and on the ECO's
 netlist: bench 16 of 16 and gatesim 24 of 24 pass. ``make eco-equiv`` proves the patched RTL equal to
 its netlist, that netlist equal to the one with the release's polarity, and that one equal to the
-ECO's layout netlist (eqcheck, three times EQUIVALENT). The scan shift check on the ECO's netlist with
+ECO's layout netlist (three verdicts EQUIVALENT). The scan shift check on the ECO's netlist with
 the release's chain listing and the four-state check on the patched RTL pass (run by hand in the same
 clone, ``make scan-shift`` and ``make xcheck`` with the ECO's files).
 
