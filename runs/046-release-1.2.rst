@@ -46,11 +46,57 @@ both clusters listed as incomplete.
 Figures against release 1.1
 ---------------------------
 
-Run 045's record gives every sign-off and own-check figure of release 1.2 against run 042, the
-implementation note gives the power and cell reports of releases 1.0, 1.1 and 1.2 side by side, and
-the README gives every target against its figure. In short: setup +11.3 ps at SS (+12.2 at 1.1), hold
-+0.6 ps at FF (+1.5), power 43.70 mW (43.85), cell area 8,025.60 um2 with 148.48 um2 of spares
-(7,883.95), placed cells 51,622 and 968 spares beside (51,568), spare reach 16.96 um (limit 20).
+Every sign-off and own-check figure, release 1.2 (runs 045 and 046) against run 042 of release 1.1:
+
+.. code-block:: text
+
+   figure                                     release 1.1 (042)      release 1.2 (045, 046)
+   sign-off                                   SIGNOFF PASS, 28       SIGNOFF PASS, 28; release 30
+   setup at SS, functional                    +12.2 ps               +11.3 ps
+   hold at FF, both modes                     +1.5 ps                +0.6 ps
+   scan shift setup at SS                     +2.50 ns               +2.50 ns
+   power, workload at TT                      43.85 mW               43.70 mW
+   standard-cell area                         7,883.95 um2           8,025.60 um2 (148.48 spares)
+   synthesized cells                          47,739                 47,701
+   timed endpoints                            40,188                 40,198
+   wire length                                541,018 um             541,532 um
+   IR drop VDD / VSS                          0.58 / 0.57%           0.57 / 0.57%
+   register clock slew at TT                  50.8 ps                47.8 ps
+   DRC, router, LVS                           0, 0, pass             0, 0, pass
+   mutants, coverage                          28/30, 20/20, 100%     28/30, 20/20, 100%
+   own: four-state check                      PASS                   PASS
+   own: utilization (spares aside)            52.59%                 52.57%
+   own: clock insertion / skew at SS          317.2 / 40.2 ps        308.4 / 29.5 ps
+   own: scan shift                            PASS, 8,989 flops      PASS, 8,989 flops
+   own: arcs SS / TT / FF                     1.22 / 0.71 / 0.68 ps  1.17 / 0.60 / 0.65 ps
+   own: abutted pair, views setup / hold      +257.5 / +156.9 ps     +231.7 / +157.5 ps
+   own: abutted pair, flat setup / hold       +239.2 / +144.1 ps     +213.7 / +145.5 ps
+   own: placed cells                          51,568                 51,622, 968 spares beside
+   own: spare reach                           -                      16.96 um (limit 20)
+   flow timer against OpenSTA (045)           -                      setup +1.16 ps, hold +0.32 ps at most
+
+Cell and power reports, ``make cell-report`` and ``make power-report`` (release 1.1 from run 042's
+layout, which is run 040's):
+
+.. code-block:: text
+
+   group                                       1.1 cells  1.1 um2  1.1 mW   1.2 cells  1.2 um2  1.2 mW
+   SRAM macros, Liberty                                9             2.4          9             2.4
+   SRAM macros, specification powers (fixed)           9            18.6          9            18.6
+   combinational logic                            33,565  4,039.37  11.5     33,645  4,039.32  11.3
+   flops                                           8,989  3,293.23   6.2      8,989  3,287.89   6.2
+   clock tree buffers                                295     47.24   2.4        279     46.55   2.4
+   INVx1                                           7,966    348.43   1.8      7,974    348.78   1.8
+   clock gates                                       394    124.88   0.9        399    125.74   0.9
+   hold buffers and delay cells                      359     30.79   0.0        336     28.84   0.0
+   spare cells                                         0      0.00   -          968    148.48   0.0
+   placed cells, spares aside                     51,568  7,883.95            51,622  7,877.12
+   total power                                                      43.8                      43.7
+
+   inverters on a flop's QN                        3,094                       3,074
+   hold buffers driving a scan input                  17                          20
+   AND-OR cells with one net on two inputs         7,155                       7,382
+     of them in one group                          5,959                       6,180
 
 Spare cells by kind and cluster
 -------------------------------
