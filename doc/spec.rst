@@ -6,8 +6,9 @@ that a confidential VM never fetches a page from DRAM only to clear it. One inst
 each of the 32 cache slices, and the block is hardened once in ASAP7 as an arrayable macro. It
 runs at 1.125 GHz at SS, 0.63 V, 100 C.
 
-A page-zero request names a 4 KB page and a 7-bit key ID. We hold the page in a 16-entry in-flight
-page table, read its keys from the key store and issue its 64 lines to N AES-128 engines (N = 3).
+A page-zero request names a 4 KB page and a 7-bit key ID. The page is held in a 16-entry in-flight
+page table, its keys are read from the key store and its 64 lines are issued to N AES-128 engines
+(N = 3).
 Each engine produces the four XTS blocks and the MAC of one line and writes them into a line
 buffer that holds one page. A drain sends each finished line north to the data banks on the write
 port. While a line waits, the page table answers hazard lookups from the slice's read pipeline,
@@ -78,15 +79,15 @@ request is written at the tail, and the oldest page leaves from the head in the 
 last line is accepted on the write port. ``req_ready`` is a registered condition (a free entry and
 ENABLE), so it falls in the cycle after the table fills.
 
-Lines leave in order, so only the oldest page can have lines already written. We keep one 6-bit
-count of its lines accepted on the write port instead of a count per entry. A lookup compares its
-page with all 16 entries, and for the oldest entry it also compares its line index with that
-count. The count takes the write handshake one cycle late, and a lookup is compared one cycle
-after it is presented, so a lookup in the cycle of the handshake still hits. The lookup runs
+Lines leave in order, so only the oldest page can have lines already written. The table keeps one
+6-bit count of its lines accepted on the write port instead of a count per entry. A lookup
+compares its page with all 16 entries, and for the oldest entry it also compares its line index
+with that count. The count takes the write handshake one cycle late, and a lookup is compared one
+cycle after it is presented, so a lookup in the cycle of the handshake still hits. The lookup runs
 through three register stages to its answer.
 
-Retire queries and the INSTALL_PENDING check ask whether a key has a page in the table. We
-answer this from a registered copy of the table's 16 valid bits and key IDs, placed beside the
+Retire queries and the INSTALL_PENDING check ask whether a key has a page in the table. The
+answer comes from a registered copy of the table's 16 valid bits and key IDs, placed beside the
 chain's middle stage, and from the registered accept of the previous cycle, instead of from 128
 per-key pending counters with a registered 128-bit pending vector. The key of the transfer in
 the chain's west stage is compared with the 16 copied entries and with that accept.
@@ -386,7 +387,7 @@ axi_rst_n   4 ``axi_clk`` cycles             the AXI4-Lite slave only
 ==========  ===============================  ===============================================
 
 The core reset must cover its two pipeline stages, the three-stage chain and lookup pipelines and
-one whole ``axi_clk`` period for the crossing to the AXI slave, which is 7 cycles. We round it up
+one whole ``axi_clk`` period for the crossing to the AXI slave, which is 7 cycles. It is rounded up
 to 8, a whole number of ``axi_clk`` periods. The 8 cycles also cover the AXI accesses taken just
 before the readies fall. The last of them is a read that waits behind a write taken with it in the
 AXI cycle in which the reset is first sampled. It reaches the register file 8 and 9 core cycles
@@ -632,9 +633,9 @@ reserve for slew and detours after placement                   -30
 
 That is 14 or 15 gate levels. A whole AES round is about 16 levels, or about 670 ps, so it does not
 fit, and closing it with SLVT would take every engine S-box, about a third of all cells, against
-the 28% cap. We therefore split the round into two register stages of 8 or 9 levels each, near
-400 ps, and interleave two operations so that an engine still completes a round per cycle. The key
-expansion is split the same way. The hash digit step and the lookup compare are about 9 levels
+the 28% cap. The round is therefore split into two register stages of 8 or 9 levels each, near
+400 ps, and two operations are interleaved so that an engine still completes a round per cycle.
+The key expansion is split the same way. The hash digit step and the lookup compare are about 9 levels
 each. SLVT is kept as a repair reserve and stays at most 28% of cells.
 
 A 128-way select of per-key pending flags, carried to the chain's middle stage, would take about

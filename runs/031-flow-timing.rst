@@ -6,7 +6,7 @@ Both named the same worst path, from ``g_engine[2].u_engine.u_hash.word_index[1]
 ``g_engine[2].u_engine.u_hash.word_q[63]``. The report already ran one corner and one mode a session,
 so neither mixed corners nor a single SPEF read for several corners could explain it.
 
-We timed run 030's ``final.odb`` twice in one script, the flow's own report setup in both, once with
+Run 031 timed run 030's ``final.odb`` twice in one script, the flow's own report setup in both, once with
 the router's own extraction and once with sign-off's ``parasitics/SS.spef`` read in its place:
 
 .. code-block:: text

@@ -9,7 +9,7 @@ The mutant check of sign-off left two survivors on the current RTL:
   reset and reloads from the table's valid bits in every cycle.
 
 Both were thought to be invisible at the pins under the reset rules of the interface specification.
-We checked that with a miter of the original and the mutated RTL for each one. Mutant 7 is proved
+That was checked with a miter of the original and the mutated RTL for each one. Mutant 7 is proved
 equivalent. Mutant 18 is not: it changes ``kre_busy`` in a cycle where ``kre_valid`` is low, which a
 whole-top witness shows at the pins. Survivor 18 therefore stays open and needs a test.
 

@@ -1,8 +1,8 @@
 Power and cells of release 1.0
 ==============================
 
-Release 1.1 starts from where release 1.0 spends its power and its cells. We read run 035's files
-and nothing else: the sign-off run's table of instance power (``power/instances.tsv``) and its
+Release 1.1 starts from where release 1.0 spends its power and its cells. Only run 035's files
+were read: the sign-off run's table of instance power (``power/instances.tsv``) and its
 ``report.json``, and the routed layout (``build/flow/final.def``). No flow stage or sign-off check
 was run for this record. The two reports were made with ``make power-report`` and
 ``make cell-report`` (``scripts/cell_groups.py``), with ``FLOW_OUT`` and ``SIGNOFF_OUT`` pointed at a

@@ -12,7 +12,7 @@ its date.
 Extraction
 ----------
 
-We tried the router's own extraction first, on that earlier layout. With the same netlist and OpenSTA, it
+The router's own extraction was tried first, on that earlier layout. With the same netlist and OpenSTA, it
 placed the chain output later than OpenROAD's extraction did, and moved the clock tree as well:
 
 .. list-table::
@@ -133,7 +133,7 @@ Not checked
 Hand-off by make on the run 030 layout
 --------------------------------------
 
-``make handoff`` now builds every hand-off file, and the views carry no derate. We built them into an empty folder from the routed layout of run 030 (``final.odb`` and ``final.def`` of
+``make handoff`` now builds every hand-off file, and the views carry no derate. They were built into an empty folder from the routed layout of run 030 (``final.odb`` and ``final.def`` of
 25 December 22:49, ``final.gds`` of 22:50), with ``FLOW_OUT`` as the only input. The views read the
 layout's files and never start the layout flow: before this change, make would have rebuilt the whole
 layout wherever a script in the checkout was newer than the routed files.
@@ -154,8 +154,8 @@ layout wherever a script in the checkout was newer than the routed files.
    * - ``pzu_func.sdc``, ``pzu_shift.sdc``
      - the constraints of each mode, one file each
 
-Sign-off extracts SS, TT and FF with the kit's one set of rules, so its three SPEF files are the same. We
-extract once and write one file a corner. Apart from the date line, each equals sign-off's byte for byte.
+Sign-off extracts SS, TT and FF with the kit's one set of rules, so its three SPEF files are the same. The
+hand-off build extracts once and writes one file a corner. Apart from the date line, each equals sign-off's byte for byte.
 
 The SDC of each mode is written by ``flow/views_sdc.tcl``. It reads the committed constraints of the mode
 in OpenSTA as sign-off does, with the tree built and SS, TT and FF loaded together. The files that the
