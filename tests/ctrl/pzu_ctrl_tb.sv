@@ -46,6 +46,7 @@ module pzu_ctrl_tb #(
   logic axi_stage2;
   logic core_in_reset;
   logic axi_in_reset;
+  logic core_reset_next;
 
   pzu_reset_sync u_core_stage1 (.clk(core_clk), .rst_n_in(core_rst_pin), .rst_n_out(core_stage1));
   pzu_reset_sync u_core_stage2 (.clk(core_clk), .rst_n_in(core_stage1), .rst_n_out(core_stage2));
@@ -54,6 +55,11 @@ module pzu_ctrl_tb #(
 
   assign core_in_reset = ~core_stage1 | ~core_stage2;
   assign axi_in_reset = ~axi_stage1 | ~axi_stage2;
+
+  // Early core reset for the slave, one core cycle ahead of core_in_reset as in the block's pipeline. The
+  // readies fall from the AXI cycle after the one that contains core cycle s (Interface specification,
+  // section Core reset).
+  assign core_reset_next = ~core_rst_pin | ~core_stage1;
 
   // DUT
   logic        awvalid = 1'b0;
@@ -91,6 +97,7 @@ module pzu_ctrl_tb #(
     .core_clk            (core_clk),
     .core_rst_n          (core_stage2),
     .core_in_reset       (core_in_reset),
+    .core_reset_next     (core_reset_next),
     .axi_in_reset        (axi_in_reset),
     .s_axi_awvalid       (awvalid),
     .s_axi_awready       (awready),
@@ -177,9 +184,19 @@ module pzu_ctrl_tb #(
   bit write_open = 1'b0;
   bit read_open = 1'b0;
 
+  // Core reset in the first core cycle of each AXI cycle, sampled at the core edge inside it
+  bit core_reset_first = 1'b1;
+
+  always @(negedge axi_clk) begin
+    core_reset_first = core_in_reset;
+  end
+
   always @(posedge axi_clk) begin
     if (axi_in_reset) begin
       check(!awready && !wready && !arready, "AXI ready high while the AXI domain is in reset");
+    end
+    if (armed && core_reset_first) begin
+      check(!awready && !wready && !arready, "AXI ready high while the core domain is in reset");
     end
     if (armed && axi_stage2) begin
       check(!bvalid || write_open, "write response with no write open");
@@ -776,9 +793,11 @@ module pzu_ctrl_tb #(
             check(value === 32'd0, "read data of an access refused in reset");
           end
         end
-        if (taken == 1 && perform_cycle == free_cycle) begin
+        // The first AXI cycle with both core cycles out of reset begins with free_cycle or the cycle after,
+        // so a handshake in it starts core cycle free_cycle + 2 or + 3.
+        if (taken == 1 && accept_cycle - free_cycle inside {2, 3}) begin
           first_cycle_seen[free_cycle & 1] = 1'b1;
-          check(response === OKAY, "access in the first cycle after the core reset");
+          check(response === OKAY && perform_cycle > free_cycle, "access in the first AXI cycle after the core reset");
         end
 
         // state after the reset
