@@ -72,3 +72,34 @@ xcheck:
 	grep -h "^UNKNOWN\|^WRONG\|^TRAFFIC" $(XCHECK_DIR)/xcheck.log | head -5; \
 	grep -h "^XCHECK" $(XCHECK_DIR)/xcheck.log || echo "XCHECK FAIL: no result (exit $$status), see $(XCHECK_DIR)/xcheck.log"; \
 	[ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
+
+# CONTROL PORT UNIT BENCH
+# Each engine count runs once from unknown registers and then from random start states of the control port.
+# CTRL_RTL can name a copy of the design files.
+CTRL_DIR ?= build/ctrl
+CTRL_RTL ?= rtl/pzu_tie.sv rtl/pzu_reset_sync.sv rtl/pzu_axi_slave.sv rtl/pzu_regs.sv rtl/pzu_ctrl.sv
+CTRL_RUNS := 2:1:unknown 3:4:unknown 2:1:random 2:2:random 2:3:random 3:4:random
+
+.PHONY: ctrl-bench
+
+ctrl-bench:
+	@mkdir -p $(CTRL_DIR)
+	@failed=""; \
+	for run in $(CTRL_RUNS); do \
+	  engines=$${run%%:*}; \
+	  seed=$${run#*:}; \
+	  seed=$${seed%%:*}; \
+	  start=$${run##*:}; \
+	  name=engines$${engines}_seed$${seed}_$$start; \
+	  state=""; \
+	  [ "$$start" = random ] && state="--two-state=random:$$seed --two-state-module pzu_ctrl"; \
+	  $(SIM_RUN) --top pzu_ctrl_tb -GENGINES=$$engines --seed $$seed $$state $(SIM_CELL_MODELS) $(CTRL_RTL) \
+	    tests/ctrl/pzu_ctrl_tb.sv > $(CTRL_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -h "^FAIL at" $(CTRL_DIR)/$$name.log | head -3 | sed "s/^/$$name: /"; \
+	  if [ $$status -eq 0 ] && grep -q "^PASS: [0-9]* checks" $(CTRL_DIR)/$$name.log; then continue; fi; \
+	  result=$$(grep -o "FAIL: [0-9]* of [0-9]* checks\|FAIL: watchdog" $(CTRL_DIR)/$$name.log | head -1); \
+	  failed="$$failed $$name ($${result:-no result, exit $$status})"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CTRL BENCH FAIL:$$failed, see $(CTRL_DIR)"; exit 1; fi; \
+	echo "CTRL BENCH PASS"
