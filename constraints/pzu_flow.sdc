@@ -1,33 +1,9 @@
-# CLOCKS
-set core_clk_period 888.889
-set axi_clk_period [expr {2 * $core_clk_period}]
+# The layout closes at the faster speed grade (1.25 GHz), so one layout serves both parts. scan_en has no
+# case analysis here, so layout times and repairs the shift paths together with the functional ones.
+set core_clk_period 800.0
+source [file join [file dirname [info script]] pzu_core.sdc]
 
-create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
-# axi_clk is divided from core_clk outside the block and is phase-aligned with it, so it is declared at its own
-# port as core_clk divided by 2 and the paths between the two are timed as one synchronous domain.
-create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
-
-set_clock_uncertainty -setup 27 [get_clocks core_clk]
-set_clock_uncertainty -setup 54 [get_clocks axi_clk]
-set_clock_uncertainty -hold 8 [get_clocks {core_clk axi_clk}]
-
-# MODE
-# scan_en has no case analysis here, so layout times and repairs the shift paths together with the functional ones.
-
-# LOADS
-# The chain outputs drive only the abutted neighbour's input pins.
-set_load 4 [get_ports {kie_* kre_*}]
-set_load 10 [get_ports {req_* lk_* wr_* s_axi_* scan_out*} -filter "direction == output"]
-
-source [file join [file dirname [info script]] pzu_boundary.sdc]
-
-# CORE_CLK PORTS
-set core_clk_reference [at_mean_arrival core_clk]
-port_budget $core_clk_reference $core_clk_period 0.35 {kiw_* krw_* kie_* kre_*}
-port_budget $core_clk_reference $core_clk_period 0.45 {req_* lk_*}
-port_budget $core_clk_reference $core_clk_period 0.40 {wr_*}
-port_budget $core_clk_reference $core_clk_period 0.50 {core_rst_n scan_en scan_in* scan_out*}
-
-# AXI_CLK PORTS
-set axi_clk_reference [at_mean_arrival axi_clk]
-port_budget $axi_clk_reference $axi_clk_period 0.50 {s_axi_* axi_rst_n}
+# SCAN ENABLE
+# scan_en changes only while the clocks run at the shift period. The functional mode holds it at 0 and the
+# shift mode times it at 5 ns, so layout leaves its setup to those modes and still repairs its hold.
+set_false_path -setup -from [get_ports scan_en]
