@@ -148,13 +148,19 @@ set clock_max_skew 40                 ;# ps, for the tree builder
 set clock_max_slew 60                 ;# ps at SS, at register clock pins
 
 # TIMING REPAIR
-set setup_margin 0.0
+# Setup repair chooses between LVT and SLVT, and RVT serves hold alone. With RVT open to it, the first
+# placement at 0.8 ns gave its slack beyond the target to 44,000 RVT cells, which missed by 65 ps on the
+# global routes. The margin covers part of the step from placement to global routes.
+set setup_dont_use {*_ASAP7_75t_R}
+set setup_margin 10.0
+
 # Before routing, 2 ps of hold covers the routed hold slack falling below the placement estimate (5th
-# percentile 1.1 ps, run 038). The ECO round's margins rest on the first layouts in which every stage timed
-# gate inputs as sign-off does (runs 044 and 045). At no register data pin was the flow more optimistic than
-# OpenSTA by over 0.32 ps at FF, so hold keeps 0.5 ps, or by over 1.16 ps at SS, where an input port's
-# budget counted from another register at the mean clock arrival, so setup keeps 1.5 ps. The ECO trial's
-# spare flop, one more sink on a leaf clock, took 1.05 ps from the worst setup end of run 044.
+# percentile 1.1 ps, run 038). The ECO round's margins cover the flow timer's optimism against OpenSTA at
+# the register data pins of the first layout at 0.8 ns (run 050). It was at most 0.35 ps of hold at FF, so
+# hold keeps 0.5 ps, and at most 0.88 ps of setup at SS, on an input port whose budget counts from another
+# register at the mean clock arrival, so setup keeps 1.5 ps (release 1.2's layouts gave 0.32 and 1.16 ps,
+# run 044). The ECO trial's spare flop, one more sink on a leaf clock, took 1.05 ps from the worst setup
+# end of run 044.
 set hold_margin 2.0                 ;# ps kept in hand at every hold end, at both corners
 set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 1.5]
 set eco_hold_margin [setting FLOW_ECO_HOLD_MARGIN 0.5]

@@ -20,7 +20,10 @@ foreach corner $repair_corners {
 # Changed cells are placed legally; their nets lose their wires and are routed again, the others stay.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap
+set_dont_use $setup_dont_use
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $setup_dont_use
+set_dont_use $dont_use_cells
 set hold_options {}
 run_hook hold_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options

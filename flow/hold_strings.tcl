@@ -1,8 +1,9 @@
 # Hold repair strings buffers one after another, also behind an input's port buffer. Each pair of such
-# buffers (BUFx2 or BUFx4) in a row, where the first drives only the second, becomes one HB3 delay cell of
-# the slower threshold voltage of the two, in one cell and at most 60% of their area. HB3 is slower than
-# two BUFx2 at every corner, so no end loses hold; the setup it costs at SS is repaired on the global
-# routes. The cell keeps the first one's place and name, so a port keeps a buffer of its own.
+# buffers (BUFx2 or BUFx4) in a row, where the first drives only the second and the second drives one pin,
+# becomes one HB3 delay cell of the slower threshold voltage of the two, in one cell and at most 60% of
+# their area. HB3 is slower than two BUFx2 at every corner, so no end loses hold. Its weak output took
+# 180 ps at SS to drive the 12 to 16 page table entries behind an input at 0.8 ns, so pairs that drive
+# more than one pin stay. The cell keeps the first one's place and name, so a port keeps a buffer of its own.
 set merged_holds 0
 foreach second [[ord::get_db_block] getInsts] {
   if {![regexp {^(hold|input)[0-9]} [$second getName]] || ![regexp {^BUFx[24]_ASAP7_75t_(\w+)$} [[$second getMaster] getName] -> second_vt]} {
@@ -34,6 +35,9 @@ foreach second [[ord::get_db_block] getInsts] {
     }
   }
   set out [[$second findITerm Y] getNet]
+  if {$out eq "NULL" || [llength [$out getBTerms]] + [llength [$out getITerms]] > 2} {
+    continue
+  }
   $first swapMaster [[ord::get_db] findMaster HB3xp67_ASAP7_75t_$vt]
   odb::dbInst_destroy $second
   [$first findITerm Y] disconnect

@@ -10,11 +10,14 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set_dont_touch [get_cells scan_enable_*]
 
 # REPAIR
-# Cells keep the threshold voltage of synthesis here, so the margin stays for the clock tree and the routes.
+# Setup repair may take a cell to SLVT, which costs leakage but no area.
 estimate_parasitics -placement
 run_hook repair_options
 repair_design
-repair_timing -setup -skip_vt_swap
+set_dont_use $setup_dont_use
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $setup_dont_use
+set_dont_use $dont_use_cells
 
 # LEGALIZATION
 detailed_placement

@@ -9,7 +9,10 @@ estimate_parasitics -placement
 # The tree's own cells are under dont_touch. Setup goes first, then hold at both corners with a small margin.
 run_hook repair_options
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+set_dont_use $setup_dont_use
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $setup_dont_use
+set_dont_use $dont_use_cells
 source [file join [file dirname [info script]] inverter_pairs.tcl]
 set hold_options {}
 run_hook hold_options
