@@ -393,17 +393,27 @@ def power_report(args):
 
 # CELL REPORT
 
-HOLD_LOADS = ("scan input (SI)", "another hold buffer", "D pin", "other")
+HOLD_LOADS = ("scan input (SI)", "another hold buffer", "D pin", "scan enable (SE)", "SRAM pin", "clock gate",
+              "logic", "other")
 
 
 def hold_load(layout, instance, pin):
-    if layout.group.get(instance) == "flop" and pin == "SI":
+    group = layout.group.get(instance)
+    if group == "flop" and pin == "SI":
         return HOLD_LOADS[0]
-    if layout.group.get(instance) == "hold":
+    if group == "hold":
         return HOLD_LOADS[1]
-    if layout.group.get(instance) == "flop" and pin == "D":
+    if group == "flop" and pin == "D":
         return HOLD_LOADS[2]
-    return HOLD_LOADS[3]
+    if group == "flop" and pin == "SE":
+        return HOLD_LOADS[3]
+    if group == "macro":
+        return HOLD_LOADS[4]
+    if group == "clock_gate":
+        return HOLD_LOADS[5]
+    if group in ("combinational", "single_inverter"):
+        return HOLD_LOADS[6]
+    return HOLD_LOADS[7]
 
 
 def cell_report(args):
@@ -443,7 +453,7 @@ def cell_report(args):
     hold_pins = Counter()
     for buffer in members["hold"]:
         kinds = {hold_load(layout, i, p) for i, p in layout.loads(buffer)}
-        hold_buffers[min(kinds, key=HOLD_LOADS.index) if kinds else HOLD_LOADS[3]] += 1
+        hold_buffers[min(kinds, key=HOLD_LOADS.index) if kinds else HOLD_LOADS[-1]] += 1
         hold_pins.update(hold_load(layout, i, p) for i, p in layout.loads(buffer))
     hold_rows = [[load, number(hold_buffers[load]), number(hold_pins[load])] for load in HOLD_LOADS]
 
@@ -457,8 +467,23 @@ def cell_report(args):
     type_rows = [[t, number(n), f"{n * masters[t]['area']:,.2f}"]
                  for t, n in sorted(type_count.items(), key=lambda x: (-x[1], x[0]))]
 
+    flavor_count = Counter()
+    flavor_area = Counter()
+    for instance in placed:
+        master = layout.components[instance]
+        flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        name = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[flavor.group(1)] if flavor else "other"
+        flavor_count[name] += 1
+        flavor_area[name] += masters[master]["area"]
+    placed_area = area(placed)
+    flavor_rows = [[name, number(flavor_count[name]), f"{100 * flavor_count[name] / len(placed):.2f}",
+                    f"{flavor_area[name]:,.2f}", f"{100 * flavor_area[name] / placed_area:.2f}"]
+                   for name in ("LVT", "RVT", "SLVT", "other") if flavor_count[name]]
+
     lines = [f"Cells of {args.def_file}", "", "GROUPS"]
     lines += table(["group", "cells", "area um2"], rows)
+    lines += ["", "THRESHOLD VOLTAGE OF THE PLACED CELLS"]
+    lines += table(["flavour", "cells", "% of cells", "area um2", "% of area"], flavor_rows)
     lines += ["", "INVERTERS ON A FLOP QN"]
     lines += table(["type", "cells"], inverter_rows)
     lines += ["", "HOLD BUFFERS BY LOAD"]
