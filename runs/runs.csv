@@ -44,3 +44,6 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 045,make-signoff-1.2,47701,signoff,11.3,0.0,0.6,,0,13216,make signoff in a clean clone of 9b5dd62; layout equal to run 044's; SIGNOFF PASS 28; own checks 7 of 7; spare reach 16.96 um; arcs worst 1.17/0.60/0.65 ps at SS/TT/FF
 046,release-1.2,47701,release,11.3,0.0,0.6,,0,13216,signoff run --release on 9b5dd62 over run 045's build; SIGNOFF PASS 30 passed; faults 9 of 9 (spare reach fault new); record 17 of 17; make handoff with the spare listing
 047,eco-trial,47701,eco,12.7,0.0,0.6,,0,13216,make eco ECO=trial on run 045's database: version 0x02 and a stall register from 1 spare flop and 3 spare gates (BUF INV NOR2) of clusters 0 and 1; 12 nets routed again; ECO sign-off frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench and gatesim pass; not released
+048,paths-1.2-at-1g25,47701,timing,-58.1,-1278.7,0.6,,0,13216,release 1.2's routed layout (run 045) timed by OpenSTA under the 1.25 GHz constraints; 80 failing ends in 4 groups (counters; req_page behind merged hold cells; key expansion; hash); hold and shift unchanged
+049,first-layout-0.8ns,47930,8_grt,-69.7,-6019.4,-24.8,2,,13308,synthesis at 800 ps; setup repair with every threshold voltage put 44306 cells on RVT at placement; scan_en paths timed at core speed in the layout's constraints
+050,second-layout-0.8ns,47930,final,52.0,0.0,0.73,1,0,13227,setup repair on LVT and SLVT with 10 ps margin; scan_en setup left to the sign-off modes; hold pairs merged only onto one pin; OpenSTA at 0.8 ns; +100.9 ps at 1.125 GHz; SLVT 5.28% of cells
