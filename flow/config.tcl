@@ -265,3 +265,6 @@ proc macro_instances {master} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+
+# SPEED GRADES
+source [file join $flow_dir grades.tcl]
