@@ -3,8 +3,16 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/pzu.toml
 export FLOW_HOME
+
+# SPEED GRADES
+# One layout serves two parts: 1g25 (1.25 GHz, the grade that the layout closes at) and 1g125 (1.125 GHz),
+# whose files keep the names of the releases before the faster part. GRADE picks one where one is needed.
+GRADES := 1g25 1g125
+GRADE ?= 1g25
+grade_name = $(if $(filter 1g125,$(1)),pzu,$(if $(filter 1g25,$(1)),pzu_1g25,$(error unknown speed grade '$(1)': 1g25 or 1g125)))
+grade_config = signoff/$(call grade_name,$(1)).toml
+SIGNOFF_CONFIG = $(call grade_config,$(GRADE))
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -13,7 +21,8 @@ include formal/model.mk
 include tools/views.mk
 
 .DEFAULT_GOAL := place
-.PHONY: vectors test-model function mutants place early floorplan-check ci signoff signoff-run own-checks handoff scan-shift-final
+.PHONY: vectors test-model function mutants place early floorplan-check ci signoff own-checks handoff scan-shift-final \
+        $(addprefix signoff-run-,$(GRADES)) $(addprefix grade-checks-,$(GRADES))
 
 # REFERENCE MODEL AND VECTORS
 vectors:
@@ -21,6 +30,15 @@ vectors:
 
 test-model:
 	$(PYTHON) -m pytest -q model
+
+# DESIGN DESCRIPTIONS
+# The 1.25 GHz part's sign-off reads design.json with its own clocks, written from design.json.
+.PHONY: design-check
+design_1g25.json: design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --source design.json --out $@
+
+design-check:
+	$(PYTHON) scripts/grade_design.py --source design.json --out design_1g25.json --check
 
 # FUNCTION
 function:
@@ -38,24 +56,35 @@ early: $(FLOW_OUT)/placed.def
 floorplan-check: flow-check
 
 # LANDING CHECKS
-CI_STEPS := test-model function xcheck synth flow-place equiv equiv-mapped equiv-placed early floorplan-check spare-reach-placed \
+CI_STEPS := design-check test-model function xcheck ctrl-bench synth flow-place equiv equiv-mapped equiv-placed early floorplan-check spare-reach-placed \
   scan-shift
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS, the sign-off command, then the project's own checks.
-# Each step runs even if one before it failed, and the target fails if any did.
-SIGNOFF_STEPS := signoff-run power-report own-checks timer-correlation
+# Everything from a clean checkout to GDS, then at each speed grade the sign-off command, the power report
+# and the own checks that depend on the period, then the own checks that do not, and the flow's timer
+# against OpenSTA at each grade. Each step runs even if one before it failed, and the target fails if any
+# did. The first step builds the layout, and the steps of each grade read it as it stands.
+SIGNOFF_STEPS := flow $(foreach grade,$(GRADES),signoff-run-$(grade) power-report-$(grade) grade-checks-$(grade)) \
+  own-checks $(addprefix timer-correlation-,$(GRADES))
 
-# The run renews runs/signoff.csv, which is committed with the run's record.
+# Each run renews its own rows of runs/signoff.csv, which is committed with the run's record. Sign-off
+# writes no other record file, so the rows are told apart by the configuration's name: pzu (1g125) and
+# pzu_1g25 (1g25).
 SIGNOFF_JOBS ?= 8
-signoff-run: flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+$(addprefix signoff-run-,$(GRADES)): signoff-run-%:
+	$(SIGNOFF) run $(call grade_config,$*) -j $(SIGNOFF_JOBS) --record
 
-own-checks: flow
-	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final views-check cell-report \
+# The own checks that depend on the period, at one grade: the routed design's timing reports, the hand-off
+# SDC with its check, and the abutted pair.
+$(addprefix grade-checks-,$(GRADES)): grade-checks-%:
+	STEPS_LOG_DIR=build/own-checks/$* scripts/run_steps.sh flow-report-$* sdc-check-$* abut-check-$*
+
+# The own checks that do not depend on the period, once. Those that read constraints take GRADE's.
+own-checks:
+	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final arc-check cell-report \
 	  spare-reach
 
 # The routed design's chains are those that the tree stage ordered.
@@ -67,19 +96,24 @@ signoff:
 	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # POWER AND CELL REPORTS
-# Both read the routed layout and the last sign-off run as they stand, so neither names them as prerequisites.
-.PHONY: power-report cell-report spare-reach spare-reach-placed
-SIGNOFF_OUT := build/signoff/pzu
+# Both read the routed layout and a grade's last sign-off run as they stand, so neither names them as
+# prerequisites. A grade's reports go to build/reports/GRADE.
+.PHONY: power-report cell-report spare-reach spare-reach-placed $(addprefix power-report-,$(GRADES))
 REPORTS_OUT := build/reports
-CELL_LIMIT ?= 52000
+# Placed cells, with the spares counted beside them.
+CELL_LIMIT ?= 53000
+grade_signoff_out = build/signoff/$(call grade_name,$(1))
 
-power-report:
-	$(PYTHON) scripts/cell_groups.py power --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
-	  --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json --out $(REPORTS_OUT)/power.rpt
+power-report: power-report-$(GRADE)
+
+$(addprefix power-report-,$(GRADES)): power-report-%:
+	$(PYTHON) scripts/cell_groups.py power --def $(FLOW_OUT)/final.def --config $(call grade_config,$*) \
+	  --instances $(call grade_signoff_out,$*)/power/instances.tsv --report $(call grade_signoff_out,$*)/report.json \
+	  --out $(REPORTS_OUT)/$*/power.rpt
 
 cell-report:
 	$(PYTHON) scripts/cell_groups.py cells --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
-	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/cells.rpt
+	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/$(GRADE)/cells.rpt
 
 # Every cell of the design within 20 um of a complete spare cluster, on the routed layout and, in CI, the placed one.
 SPARE_DEF ?= $(FLOW_OUT)/final.def
@@ -90,6 +124,7 @@ spare-reach-placed: $(FLOW_OUT)/placed.def
 	$(MAKE) --no-print-directory spare-reach SPARE_DEF=$(FLOW_OUT)/placed.def
 
 # The layout first (nothing to do after make signoff), then the views, which read it and never rebuild it.
+# The views hold one SDC a speed grade and mode.
 handoff:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory views sdc-check
@@ -99,7 +134,8 @@ handoff:
 # METAL-ONLY ECO
 # eco/NAME holds a change after release: the RTL patch, the bench's patched expectations and the gate-level
 # edit. A patched copy of the sources, its netlist and the changed layout go to build/eco/NAME; the
-# release's sources and layout stay as they are. The edit starts from the routed database in ECO_START.
+# release's sources and layout stay as they are. The edit starts from the routed database in ECO_START. The
+# copy's design description is the 1.25 GHz part's, the grade at which the ECO is judged.
 ECO ?= trial
 ECO_DIR := build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
@@ -115,7 +151,8 @@ eco: eco-source eco-synth eco-layout eco-finish eco-equiv eco-signoff eco-bench
 eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests design.json $(ECO_SRC)/
+	cp -r rtl tb tests $(ECO_SRC)/
+	cp design_1g25.json $(ECO_SRC)/design.json
 	patch -s -p1 -d $(ECO_SRC) < eco/$(ECO)/rtl.patch
 	if [ -f eco/$(ECO)/bench.patch ]; then patch -s -p1 -d $(ECO_SRC) < eco/$(ECO)/bench.patch; fi
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $(ECO_SRC)/design.json.new

@@ -19,10 +19,11 @@ read_spef $views_dir/pzu_$corner.spef
 # CONSTRAINTS
 # The functional constraints without the ports' drivers: a driver on the clock port would count its delay
 # into every arc, and the array's own tree drives that port. Port budgets count from the built tree, as in
-# sign-off, so the slack printed here is comparable; the view itself sets port delays aside.
+# sign-off, so the slack printed here is comparable; the view itself sets port delays aside. The arcs do not
+# depend on the period, so one set of views serves both speed grades, written with the layout's grade.
 set ::writing_views 1
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/pzu_func.sdc
+read_sdc [grade_sdc $grade func]
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

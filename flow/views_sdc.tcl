@@ -7,8 +7,8 @@ source [file join [file dirname [file normalize [info script]]] config.tcl]
 set mode [setting VIEWS_MODE func]
 set corners [setting VIEWS_CORNERS {SS TT FF}]
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set constraints_file $root_dir/constraints/pzu_$mode.sdc
-set sdc_file $views_dir/pzu_$mode.sdc
+set constraints_file [grade_sdc $grade $mode]
+set sdc_file $views_dir/[grade_name $grade]_$mode.sdc
 set work_dir $views_dir/sdc
 file mkdir $work_dir
 
@@ -32,7 +32,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $constraints_file
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp -digits 6 $work_dir/${mode}_committed.sdc
+write_sdc -no_timestamp -digits 6 $work_dir/${grade}_${mode}_committed.sdc
 
 # ONE FILE
 # The files that a mode's constraints read are copied in where they are read. The sign-off helper is left
@@ -112,5 +112,5 @@ puts $file [join [concat $header [list $text] $footer] \n]
 close $file
 file rename -force $sdc_file.part $sdc_file
 dict for {clock pin_name} $references {
-  puts "views_sdc $mode: $clock counts from $pin_name"
+  puts "views_sdc $grade $mode: $clock counts from $pin_name"
 }

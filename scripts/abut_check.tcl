@@ -60,7 +60,7 @@ dict for {output input} $links {
   lappend west_pins ".$input\($input\)" ".$output\(west_$output\)"
   lappend east_pins ".$input\(west_$output\)" ".$output\($output\)"
 }
-set pair_file $work_dir/pzu_pair_${source}_$corner.v
+set pair_file $work_dir/pzu_pair_${grade}_${source}_$corner.v
 set file [open $pair_file w]
 puts $file "module pzu_pair ([join $ports {, }]);"
 puts $file [join $lines \n]
@@ -89,21 +89,21 @@ if {$source eq "netlist"} {
 }
 
 # CONSTRAINTS
-# The block's functional constraints, read at the pair's ports, so their patterns for the open pins match
-# nothing. Both instances' clock ports hang on one ideal clock, so each instance brings only its own
-# insertion, and no driver stands at the clock ports. Only the paths between the instances are judged.
+# The block's functional constraints at one speed grade, read at the pair's ports, so their patterns for the
+# open pins match nothing. Both instances' clock ports hang on one ideal clock, so each instance brings only
+# its own insertion, and no driver stands at the clock ports. Only the paths between the instances are judged.
 # The constraints' derates stand for the chip's own: from the views they fall once on each instance's
 # arcs, and flat on every cell and net inside the instances.
 set ::writing_views 1
-read_sdc $root_dir/constraints/pzu_func.sdc
+read_sdc [grade_sdc $grade func]
 set_propagated_clock [all_clocks]
 
 # CHAIN PATHS
 # The worst path through each bit of the chains between the instances, taken at the east instance's pins:
 # flat, the nets between the instances join only hierarchical pins, which a -through on the net misses.
-set report_file $work_dir/${source}_$corner.rpt
+set report_file $work_dir/${grade}_${source}_$corner.rpt
 set report [open $report_file w]
-puts $report "Chain paths between two abutted instances, $check at $corner, timed from the [expr {$source eq "model" ? "timing views" : "netlists with their parasitics"}]\n"
+puts $report "Chain paths between two abutted instances of the $grade part, $check at $corner, timed from the [expr {$source eq "model" ? "timing views" : "netlists with their parasitics"}]\n"
 set worst ""
 set worst_pin ""
 set missing {}
@@ -145,7 +145,7 @@ if {$worst_pin ne ""} {
 
 # VERDICT
 # A bit of the chains without a timed path fails, as does any slack under the limit.
-set summary "abut_check $source $corner $check"
+set summary "abut_check $grade $source $corner $check"
 if {![llength $missing] && $count && $worst >= $min_slack} {
   puts "$summary PASS: $count chain bits, worst slack [format %.2f $worst] ps ($worst_pin)"
   exit 0

@@ -48,9 +48,10 @@ if {$side eq "netlist"} {
 # CONSTRAINTS
 # The views are written without the clock port's driver and without the derates, so both sides read the
 # constraints that way, and every arc is compared as the view holds it. Port delays stay as the constraints
-# give them: every figure below is taken relative to its own port.
+# give them: every figure below is taken relative to its own port. No arc depends on the period, so the
+# check runs once, with the layout's speed grade.
 set ::writing_views 1
-read_sdc $root_dir/constraints/pzu_func.sdc
+read_sdc [grade_sdc $grade func]
 set_propagated_clock [all_clocks]
 unset_timing_derate
 

@@ -319,7 +319,7 @@ def read_instances(path, layout):
 
 def power_conditions(report, script_path, config):
     item = next((i for i in report.get("checks", {}).get("power", {}).get("items", []) if i.get("name") == "total"), None)
-    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", item["text"]) if item else None
+    match = re.search(r"on the run (.+), mode (\S+), corner (\S+)$", item["text"]) if item else None
     if not match:
         raise Failure("the sign-off report names no workload, mode and corner of its power")
     workload, mode, corner = match.groups()

@@ -15,7 +15,7 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_def $def_file
-read_sdc $root_dir/constraints/pzu_$mode.sdc
+read_sdc [grade_sdc $grade $mode]
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which leaves the gated

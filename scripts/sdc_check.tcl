@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow config.t
 set mode [setting VIEWS_MODE func]
 set corners [setting VIEWS_CORNERS {SS TT FF}]
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set sdc_file $views_dir/pzu_$mode.sdc
+set sdc_file $views_dir/[grade_name $grade]_$mode.sdc
 set work_dir $views_dir/sdc
 
 # ONE FILE
@@ -37,7 +37,7 @@ foreach corner $corners {
 
 # CONSTRAINTS
 read_sdc $sdc_file
-write_sdc -no_timestamp -digits 6 $work_dir/${mode}_delivered.sdc
+write_sdc -no_timestamp -digits 6 $work_dir/${grade}_${mode}_delivered.sdc
 
 # SAME AS SIGN-OFF
 # The timer must hold the same constraints as after the committed files, read as sign-off reads them. The
@@ -48,15 +48,15 @@ proc timer_lines {path} {
   close $file
   return [lsort $lines]
 }
-set committed [timer_lines $work_dir/${mode}_committed.sdc]
-set delivered [timer_lines $work_dir/${mode}_delivered.sdc]
+set committed [timer_lines $work_dir/${grade}_${mode}_committed.sdc]
+set delivered [timer_lines $work_dir/${grade}_${mode}_delivered.sdc]
 set count [expr {max([llength $committed], [llength $delivered])}]
 for {set index 0} {$index < $count} {incr index} {
   if {[lindex $committed $index] ne [lindex $delivered $index]} {
-    puts "sdc_check $mode FAIL: the timer's constraints differ from those of the committed files"
+    puts "sdc_check $grade $mode FAIL: the timer's constraints differ from those of the committed files"
     puts "  committed: [lindex $committed $index]"
     puts "  delivered: [lindex $delivered $index]"
     exit 1
   }
 }
-puts "sdc_check $mode PASS: [llength [all_clocks]] clocks, [llength $delivered] lines of constraints, the same as the committed files give"
+puts "sdc_check $grade $mode PASS: [llength [all_clocks]] clocks, [llength $delivered] lines of constraints, the same as the committed files give"

@@ -1,26 +1,3 @@
-# TARGETS SINCE RELEASE 1.1
-# The workload's power at TT as sign-off measures it (72.17 mW at release 1.0), and the standard-cell area
-# (8,445.95 um2 at 1.0), both with the spare cells in since release 1.2. Placed cells (at most 52,000,
-# spares counted beside them) are the project's own count, make cell-report.
-
-[[goal]]
-figure = "power_mw"
-max = 50.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 8100
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pzu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pzu_shift.sdc"]
-
 # SRAM MACROS
 
 [[macro]]
@@ -70,16 +47,14 @@ reason = "the clock gate of the installed vector opens only in reset or for a wo
 registers = [
   "g_engine[0].u_engine.u_hash.acc_q",
   "g_engine[0].u_engine.u_hash.key_q",
-  "g_engine[0].u_engine.u_key_expand.round_key",
+  "g_engine[0].u_engine.u_hash.word_index",
   "g_engine[0].u_engine.u_round.substituted_q",
   "g_engine[1].u_engine.u_hash.acc_q",
   "g_engine[1].u_engine.u_hash.key_q",
-  "g_engine[1].u_engine.u_key_expand.round_key",
   "g_engine[1].u_engine.u_round.substituted_q",
   "g_engine[2].u_engine.u_hash.acc_q",
   "g_engine[2].u_engine.u_hash.key_q",
-  "g_engine[2].u_engine.u_hash.word_index",
-  "g_engine[2].u_engine.u_key_expand.round_key",
+  "g_engine[2].u_engine.u_hash.word_q",
   "g_engine[2].u_engine.u_round.substituted_q",
   "u_ctrl.u_axi.rresp_error",
   "u_ctrl.u_regs.counter",

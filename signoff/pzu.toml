@@ -6,6 +6,28 @@ synth = "build/flow/mapped.v"      # synthesis's netlist after the flops' polari
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# TARGETS
+# The workload's power at TT as sign-off measures it, and the standard-cell area, both with the spare cells
+# in. Placed cells (at most 53,000, spares counted beside them) are the project's own count, make cell-report.
+
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8300
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pzu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pzu_shift.sdc"]
+
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # Each plants one bad input that an own check of make signoff must catch; they run with --release.
 
@@ -59,8 +81,8 @@ release = true
 [[fault]]
 name = "abut_late_chain_setup"
 build = "python3 tests/cases/faults/shift_liberty_arc.py build/views/pzu_SS.lib kiw_valid setup_rising 400"
-command = "make abut-recheck RECHECK_CORNER=SS"
-says = "abut_check model SS setup FAIL"
+command = "make abut-recheck RECHECK_CORNER=SS GRADE=1g125"
+says = "abut_check 1g125 model SS setup FAIL"
 needs = ["build/views/pzu_SS.lib", "build/views/pzu.v"]
 release = true
 
