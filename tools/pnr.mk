@@ -18,7 +18,7 @@ LAYPNR_RUN = $(call laypnr_run,$(FLOW_THREADS),$(basename $(notdir $@)))
 
 # Every stage times gate inputs as the hook sets, so a change to it starts the layout again.
 FLOW_SETTINGS = flow/config.tcl tools/pnr_hooks/timer_options.tcl
-FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/pzu_boundary.sdc
+FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/pzu_core.sdc constraints/pzu_boundary.sdc
 
 # Flops read through an inverter on QN store the complement where the cell before D can take the inversion.
 $(FLOW_OUT)/mapped.v $(FLOW_OUT)/polarity.txt &: flow/polarity.tcl $(FLOW_SETTINGS) $(FLOW_SYNTH)
@@ -83,33 +83,50 @@ flow-eco-metal: flow/eco_metal.tcl $(ECO_START) $(ECO_EDIT)
 	$(FLOW_ENV) ECO_START=$(abspath $(ECO_START)) ECO_EDIT=$(abspath $(ECO_EDIT)) \
 	  $(call laypnr_run,$(FLOW_ROUTE_THREADS),eco_metal) flow/eco_metal.tcl
 
-# Timing of the routed design with extracted parasitics, one corner and mode a session.
-FLOW_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_OUT)/final_$(mode)_$(corner).rpt))
-$(FLOW_OUT)/final_%.rpt: flow/report.tcl $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef constraints/pzu_func.sdc \
-                         constraints/pzu_shift.sdc
-	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+# Timing of the routed design with extracted parasitics, one speed grade, corner and mode a session
+# (final_GRADE_MODE_CORNER.rpt). make flow writes every grade's reports. flow-report-GRADE writes one grade's
+# from the layout as it stands, without starting the layout flow, and prints their worst slacks.
+grade_reports = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_OUT)/final_$(1)_$(mode)_$(corner).rpt))
+FLOW_REPORTS = $(foreach grade,$(GRADES),$(call grade_reports,$(grade)))
+FLOW_LAYOUT_FILES = $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef
+$(FLOW_OUT)/final_%.rpt: flow/report.tcl flow/grades.tcl $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef $(wildcard constraints/pzu*.sdc)
+	GRADE=$(word 1,$(subst _, ,$*)) FLOW_MODE=$(word 2,$(subst _, ,$*)) FLOW_CORNER=$(word 3,$(subst _, ,$*)) \
 	  $(call laypnr_run,$(FLOW_THREADS),report_$*) flow/report.tcl
+
+.PHONY: $(addprefix flow-report-,$(GRADES))
+$(addprefix flow-report-,$(GRADES)): flow-report-%:
+	@for file in $(FLOW_LAYOUT_FILES); do \
+	  test -s $$file || { echo "flow report $*: $$file is missing, route the layout first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory $(addprefix -o ,$(FLOW_LAYOUT_FILES)) $(call grade_reports,$*)
+	@grep -h -A2 "^Timing" $(patsubst $(FLOW_OUT)/final_%.rpt,$(FLOW_OUT)/report_%.log,$(call grade_reports,$*))
 
 # FLOW TIMER AGAINST OPENSTA
 # Slack at every register data pin of the routed design, from the same DEF and SPEF, in the router's timer
-# (with its hooks) and in OpenSTA, sign-off's timer: setup at SS and hold at FF, in the functional mode.
+# (with its hooks) and in OpenSTA, sign-off's timer: setup at SS and hold at FF, in the functional mode, at
+# each speed grade (correlation/GRADE). The layout is read as it stands and never rebuilt here.
 CORRELATION_OUT = $(FLOW_OUT)/correlation
-.PHONY: timer-correlation
-timer-correlation: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef scripts/endpoint_slacks.tcl scripts/compare_slacks.py
-	@mkdir -p $(CORRELATION_OUT)
-	for corner in SS FF; do \
-	  $(FLOW_ENV) SLACK_CORNER=$$corner SLACK_OUT=$(abspath $(CORRELATION_OUT))/flow_$$corner.tsv $(LAYPNR) \
-	    -threads $(FLOW_THREADS) -no_splash -exit -log $(CORRELATION_OUT)/flow_$$corner.log scripts/endpoint_slacks.tcl \
-	    > /dev/null || exit 1; \
-	  FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) SLACK_CORNER=$$corner \
-	    SLACK_OUT=$(abspath $(CORRELATION_OUT))/sta_$$corner.tsv openroad -no_splash -exit -threads $(FLOW_THREADS) \
-	    -log $(CORRELATION_OUT)/sta_$$corner.log scripts/endpoint_slacks.tcl > /dev/null || exit 1; \
+.PHONY: timer-correlation $(addprefix timer-correlation-,$(GRADES))
+timer-correlation: $(addprefix timer-correlation-,$(GRADES))
+
+$(addprefix timer-correlation-,$(GRADES)): timer-correlation-%: scripts/endpoint_slacks.tcl scripts/compare_slacks.py flow/grades.tcl
+	@for file in $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef; do \
+	  test -s $$file || { echo "timer correlation $*: $$file is missing, route the layout first"; exit 1; }; \
 	done
-	python3 scripts/compare_slacks.py --flow $(CORRELATION_OUT)/flow_SS.tsv --sta $(CORRELATION_OUT)/sta_SS.tsv \
-	  --label "setup SS" > $(CORRELATION_OUT)/correlation.rpt
-	python3 scripts/compare_slacks.py --flow $(CORRELATION_OUT)/flow_FF.tsv --sta $(CORRELATION_OUT)/sta_FF.tsv \
-	  --label "hold FF" >> $(CORRELATION_OUT)/correlation.rpt
-	cat $(CORRELATION_OUT)/correlation.rpt
+	@mkdir -p $(CORRELATION_OUT)/$*
+	for corner in SS FF; do \
+	  $(FLOW_ENV) GRADE=$* SLACK_CORNER=$$corner SLACK_OUT=$(abspath $(CORRELATION_OUT))/$*/flow_$$corner.tsv $(LAYPNR) \
+	    -threads $(FLOW_THREADS) -no_splash -exit -log $(CORRELATION_OUT)/$*/flow_$$corner.log scripts/endpoint_slacks.tcl \
+	    > /dev/null || exit 1; \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) GRADE=$* SLACK_CORNER=$$corner \
+	    SLACK_OUT=$(abspath $(CORRELATION_OUT))/$*/sta_$$corner.tsv openroad -no_splash -exit -threads $(FLOW_THREADS) \
+	    -log $(CORRELATION_OUT)/$*/sta_$$corner.log scripts/endpoint_slacks.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/compare_slacks.py --flow $(CORRELATION_OUT)/$*/flow_SS.tsv --sta $(CORRELATION_OUT)/$*/sta_SS.tsv \
+	  --label "$* setup SS" > $(CORRELATION_OUT)/$*/correlation.rpt
+	python3 scripts/compare_slacks.py --flow $(CORRELATION_OUT)/$*/flow_FF.tsv --sta $(CORRELATION_OUT)/$*/sta_FF.tsv \
+	  --label "$* hold FF" >> $(CORRELATION_OUT)/$*/correlation.rpt
+	cat $(CORRELATION_OUT)/$*/correlation.rpt
 
 # The picture comes from OpenROAD, which reads DEF but not this tool's databases.
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.def
@@ -130,14 +147,15 @@ $(FLOW_OUT)/final.gds: flow/merge_gds.py $(FLOW_OUT)/final.def
 	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fakeram7_.*'
 
 # Clock insertion and skew on the routed design, at each corner and mode (OpenROAD, from the DEF and its SPEF).
-# Limits can be given as CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps).
+# Limits can be given as CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps). The tree's delays do not depend on the
+# period, so the check reads the constraints of one speed grade (GRADE, the layout's by default).
 CLOCK_CORNERS = SS TT FF
 CLOCK_LIMITS = $(if $(CLOCK_MAX_INSERTION),CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION)) $(if $(CLOCK_MAX_SKEW),CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW))
-$(FLOW_OUT)/clocks.rpt: scripts/clock_check.tcl $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef constraints/pzu_func.sdc \
-                        constraints/pzu_shift.sdc
+$(FLOW_OUT)/clocks.rpt: scripts/clock_check.tcl flow/grades.tcl $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef \
+                        $(wildcard constraints/pzu*.sdc)
 	@rm -f $@.part; failed=0; \
 	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
-	  $(FLOW_ENV) $(CLOCK_LIMITS) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_THREADS) \
+	  $(FLOW_ENV) $(CLOCK_LIMITS) GRADE=$(GRADE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_THREADS) \
 	    -log $(FLOW_OUT)/clocks_$${mode}_$$corner.log scripts/clock_check.tcl > /dev/null || failed=1; \
 	  grep -h "^clock" $(FLOW_OUT)/clocks_$${mode}_$$corner.log | tee -a $@.part; \
 	done; done; \

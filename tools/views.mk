@@ -21,14 +21,17 @@ VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) VIEWS_OUT=$(a
 VIEWS_CONSTRAINTS = $(wildcard constraints/*.sdc)
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).spef)
-VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/pzu_$(mode).sdc)
+# One SDC a speed grade and mode (GRADES and grade_name come from the Makefile).
+views_sdcs = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(call grade_name,$(1))_$(mode).sdc)
+VIEWS_SDCS = $(foreach grade,$(GRADES),$(call views_sdcs,$(grade)))
 
 # Limits of the arc check: the larger of the two, for every arc.
 ARC_LIMIT_PS ?= 10
 ARC_LIMIT_PCT ?= 3
 ABUT_MIN_SLACK ?= 0
 
-.PHONY: views arc-check abut-check sdc-check views-check views-force
+.PHONY: views arc-check abut-check sdc-check views-check views-force $(addprefix sdc-check-,$(GRADES)) \
+        $(addprefix abut-check-,$(GRADES))
 
 # ROUTED LAYOUT
 # The views read the layout in FLOW_OUT and never start the layout flow, whose rules would otherwise rebuild
@@ -58,8 +61,9 @@ $(VIEWS_OUT)/pzu.lef: flow/views_lef.tcl flow/config.tcl $(VIEWS_LAYOUT)
 
 # TIMING VIEWS
 # One corner a session: with several corners loaded, every view gets the slow corner's clock-to-output.
-$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl tools/pnr_hooks/timer_options.tcl flow/config.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
-	$(VIEWS_ENV) VIEWS_CORNER=$* $(LAYPNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $(VIEWS_OUT)/liberty_$*.log \
+# The views do not depend on the period, so both speed grades share them.
+$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl tools/pnr_hooks/timer_options.tcl flow/config.tcl flow/grades.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+	$(VIEWS_ENV) GRADE=$(GRADE) VIEWS_CORNER=$* $(LAYPNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $(VIEWS_OUT)/liberty_$*.log \
 	  flow/views_liberty.tcl > /dev/null
 	grep -h "worst slack" $(VIEWS_OUT)/liberty_$*.log | sed 's/^/$* /'
 
@@ -71,30 +75,38 @@ $(VIEWS_OUT)/pzu.gds: $(VIEWS_LAYOUT)
 	cp $(FLOW_OUT)/final.gds $@
 
 # CONSTRAINTS
-# One file a mode, written from the committed constraints as sign-off reads them.
-$(VIEWS_OUT)/pzu_%.sdc: flow/views_sdc.tcl flow/config.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_SPEFS) $(VIEWS_CONSTRAINTS)
+# One file a speed grade and mode, written from the committed constraints as sign-off reads them. The rules
+# of each grade come from one template.
+define grade_sdc_rules
+$(call views_sdcs,$(1)): $(VIEWS_OUT)/$(call grade_name,$(1))_%.sdc: flow/views_sdc.tcl flow/config.tcl flow/grades.tcl \
+                                                                   $(VIEWS_OUT)/pzu.v $(VIEWS_SPEFS) $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(VIEWS_OUT)/sdc
-	$(VIEWS_ENV) VIEWS_MODE=$* $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
-	  flow/views_sdc.tcl > $(VIEWS_OUT)/sdc/$*_write.log 2>&1 || { tail -5 $(VIEWS_OUT)/sdc/$*_write.log; exit 1; }
-
-views: $(VIEWS_OUT)/pzu.lef $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu.gds
+	$(VIEWS_ENV) GRADE=$(1) VIEWS_MODE=$$* $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
+	  flow/views_sdc.tcl > $(VIEWS_OUT)/sdc/$(1)_$$*_write.log 2>&1 || { tail -5 $(VIEWS_OUT)/sdc/$(1)_$$*_write.log; exit 1; }
 
 # SDC CHECK
 # Each delivered file read alone against the delivered netlist and every corner's SPEF. Any warning after the
 # kit's libraries fails, as do constraints other than those that the committed files give.
-$(VIEWS_OUT)/sdc/%.pass: scripts/sdc_check.tcl flow/config.tcl $(VIEWS_OUT)/pzu_%.sdc $(VIEWS_OUT)/pzu.v $(VIEWS_SPEFS)
-	@rm -f $@
-	$(VIEWS_ENV) VIEWS_MODE=$* $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
-	  scripts/sdc_check.tcl > $(VIEWS_OUT)/sdc/$*_check.log 2>&1 || { tail -5 $(VIEWS_OUT)/sdc/$*_check.log; exit 1; }
-	@warnings=$$(sed -n '/^sdc_check: libraries read/,$$p' $(VIEWS_OUT)/sdc/$*_check.log | grep -ci warning); \
-	if [ $$warnings -ne 0 ]; then \
-	  echo "sdc_check $* FAIL: $$warnings warning lines after the libraries, in $(VIEWS_OUT)/sdc/$*_check.log"; \
-	  sed -n '/^sdc_check: libraries read/,$$p' $(VIEWS_OUT)/sdc/$*_check.log | grep -i -m 5 warning; exit 1; \
+$(VIEWS_OUT)/sdc/$(1)_%.pass: scripts/sdc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(call grade_name,$(1))_%.sdc \
+                             $(VIEWS_OUT)/pzu.v $(VIEWS_SPEFS)
+	@rm -f $$@
+	$(VIEWS_ENV) GRADE=$(1) VIEWS_MODE=$$* $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
+	  scripts/sdc_check.tcl > $(VIEWS_OUT)/sdc/$(1)_$$*_check.log 2>&1 || { tail -5 $(VIEWS_OUT)/sdc/$(1)_$$*_check.log; exit 1; }
+	@warnings=$$$$(sed -n '/^sdc_check: libraries read/,$$$$p' $(VIEWS_OUT)/sdc/$(1)_$$*_check.log | grep -ci warning); \
+	if [ $$$$warnings -ne 0 ]; then \
+	  echo "sdc_check $(1) $$* FAIL: $$$$warnings warning lines after the libraries, in $(VIEWS_OUT)/sdc/$(1)_$$*_check.log"; \
+	  sed -n '/^sdc_check: libraries read/,$$$$p' $(VIEWS_OUT)/sdc/$(1)_$$*_check.log | grep -i -m 5 warning; exit 1; \
 	fi
-	@grep -h "^sdc_check $* PASS" $(VIEWS_OUT)/sdc/$*_check.log
-	@touch $@
+	@grep -h "^sdc_check $(1) $$* PASS" $(VIEWS_OUT)/sdc/$(1)_$$*_check.log
+	@touch $$@
 
-sdc-check: $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/sdc/$(mode).pass)
+sdc-check-$(1): $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/sdc/$(1)_$(mode).pass)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_sdc_rules,$(grade))))
+
+views: $(VIEWS_OUT)/pzu.lef $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu.gds
+
+sdc-check: $(addprefix sdc-check-,$(GRADES))
 
 # ARC CHECK
 # Each corner's view against the netlist with its parasitics, at the same corner. The report keeps every arc,
@@ -102,14 +114,14 @@ sdc-check: $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/sdc/$(mode).pass)
 # The tables are kept for a later comparison with other limits or another view.
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(foreach side,netlist model,$(VIEWS_OUT)/arcs/$(corner)_$(side).tsv))
 
-$(VIEWS_OUT)/arcs/%_netlist.tsv: scripts/arc_check.tcl flow/config.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/arcs/%_netlist.tsv: scripts/arc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(@D)
-	$(VIEWS_ENV) ARC_CORNER=$* ARC_SIDE=netlist $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
+	$(VIEWS_ENV) GRADE=$(GRADE) ARC_CORNER=$* ARC_SIDE=netlist $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  scripts/arc_check.tcl > $(VIEWS_OUT)/arcs/$*_netlist.log 2>&1 || { tail -5 $(VIEWS_OUT)/arcs/$*_netlist.log; exit 1; }
 
-$(VIEWS_OUT)/arcs/%_model.tsv: scripts/arc_check.tcl flow/config.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.lib $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/arcs/%_model.tsv: scripts/arc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.lib $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(@D)
-	$(VIEWS_ENV) ARC_CORNER=$* ARC_SIDE=model $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
+	$(VIEWS_ENV) GRADE=$(GRADE) ARC_CORNER=$* ARC_SIDE=model $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  scripts/arc_check.tcl > $(VIEWS_OUT)/arcs/$*_model.log 2>&1 || { tail -5 $(VIEWS_OUT)/arcs/$*_model.log; exit 1; }
 
 $(VIEWS_OUT)/arcs_%.pass: scripts/arc_check.py $(VIEWS_OUT)/arcs/%_netlist.tsv $(VIEWS_OUT)/arcs/%_model.tsv
@@ -122,39 +134,50 @@ $(VIEWS_OUT)/arcs_%.pass: scripts/arc_check.py $(VIEWS_OUT)/arcs/%_netlist.tsv $
 arc-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/arcs_$(corner).pass)
 
 # ABUTMENT CHECK
-# Chain paths between two abutted instances: setup at SS and hold at FF, from the views and flat.
+# Chain paths between two abutted instances: setup at SS and hold at FF, from the views and flat, at each
+# speed grade. The stamps are named GRADE_SOURCE_CORNER.pass.
+ABUT_RUNS := model_SS model_FF netlist_SS netlist_FF
 abut_run = @mkdir -p $(@D); rm -f $@; \
-  $(VIEWS_ENV) ABUT_SOURCE=$(1) ABUT_CORNER=$* ABUT_MIN_SLACK=$(ABUT_MIN_SLACK) \
-    $(STA) -no_splash -threads $(VIEWS_THREADS) -exit scripts/abut_check.tcl > $(VIEWS_OUT)/abut/$(1)_$*.log 2>&1; \
-  status=$$?; grep -h "^abut_check" $(VIEWS_OUT)/abut/$(1)_$*.log; \
-  if [ $$status -ne 0 ]; then tail -3 $(VIEWS_OUT)/abut/$(1)_$*.log; exit 1; fi; touch $@
+  $(VIEWS_ENV) GRADE=$(1) ABUT_SOURCE=$(2) ABUT_CORNER=$* ABUT_MIN_SLACK=$(ABUT_MIN_SLACK) \
+    $(STA) -no_splash -threads $(VIEWS_THREADS) -exit scripts/abut_check.tcl > $(VIEWS_OUT)/abut/$(1)_$(2)_$*.log 2>&1; \
+  status=$$?; grep -h "^abut_check" $(VIEWS_OUT)/abut/$(1)_$(2)_$*.log; \
+  if [ $$status -ne 0 ]; then tail -3 $(VIEWS_OUT)/abut/$(1)_$(2)_$*.log; exit 1; fi; touch $@
 
-$(VIEWS_OUT)/abut/model_%.pass: scripts/abut_check.tcl flow/config.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.lib $(VIEWS_CONSTRAINTS)
-	$(call abut_run,model)
+define grade_abut_rules
+$(VIEWS_OUT)/abut/$(1)_model_%.pass: scripts/abut_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v \
+                                     $(VIEWS_OUT)/pzu_%.lib $(VIEWS_CONSTRAINTS)
+	$$(call abut_run,$(1),model)
 
-$(VIEWS_OUT)/abut/netlist_%.pass: scripts/abut_check.tcl flow/config.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
-	$(call abut_run,netlist)
+$(VIEWS_OUT)/abut/$(1)_netlist_%.pass: scripts/abut_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v \
+                                       $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+	$$(call abut_run,$(1),netlist)
 
-abut-check: $(foreach run,model_SS model_FF netlist_SS netlist_FF,$(VIEWS_OUT)/abut/$(run).pass)
+abut-check-$(1): $(foreach run,$(ABUT_RUNS),$(VIEWS_OUT)/abut/$(1)_$(run).pass)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_abut_rules,$(grade))))
+
+abut-check: $(addprefix abut-check-,$(GRADES))
 
 views-check: sdc-check arc-check abut-check
 
 # CHECKS AGAIN ON BUILT VIEWS
-# The model side of one corner's arc check, or one abutment run from the views, again on the files already
-# in VIEWS_OUT, without remaking anything. The release faults of signoff/pzu.toml damage a view and run these.
+# The model side of one corner's arc check, or one abutment run from the views at one speed grade (GRADE),
+# again on the files already in VIEWS_OUT, without remaking anything. The release faults of the sign-off
+# configurations damage a view and run these.
 RECHECK_CORNER ?= SS
 .PHONY: arc-recheck abut-recheck
 arc-recheck:
-	$(VIEWS_ENV) ARC_CORNER=$(RECHECK_CORNER) ARC_SIDE=model $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
+	$(VIEWS_ENV) GRADE=$(GRADE) ARC_CORNER=$(RECHECK_CORNER) ARC_SIDE=model $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  scripts/arc_check.tcl > $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.log 2>&1 \
 	  || { tail -5 $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.log; exit 1; }
 	$(PYTHON) scripts/arc_check.py --corner $(RECHECK_CORNER) --netlist $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_netlist.tsv \
 	  --model $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.tsv --report $(VIEWS_OUT)/arcs_$(RECHECK_CORNER).rpt \
 	  --limit-ps $(ARC_LIMIT_PS) --limit-pct $(ARC_LIMIT_PCT)
 
+RECHECK_LOG = $(VIEWS_OUT)/abut/recheck_$(GRADE)_$(RECHECK_CORNER).log
 abut-recheck:
 	@mkdir -p $(VIEWS_OUT)/abut
-	$(VIEWS_ENV) ABUT_SOURCE=model ABUT_CORNER=$(RECHECK_CORNER) ABUT_MIN_SLACK=$(ABUT_MIN_SLACK) \
-	  $(STA) -no_splash -threads $(VIEWS_THREADS) -exit scripts/abut_check.tcl > $(VIEWS_OUT)/abut/recheck_$(RECHECK_CORNER).log 2>&1; \
-	status=$$?; grep -h "^abut_check" $(VIEWS_OUT)/abut/recheck_$(RECHECK_CORNER).log; \
-	if [ $$status -ne 0 ]; then tail -3 $(VIEWS_OUT)/abut/recheck_$(RECHECK_CORNER).log; exit 1; fi
+	$(VIEWS_ENV) GRADE=$(GRADE) ABUT_SOURCE=model ABUT_CORNER=$(RECHECK_CORNER) ABUT_MIN_SLACK=$(ABUT_MIN_SLACK) \
+	  $(STA) -no_splash -threads $(VIEWS_THREADS) -exit scripts/abut_check.tcl > $(RECHECK_LOG) 2>&1; \
+	status=$$?; grep -h "^abut_check" $(RECHECK_LOG); \
+	if [ $$status -ne 0 ]; then tail -3 $(RECHECK_LOG); exit 1; fi
