@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27.
 
 The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of runs 040 (commit 734f648) and 043 (commit c9849b5, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
@@ -148,6 +148,11 @@ Findings
      - low
      - The scan stitch gives the ``axi_clk`` chain pair 1 wherever its flops sit, and the other chains the remaining pairs west to east.
      - ``make floorplan-check`` in CI and in run 045.
+   * - R27
+     - The control port's unit bench (``tests/ctrl``), written before R16, left the slave's ``core_reset_next`` input open, so the AXI readies were unknown in four-state simulation and every transfer timed out. Driven as the top drives it, one check still expected an access to be performed in the first core cycle after a core reset, which R16 forbids.
+     - low
+     - The bench drives ``core_reset_next`` from its reset pins as the top does. Its first-access check now expects the access of the first AXI cycle with both core cycles out of reset to be performed after the reset and answered OKAY, as the interface specification's Core reset section gives, and a new check holds the readies low in every AXI cycle whose first core cycle is in reset. No RTL changed.
+     - ``make ctrl-bench`` in CI. It passes on release 1.2's RTL and failed on copies with a read ready that ignores the core reset (475 failures), with the readies released one AXI cycle late, and with a new ERROR bit lost to a clear in the same cycle.
 
 Protocol model checking
 -----------------------
@@ -250,3 +255,5 @@ Three changes to the reviewed plan were made while the RTL was written.
 Release 1.1 changed the RTL once after freeze: a clock gate in front of each SRAM, for the power case of R17. Its reason is the power report of release 1.0 (run 037), and the implementation note gives its figures.
 
 Release 1.2 changed the RTL once after freeze: each bit of the ID register's version field comes from a tie cell of its own (``pzu_tie``), for the metal-only ECOs of R25. The field still reads 0x01. Every run of the locked bench reads the ID register after reset and checks 0x505A01NN, on the RTL and on the routed netlist, equivalence proves the netlist, and the ECO trial of run 047 moves two bits to the spare ties to read 0x02.
+
+Release 2.0 changed no RTL. Timed at 0.8 ns, release 1.2's layout missed by at most 58.1 ps (run 048), and synthesis at 800 ps with SLVT in setup repair closed it, so no path needed a change of its cycle behaviour.

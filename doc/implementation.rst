@@ -1,17 +1,16 @@
 Implementation
 ==============
 
-Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines
-(``NUM_ENGINES`` = 3), and the chip abuts 32 instances east to west along the cache slices. The layout
-of record is release 1.2, run 045: ``make signoff`` from a clean checkout, from synthesis of the RTL to
-GDS through an ECO round, then the sign-off command and the project's own checks. Release 1.2 keeps
-release 1.1's function, outline, pins, clocks and constraints, adds 40 clusters of spare cells and a
-version field on tie cells for metal-only ECOs (Spare cells, Metal-only ECO stage), and times gate
-inputs in every stage as sign-off does. Release 1.1 had taken the workload's power from 72.2 to 43.8
-mW, cell area from 8,446 to 7,884 um2 and placed cells from 58,106 to 51,568 (Power and area, below).
-Every timing, clock and IR
-figure in this note rests on the abstract, typical-only SRAM models and is an estimate. Areas, counts
-and router markers are not.
+Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines, and one layout
+serves two parts: 1.25 GHz and 1.125 GHz. The layout of record is release 2.0, run 051: ``make signoff``
+from a clean checkout, from synthesis of the RTL to GDS through an ECO round, then the sign-off command
+at each part and the project's own checks. Release 2.0 keeps release 1.2's RTL, outline, pins, spares and
+ECO stage, and closes the layout at 0.8 ns (Timing closure). Release 1.2 had added 40 clusters of spare
+cells and a version field on tie cells for metal-only ECOs (Spare cells, Metal-only ECO stage), and
+release 1.1 had taken the workload's power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and
+placed cells from 58,106 to 51,568 (Power and area, below). Every timing, clock and IR figure in this
+note rests on the abstract, typical-only SRAM models and is an estimate. Areas, counts and router
+markers are not.
 
 The views that the chip receives, and the make target that builds each, are listed in the integration
 notes.
@@ -172,44 +171,60 @@ netlist against this step's), each with registers free.
 Timing closure
 --------------
 
-Placement repairs by sizing, buffering and cloning, and keeps the threshold voltage of synthesis
-(run 005). After the tree is built the clocks are propagated and the SDC is read again, so the port
-budgets count from the registers' mean arrival. Repair then runs design, setup without threshold
-swaps, and hold with a 2 ps margin, with SS and FF loaded together. Setup repair gives slack beyond
-its target back for area. Where it leaves two inverters in a row, the first driving only the second,
-the pair becomes one buffer (166 pairs in run 045). Where hold repair leaves two buffers in a row
-(BUFx2 or BUFx4, hold buffers or an input's port buffer), the first driving only the second, the pair
-becomes one HB3 delay cell (438 pairs), which is slower than the pair at every corner, so no end
-loses hold. On the global routes only slew, capacitance and fanout are repaired. There the east half of
-the clock H reads 12.5 to 13.4 ps later at FF than once routed (run 038), and after setup repair the
-worst setup read 28 to 42 ps below the routed figure, while the repair bought up to 516 buffers (run
-039).
+Release 2.0 closes the layout at 0.8 ns, the 1.25 GHz part's period, and signs the same layout off at
+1.125 GHz too. Timed at 0.8 ns, release 1.2's routed layout missed setup at SS by 58.1 ps on 80 ends in
+four groups (run 048): the event counters' increment (a ripple of 17 OR gates), the ``req_page`` bits
+behind merged hold delay cells, and the deepest key expansion and hash paths, all LVT. No path needed
+more than 60 ps, and SLVT stood at 1% of cells against the 28% cap, so nothing went into the RTL.
+Synthesis now aims at 800 ps (49,604 cells and 6,842.9 um2, against 49,417 and 6,810.4 um2 at 889 ps),
+and the flow's setup repair may take a cell to SLVT.
+
+After the tree is built the clocks are propagated and the SDC is read again, so the port budgets count
+from the registers' mean arrival. Repair then runs design, setup, and hold with a 2 ps margin, with SS
+and FF loaded together. Setup repair chooses between LVT and SLVT only and keeps 10 ps of margin, both at
+placement and after the tree, and it gives slack beyond that target back for area and power. RVT serves
+hold repair alone. With RVT open to setup repair, the first layout at 0.8 ns (run 049) gave its slack
+beyond the target to 44,306 RVT cells at placement and missed by 65 ps on the global routes. The layout's
+own constraints leave ``scan_en`` free, so that the shift paths get hold repair, but leave the setup of
+paths from it to the sign-off modes, which hold it at 0 (functional) or time it at 5 ns (shift); at 0.8
+ns the scan enable tree had been 302 of the 330 failing ends after the tree in run 049.
+
+Where setup repair leaves two inverters in a row, the first driving only the second, the pair becomes
+one buffer. Where hold repair leaves two buffers in a row (BUFx2 or BUFx4, hold buffers or an input's
+port buffer), the first driving only the second and the second driving one pin, the pair becomes one
+HB3 delay cell, which is slower than the pair at every corner, so no end loses hold. Release 1.2 also
+merged pairs that drive many pins, and at 0.8 ns one such HB3 took 180 ps at SS to drive the 12 to 16
+page table entries behind a ``req_page`` bit. On the global routes only slew, capacitance and fanout
+are repaired.
 
 After detailed routing, OpenROAD extracts the routed DEF as sign-off does, and an ECO round repairs
 the routed database from that file at SS and FF, to 1.5 ps of setup and 0.5 ps of hold, with an
 incremental global and detailed route of the nets that changed. No hold repair pads an end that
-already meets its margin. Since release 1.2 every stage times each input of a gate on its own, as
-sign-off's timer does, and ``make timer-correlation`` compares the flow's slack with OpenSTA's at every
-register data pin of the routed design, from the same DEF and SPEF. Over runs 044 and 045 the flow was
-at most 0.32 ps more optimistic than OpenSTA for hold at FF, and at most 1.16 ps for setup at SS, on
-input ports whose budget counts from another register at the mean clock arrival. The margins cover
-these figures. A metal ECO costs slack of its own: in run 044 the trial's spare flop, one more sink on
-a leaf clock, took 1.05 ps from the worst setup end, and in run 047 it made that leaf 2.3 ps later, away
-from the worst ends. Before routing, the 2 ps of hold rests on run
-038: the routed hold slack falls below the placement estimate by 1.1 ps at the 5th percentile.
-Release 1.1 kept 1.5 and 10 ps, which rested on the flow reading shared gate inputs as switching
-together, and release 1.0 kept 5 and 12 ps.
+already meets its margin. Every stage times each input of a gate on its own, as sign-off's timer does,
+and ``make timer-correlation`` compares the flow's slack with OpenSTA's at every register data pin of
+the routed design, from the same DEF and SPEF, at each part's period. At 0.8 ns the flow was at most
+0.35 ps more optimistic than OpenSTA for hold at FF, and at most 0.88 ps for setup at SS, on an
+input port whose budget counts from another register at the mean clock arrival (run 051). The margins
+cover these figures (release 1.2 measured 0.32 and 1.16 ps). A metal ECO costs slack of its own: in run
+044 the trial's spare flop, one more sink on a leaf clock, took 1.05 ps from the worst setup end. Before
+routing, the 2 ps of hold rests on run 038: the routed hold slack falls below the placement estimate by
+1.1 ps at the 5th percentile.
 
-==============================  ===============================
-figure (run 045)                value
-==============================  ===============================
-setup at SS, functional         +11.3 ps (+12.3 in the flow's report)
-hold at FF, both modes          +0.6 ps (+0.6 in the flow's report)
-total negative slack            0
-router markers                  0
-hold buffers and delay cells    336 (359 at release 1.1)
-SLVT share                      1.03% of 52,590 cells (limit 28%)
-==============================  ===============================
+=================================  ==================  ==================  ==================
+figure                             2.0, 1.25 GHz       2.0, 1.125 GHz      1.2 (run 045)
+=================================  ==================  ==================  ==================
+setup at SS, functional            +52.0 ps            +100.9 ps           +11.3 ps
+hold at FF, both modes             +0.73 ps            +0.73 ps            +0.6 ps
+total negative slack               0                   0                   0
+router markers                     0                   0                   0
+hold buffers and delay cells       430                 430                 336
+SLVT share of placed cells         5.28% (5.16% of     5.28%               1.05% (1.75% of
+                                   their area)                             their area)
+=================================  ==================  ==================  ==================
+
+The figures are sign-off's (run 051) and the cell report's. Hold buffers grew by 94, most of them in
+front of SRAM inputs (61, from 39), logic gates (38, from 7) and other hold buffers (78, from 55), where
+SLVT made the data paths faster at FF. Those on register D pins went from 215 to 232.
 
 Power and area
 --------------
@@ -218,25 +233,27 @@ Power is sign-off's figure for the sustained workload at TT, with the activity o
 simulation and the specification's SRAM powers added (``make power-report``). Cells are the routed
 layout's standard cells, without taps, fillers and SRAMs (``make cell-report``).
 
-===========================================  =========  =======  =========  =======  =========  =======
-group                                        1.0 cells  1.0 mW   1.1 cells  1.1 mW   1.2 cells  1.2 mW
-===========================================  =========  =======  =========  =======  =========  =======
-SRAM macros, Liberty                         9          28.5     9          2.4      9          2.4
-SRAM macros, specification powers (fixed)    9          18.6     9          18.6     9          18.6
-combinational logic                          34,280     11.6     33,565     11.5     33,645     11.3
-flops                                        8,989      6.1      8,989      6.2      8,989      6.2
-clock tree buffers                           424        3.8      295        2.4      279        2.4
-INVx1                                        9,980      2.0      7,966      1.8      7,974      1.8
-clock gates                                  834        1.4      394        0.9      399        0.9
-hold buffers and delay cells                 3,599      0.2      359        0.0      336        0.0
-spare cells                                                                          968        0.0
-total                                                   72.2                43.8                43.7
-===========================================  =========  =======  =========  =======  =========  =======
+===========================================  =========  =======  =========  ===============  =============
+group                                        1.2 cells  1.2 mW   2.0 cells  2.0 mW, 1.125    2.0 mW, 1.25
+===========================================  =========  =======  =========  ===============  =============
+SRAM macros, Liberty                         9          2.4      9          2.4              2.6
+SRAM macros, specification powers (fixed)    9          18.6     9          18.6             20.7
+combinational logic                          33,645     11.3     33,758     11.4             12.7
+flops                                        8,989      6.2      8,989      6.2              6.9
+clock tree buffers                           279        2.4      288        2.4              2.7
+INVx1                                        7,974      1.8      7,586      1.9              2.1
+clock gates                                  399        0.9      416        1.0              1.1
+hold buffers and delay cells                 336        0.0      430        0.0              0.0
+spare cells                                  968        0.0      968        0.0              0.0
+total                                                   43.7                43.9             48.6
+===========================================  =========  =======  =========  ===============  =============
 
-Release 1.0's column is run 035 (reported in run 037), release 1.1's run 040 and release 1.2's run
-045. Cell area went from 8,445.95 to 7,883.95 um2 at release 1.1, and to 8,025.60 um2 at release 1.2,
-of which the spares are 148.48 um2 and the design's own cells 7,877.12 um2. The spares draw their
-leakage only, 0.0013 mW at TT.
+Release 1.2's columns are run 045, and release 2.0's run 051, at each part's clock. The 1.25 GHz part
+draws 48.62 mW against its goal of 55.5 mW (44.4 pJ a cycle), and the 1.125 GHz part 43.91 mW against
+50.0 mW. Leakage is 1.26 mW at TT (1.24 mW at release 1.2), with SLVT on 5.28% of the cells. Cell area is 8,035.72 um2 against
+the goal of 8,300 um2, of which the spares are 148.48 um2 and the design's own cells 7,887.24 um2
+(release 1.2: 8,025.60 um2), and 51,467 cells are placed against 53,000, spares beside. Releases 1.0
+and 1.1 drew 72.2 and 43.8 mW, with 8,445.95 and 7,883.95 um2 of cells (runs 035 and 040).
 
 Release 1.1's SRAM clock gates took the macros' Liberty power from 28.5 to 2.4 mW, the saving nearly
 all in the clock pins' internal power, since ``ce_in`` is active in 0.1% of cycles on the key store and
@@ -268,34 +285,38 @@ input of a gate on its own, as sign-off's timer does (below). The arc check time
 view against the routed netlist with its SPEF, at input slews of 0 and 40 ps, with a limit of the larger
 of 10 ps and 3%.
 
-=======  ================  =================  ==========================================
+=======  ================  =================  ===============================================
 corner   worst arc (ps)    median arc (ps)    two abutted instances, worst chain slack (ps)
-=======  ================  =================  ==========================================
-SS       +1.17             0.19               setup 231.66 from the views, 213.73 flat
-TT       +0.60             0.09
-FF       +0.65             0.09               hold 157.48 from the views, 145.47 flat
-=======  ================  =================  ==========================================
+=======  ================  =================  ===============================================
+SS       +1.14             0.21               setup at 1.25 GHz 230.31 from the views, 210.68
+                                              flat; at 1.125 GHz 319.20 and 299.57
+TT       +0.60             0.10
+FF       +0.56             0.12               hold 141.58 from the views, 129.16 flat (both
+                                              parts)
+=======  ================  =================  ===============================================
 
-These are run 045's figures. The worst arcs are clock-to-output (late); the worst hold arc reads 0.11
-ps and the worst setup arc 0.26 ps at SS. In run 040 the SS hold arc of ``req_valid`` rising read 11.70
-ps over the netlist and failed the check. One net drove two inputs of an OA332x1 and an AO332x1 cell on
-its paths, and the router's timer, which wrote the views, times such inputs as switching together by
-default; that made the two cells 6 to 12 ps faster than sign-off's timer reads them. Synthesis leaves
-one net on two inputs of about 6,200 AND-OR cells (run 044). The view sessions time each input on its
-own since run 042, and every layout stage since release 1.2 (``tools/README.rst`` for the setting).
-From the views the chains read 18 ps more setup slack and 12 ps more hold slack than flat timing,
-because the views carry no derate.
+These are run 051's figures. One set of views serves both parts, since no arc depends on the period;
+the views are written under the 1.25 GHz part's constraints, and the abutted pair is timed with each
+part's. The worst arcs are clock-to-output (late). In run 040 the SS hold arc of ``req_valid`` rising
+read 11.70 ps over the netlist and failed the check. One net drove two inputs of an OA332x1 and an
+AO332x1 cell on its paths, and the router's timer, which wrote the views, times such inputs as switching
+together by default; that made the two cells 6 to 12 ps faster than sign-off's timer reads them.
+Synthesis leaves one net on two inputs of about 6,000 AND-OR cells (runs 044 and 051). The view sessions
+time each input on its own since run 042, and every layout stage since release 1.2 (``tools/README.rst``
+for the setting). From the views the chains read 20 ps more setup slack and 12 ps more hold slack than
+flat timing, because the views carry no derate.
 
 What was run
 ------------
 
-Run 045 ran ``make signoff`` from a clean checkout: synthesis, the polarity step, every layout stage
-with the spares and the ECO round, the GDS merge, the sign-off command with ``--record``, the power
-report, the own checks (four-state, floorplan and scan targets, clock insertion and skew, scan shift on
-the routed netlist with the stored polarity, the hand-off SDC check, the arc check at three corners,
-the abutted pair, the placed-cell count and the spare clusters' reach), and the flow's timer against
-OpenSTA. The release run (``signoff run --release``, run 046) also plants one bad input for each own
-check. Run 047 ran ``make eco`` for the trial on run 045's database. The Murphi models (``make
+Run 051 ran ``make signoff`` from a clean checkout of release 2.0: synthesis at 800 ps, the polarity
+step, every layout stage with the spares and the ECO round, the GDS merge, then at each part the sign-off
+command with ``--record``, the power report, the routed design's timing reports, the hand-off SDC check
+and the abutted pair, then once the four-state check, the floorplan and scan targets, clock insertion and
+skew, scan shift on the routed netlist with the stored polarity, the arc check at three corners, the
+placed-cell count and the spare clusters' reach, and last the flow's timer against OpenSTA at both
+periods. The release runs (``signoff run --release`` for each part, run 052) also plant one bad input for
+each own check. Run 053 ran ``make eco`` for the trial on run 051's database. The Murphi models (``make
 model``), the mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make
 equiv-mapped``, ``make equiv-placed``, which CI runs) run outside ``make signoff``.
 

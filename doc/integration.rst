@@ -32,14 +32,34 @@ Array rules
 Clocks and resets
 -----------------
 
-- ``core_clk`` (1.125 GHz) and ``axi_clk`` (562.5 MHz) enter at the south-west corner, where the
-  chip's clock spine drops. ``axi_clk`` must be made from ``core_clk`` by a divider outside the macro
+- ``core_clk`` (1.125 GHz, or 1.25 GHz in the faster part) and ``axi_clk`` (half of it) enter at the
+  south-west corner, where the chip's clock spine drops. ``axi_clk`` must be made from ``core_clk`` by a divider outside the macro
   and be phase-aligned with it, because the paths between the two domains are timed as synchronous.
 - Both resets are active low and synchronous to their own clock at the port. ``core_rst_n`` must stay
   low for at least 8 ``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles.
 - Insertion delay inside the macro is at most 350 ps and skew at most 80 ps, so that a neighbour's
   chain registers see nearly the same clock. The chip's tree must deliver the clock to every
   instance's corner pin with its own skew budget on top.
+
+Speed grades
+------------
+
+One layout, netlist and set of Liberty, LEF and SPEF views serve both parts. The parts differ only in
+their clocks, so the chip picks the constraints and the power figure of the part it builds.
+
+=========================  ===================================  ===================================
+item                       1.125 GHz part                       1.25 GHz part
+=========================  ===================================  ===================================
+``core_clk``, ``axi_clk``  888.889 ps, 1777.778 ps              800 ps, 1600 ps
+functional constraints     ``pzu_func.sdc``                     ``pzu_1g25_func.sdc``
+shift constraints          ``pzu_shift.sdc``                    ``pzu_1g25_shift.sdc``
+workload power at TT       43.91 mW (goal 50.0, run 051)        48.62 mW (goal 55.5, run 051)
+SRAM power for IR          2.0, 3.5 and 0.8 mW                  2.222, 3.889 and 0.889 mW
+=========================  ===================================  ===================================
+
+The shift constraints are the same in both parts (200 MHz). The power figures are sign-off's, at TT
+with the testbench's sustained workload, and rest on the abstract SRAM models (estimates). An array
+of the faster part draws about 32 times its figure, and its chip grid must carry that current.
 
 Pins and abutment
 -----------------
@@ -90,11 +110,12 @@ straps, so that every block strap is joined. The floorplan check (``make floorpl
 when a chip-joined layer does not repeat at the die width. M5 and M7 straps (5.4 um pitch) and the
 M6 straps end inside the core and are not seen by the chip.
 
-Static IR drop inside the block, from ideal supplies on its own M9 straps, is 0.57% on VDD and 0.57%
-on VSS at the specification's SRAM powers (an estimate, run 045; release 1.0 drew 1.57% and
-1.74%). The specification's 2.5% per rail covers the chip's grid and the block
-together, because their drops add, so the chip's own drop at the block's M9 straps must stay under
-1.93% of the supply.
+Static IR drop inside the block, from ideal supplies on its own M9 straps, is 1.02% on VDD and 0.63% on
+VSS in the 1.25 GHz part, and 0.92% and 0.57% in the 1.125 GHz part, at the SRAM powers of each part
+(estimates, run 051; release 1.2 drew 0.57% and 0.57%). The worst VDD node is a leaf clock buffer of
+tap 01 at the short rows beside the key store (27.9, 71.6 um). The specification's 2.5% per rail covers
+the chip's grid and the block together, because their drops add, so the chip's own drop at the block's
+M9 straps must stay under 1.48% of the supply in the faster part and 1.58% in the slower one.
 
 Scan
 ----
@@ -140,10 +161,11 @@ figures, as it does any cell. The chip's own on-chip variation settings thus gov
 no exception for its instances. Note that a delay derate does not reach inside the
 setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
-18 ps more setup slack at SS and 12 ps more hold slack at FF than flat timing (run 045), so the chip must
+20 ps more setup slack at SS and 12 ps more hold slack at FF than flat timing (run 051), so the chip must
 keep that margin at the block's inputs or time those paths flat. Every arc of the views lies within
-1.17 ps of the routed netlist timed with its SPEF (run 045), and the views time each input of a gate on
-its own, as OpenSTA does (implementation note, Timing views).
+1.14 ps of the routed netlist timed with its SPEF (run 051), and the views time each input of a gate on
+its own, as OpenSTA does (implementation note, Timing views). One set of views serves both parts; only the
+SDC differs (Speed grades).
 
 Metal-only changes
 ------------------
@@ -210,9 +232,10 @@ committed.
      - OpenROAD's extraction with the kit's rules, as sign-off reads it; the kit has one set of rules,
        so the three files hold the same figures
    * - constraints
-     - ``pzu_func.sdc``, ``pzu_shift.sdc``
-     - one self-contained file a mode, as sign-off read it; ``make sdc-check`` reads each against the
-       netlist and the SPEF and fails on any warning
+     - ``pzu_func.sdc``, ``pzu_shift.sdc`` (1.125 GHz); ``pzu_1g25_func.sdc``, ``pzu_1g25_shift.sdc``
+       (1.25 GHz)
+     - one self-contained file a mode and part, as sign-off read it; ``make sdc-check`` reads each
+       against the netlist and the SPEF and fails on any warning
    * - spare cells
      - ``spares.txt``
      - every spare cell with its cell, place and orientation, then each version bit's tie, its value and

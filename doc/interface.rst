@@ -16,7 +16,7 @@ Clocks and resets
 ============== ===== ===== ========= ==============================================
 Name           Dir   Width Clock     Meaning
 ============== ===== ===== ========= ==============================================
-core_clk       in    1               core clock, 1.125 GHz
+core_clk       in    1               core clock, 1.125 or 1.25 GHz by part
 core_rst_n     in    1     core_clk  core domain reset, active low, synchronous
 axi_clk        in    1               AXI4-Lite clock, core_clk / 2, phase-aligned
 axi_rst_n      in    1     axi_clk   AXI domain reset, active low, synchronous

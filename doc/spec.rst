@@ -3,8 +3,8 @@ Mignonette-PZU specification
 
 Mignonette-PZU writes the ciphertext and integrity MAC of zero lines for newly allocated pages, so
 that a confidential VM never fetches a page from DRAM only to clear it. One instance sits beside
-each of the 32 cache slices, and the block is hardened once in ASAP7 as an arrayable macro. It
-runs at 1.125 GHz at SS, 0.63 V, 100 C.
+each of the 32 cache slices, and the block is hardened once in ASAP7 as an arrayable macro. One
+layout serves two parts, at 1.125 GHz and at 1.25 GHz at SS, 0.63 V, 100 C (Speed grades).
 
 A page-zero request names a 4 KB page and a 7-bit key ID. The page is held in a 16-entry in-flight
 page table, its keys are read from the key store and its 64 lines are issued to N AES-128 engines
@@ -346,12 +346,12 @@ from a typical-only view.
 Clocks and resets
 -----------------
 
-=========  ===========  ==========  =================  ================
-clock      period       frequency   setup uncertainty  hold uncertainty
-=========  ===========  ==========  =================  ================
-core_clk   888.889 ps   1.125 GHz   27 ps              8 ps
-axi_clk    1777.778 ps  562.5 MHz   54 ps              8 ps
-=========  ===========  ==========  =================  ================
+=========  =============================  ============================  =================  ================
+clock      1.125 GHz part                 1.25 GHz part                 setup uncertainty  hold uncertainty
+=========  =============================  ============================  =================  ================
+core_clk   888.889 ps (1.125 GHz)         800 ps (1.25 GHz)             27 ps              8 ps
+axi_clk    1777.778 ps (562.5 MHz)        1600 ps (625 MHz)             54 ps              8 ps
+=========  =============================  ============================  =================  ================
 
 ``axi_clk`` is made outside the block from ``core_clk`` and is phase-aligned with it, so every
 rising edge of ``axi_clk`` coincides with a rising edge of ``core_clk``. The constraints declare it
@@ -365,6 +365,36 @@ event strobes are registered once in the register file, to keep the units' event
 counter adders. Counted at the units' own pipeline stages, an event reaches its counter or ERROR
 bit up to five core cycles after it is seen at the ports, and the interface specification gives the
 window in which a read may or may not include it.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is signed off for two parts from one layout. The 1.25 GHz part serves the faster cache
+slices of the server processor, and the 1.125 GHz part is the grade of releases 1.0 to 1.2. Only the
+clock periods and the SRAM powers for IR analysis differ. Uncertainties, port budgets as shares of the
+period, the shift mode at 200 MHz, the clock insertion and skew limits, the SLVT cap, the outline, pins
+and edges, and every latency and throughput in cycles are the same.
+
+=======================  ===============================  ===============================
+item                     1.125 GHz part                   1.25 GHz part
+=======================  ===============================  ===============================
+sign-off configuration   ``signoff/pzu.toml``             ``signoff/pzu_1g25.toml``
+functional constraints   ``constraints/pzu_func.sdc``     ``constraints/pzu_1g25_func.sdc``
+shift constraints        ``constraints/pzu_shift.sdc``    ``constraints/pzu_1g25_shift.sdc``
+SRAM power for IR        2.0, 3.5 and 0.8 mW              2.222, 3.889 and 0.889 mW
+workload power goal      50.0 mW                          55.5 mW (44.4 pJ a cycle)
+standard-cell area goal  8,300 um2 with the spares        8,300 um2 with the spares
+=======================  ===============================  ===============================
+
+The SRAM powers are those of the 128x64, 64x256 and 64x28 macros at one access per cycle, scaled by
+1.25/1.125 for the faster clock. The layout is closed at 0.8 ns by its own constraints
+(``constraints/pzu_flow.sdc``), so every ``core_clk`` path of the slower part has 88.9 ps more than
+it has in the faster one. The measured figures of each part are in the README.
+
+An array of the faster part runs ``core_clk`` at 1.25 GHz and makes ``axi_clk`` at 625 MHz from it,
+phase-aligned as before. Instances, slice pitch, pins and neighbours stay. The chain and lookup
+latencies stay at 3 cycles (2.4 ns), and a page still takes 64 lines at one line every 64/3 cycles,
+so each instance writes lines 11% faster and draws up to 55.5 mW, against 50.0 mW.
 
 Resets
 ~~~~~~
@@ -441,7 +471,7 @@ Modes and scan
 =====  =======  =============================================
 mode   scan_en  clocks
 =====  =======  =============================================
-func   0        ``core_clk`` 1.125 GHz, ``axi_clk`` 562.5 MHz
+func   0        ``core_clk`` 1.125 or 1.25 GHz, ``axi_clk`` half of it
 shift  1        both at 200 MHz (5 ns)
 =====  =======  =============================================
 
@@ -570,8 +600,8 @@ distance on the layout.
   so no repair, buffer removal, pair merge or legalization takes or moves one. Only the ECO stage
   connects them.
 - Spare flops are in no scan chain and off the clock tree, since their clock pins are tied low.
-- Placed cells are counted without the spares (at most 52,000), and the spares are reported beside
-  them. The power and area goals hold with the spares in.
+- Placed cells are counted without the spares (at most 53,000 since release 2.0), and the spares are
+  reported beside them. The power and area goals hold with the spares in.
 
 An ECO that uses a spare flop connects its clock pin to the nearest leaf net of the right clock (a
 leaf buffer or a clock gate's output). The leaf net keeps its wire and gains one branch, so the
@@ -616,27 +646,29 @@ At SS, 0.63 V, 100 C a simple LVT gate with a fanout of 2 or 3 takes 35 to 47 ps
 ``core_clk`` cycle is derived as follows, with the derate taken over whole clock paths, without
 credit for the common trunk.
 
-=============================================================  =========
-item                                                           ps
-=============================================================  =========
-period                                                         888.9
-setup uncertainty                                              -27
-local skew between launch and capture                          -30
-setup time of a scan flop                                      -30
-clock-to-output of a scan flop                                 -77
-5% derate on launch clock (300 ps) and capture clock (270 ps)  -28.5
-5% derate on the data path                                     -36.8
-left for logic and wire                                        about 660
-reserve for slew and detours after placement                   -30
-**planned logic and wire per cycle**                           **630**
-=============================================================  =========
+=============================================================  ===============  ===============
+item                                                           1.125 GHz (ps)   1.25 GHz (ps)
+=============================================================  ===============  ===============
+period                                                         888.9            800
+setup uncertainty                                              -27              -27
+local skew between launch and capture                          -30              -30
+setup time of a scan flop                                      -30              -30
+clock-to-output of a scan flop                                 -77              -77
+5% derate on launch clock (300 ps) and capture clock (270 ps)  -28.5            -28.5
+5% derate on the data path                                     -36.8            -32.6
+left for logic and wire                                        about 660        about 575
+reserve for slew and detours after placement                   -30              -30
+**planned logic and wire per cycle**                           **630**          **545**
+=============================================================  ===============  ===============
 
-That is 14 or 15 gate levels. A whole AES round is about 16 levels, or about 670 ps, so it does not
+At 1.125 GHz that is 14 or 15 gate levels, and at 1.25 GHz 12 or 13 in LVT. The deeper paths of the
+faster part (the event counters' increment, the key expansion's byte select and the hash's word
+select, up to 18 levels) close with SLVT on their worst cells. A whole AES round is about 16 levels, or about 670 ps, so it does not
 fit, and closing it with SLVT would take every engine S-box, about a third of all cells, against
 the 28% cap. The round is therefore split into two register stages of 8 or 9 levels each, near
 400 ps, and two operations are interleaved so that an engine still completes a round per cycle.
 The key expansion is split the same way. The hash digit step and the lookup compare are about 9 levels
-each. SLVT is kept as a repair reserve and stays at most 28% of cells.
+each. SLVT is the repair reserve and stays at most 28% of cells.
 
 A 128-way select of per-key pending flags, carried to the chain's middle stage, would take about
 690 ps with its wire. The pending check avoids it. Its 16-way key compare starts from the copy
@@ -648,17 +680,17 @@ Port paths
 
 The constraints measure each port budget from the mean clock arrival at the block's registers, so
 the insertion delay cancels, and two abutted instances see the same budgets on both sides of their
-shared pins. The last column subtracts the setup uncertainty and 77 ps of clock-to-output from the
-share of the period left inside, before derate.
+shared pins. The last two columns subtract the setup uncertainty (54 ps on ``axi_clk``) and 77 ps of
+clock-to-output from the share of the period left inside, before derate.
 
-=======================  ==================  ===================================
-outputs                  budget outside      left from register to pin
-=======================  ==================  ===================================
-``kie_*``, ``kre_*``     35% (311 ps)        about 470 ps
-``wr_*``                 40% (356 ps)        about 430 ps
-``req_*``, ``lk_*``      45% (400 ps)        about 385 ps
-``s_axi_*``              50% of ``axi_clk``  about 760 ps (54 ps uncertainty)
-=======================  ==================  ===================================
+=======================  ==========================  =====================  =====================
+outputs                  budget outside              left, 1.125 GHz        left, 1.25 GHz
+=======================  ==========================  =====================  =====================
+``kie_*``, ``kre_*``     35% (311 or 280 ps)         about 470 ps           about 415 ps
+``wr_*``                 40% (356 or 320 ps)         about 430 ps           about 375 ps
+``req_*``, ``lk_*``      45% (400 or 360 ps)         about 385 ps           about 335 ps
+``s_axi_*``              50% of ``axi_clk``          about 760 ps           about 670 ps
+=======================  ==========================  =====================  =====================
 
 Every output is driven from a register placed near its pin. The chain inputs and outputs have no
 logic between the pin and its register. ``req_ready`` and ``wr_valid`` have one gate after their

@@ -2,15 +2,30 @@ name,figure,value
 pzu,bench_chain_latency_cycles,3
 pzu,bench_cycles_per_line,20
 pzu,bench_lookup_latency_cycles,3
-pzu,cell_area_um2,8025.6
+pzu,cell_area_um2,8035.72
 pzu,core_area_um2,22501
 pzu,die_area_um2,23225
 pzu,excepted_endpoints,0
 pzu,exceptions,2
-pzu,hold_slack_ns,0.000599
+pzu,hold_slack_ns,0.000734
 pzu,period_ns,0.888889
-pzu,power_mw,43.7043
-pzu,setup_slack_ns,0.011293
-pzu,synth_cells,47701
-pzu,timed_endpoints,40198
-pzu,wire_length_um,541532
+pzu,power_mw,43.9053
+pzu,setup_slack_ns,0.100925
+pzu,synth_cells,47930
+pzu,timed_endpoints,40232
+pzu,wire_length_um,544653
+pzu_1g25,bench_chain_latency_cycles,3
+pzu_1g25,bench_cycles_per_line,20
+pzu_1g25,bench_lookup_latency_cycles,3
+pzu_1g25,cell_area_um2,8035.72
+pzu_1g25,core_area_um2,22501
+pzu_1g25,die_area_um2,23225
+pzu_1g25,excepted_endpoints,0
+pzu_1g25,exceptions,2
+pzu_1g25,hold_slack_ns,0.000734
+pzu_1g25,period_ns,0.8
+pzu_1g25,power_mw,48.6158
+pzu_1g25,setup_slack_ns,0.052037
+pzu_1g25,synth_cells,47930
+pzu_1g25,timed_endpoints,40232
+pzu_1g25,wire_length_um,544653
