@@ -100,6 +100,10 @@ routed, ECO start   +52.0        0           -4.7         13,222
 routed, final       +52.0        0           +0.73        13,227
 ==================  ===========  ==========  ===========  =========
 
+The three changes went into one run, so their gains are not separated. Together they took setup after
+the tree from -83.4 to +31.2 ps and on global routes from -69.7 to -9.5 ps, and the scan enable paths,
+302 of run 049's failing ends after the tree, no longer count against setup in the flow.
+
 The final figures are OpenSTA's from the routed DEF and its extraction (``scripts/grade_paths.tcl``).
 At 1.25 GHz setup at SS is +52.0 ps and hold at FF +0.73 ps in the functional mode, and hold at FF
 +1.08 ps in the shift mode. The same layout under the 1.125 GHz constraints has +100.9 ps of setup.

@@ -48,4 +48,5 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 049,first-layout-0.8ns,47930,8_grt,-69.7,-6019.4,-24.8,2,,13308,synthesis at 800 ps; setup repair with every threshold voltage put 44306 cells on RVT at placement; scan_en paths timed at core speed in the layout's constraints
 050,second-layout-0.8ns,47930,final,52.0,0.0,0.73,1,0,13227,setup repair on LVT and SLVT with 10 ps margin; scan_en setup left to the sign-off modes; hold pairs merged only onto one pin; OpenSTA at 0.8 ns; +100.9 ps at 1.125 GHz; SLVT 5.28% of cells
 051,make-signoff-2.0,47930,signoff,52.0,0.0,0.73,,0,13227,make signoff in a clean clone of acd16d6; layout equal to run 050's; SIGNOFF PASS 28 at 1.25 GHz (pzu_1g25) and at 1.125 GHz (pzu; setup +100.9 ps); own checks 10 of 10 steps; power 48.62 and 43.91 mW; arcs worst 1.14/0.60/0.56 ps
+052,release-2.0,47930,release,52.0,0.0,0.73,,0,13227,signoff run --release on acd16d6 over run 051's build: SIGNOFF PASS 30 at 1.25 GHz (pzu_1g25) and 30 at 1.125 GHz (pzu); faults 9 of 9 and record 17 of 17 at each; make handoff with one SDC a mode for each part
 053,eco-trial-2.0,47930,eco,52.1,0.0,0.76,,0,13227,make eco ECO=trial on release 2.0's database (byte-equal to run 051's) judged with the 1.25 GHz limits: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench and gatesim pass; 12 nets routed again; not released
