@@ -5,14 +5,29 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export FLOW_HOME
 
-# SPEED GRADES
-# One layout serves two parts: 1g25 (1.25 GHz, the grade that the layout closes at) and 1g125 (1.125 GHz),
-# whose files keep the names of the releases before the faster part. GRADE picks one where one is needed.
+# SPEED GRADES, OUTLINES AND PARTS
+# One RTL in two outlines makes three parts. The 2.5:1 layout (OUTLINE=wide, build/flow) serves 1g25
+# (1.25 GHz, the grade that it closes at) and 1g125 (1.125 GHz), whose files keep the names of the releases
+# before the faster part. The 1.6:1 layout (OUTLINE=narrow, build/flow_narrow) serves the narrow part at
+# 1.25 GHz. GRADE and OUTLINE pick one where one is needed, and narrow-TARGET runs TARGET on the narrow layout.
 GRADES := 1g25 1g125
 GRADE ?= 1g25
+OUTLINES := wide narrow
+OUTLINE ?= wide
+PARTS := 1g25 1g125 narrow
 grade_name = $(if $(filter 1g125,$(1)),pzu,$(if $(filter 1g25,$(1)),pzu_1g25,$(error unknown speed grade '$(1)': 1g25 or 1g125)))
 grade_config = signoff/$(call grade_name,$(1)).toml
-SIGNOFF_CONFIG = $(call grade_config,$(GRADE))
+outline_suffix = $(if $(filter wide,$(1)),,$(if $(filter narrow,$(1)),_narrow,$(error unknown outline '$(1)': wide or narrow)))
+OUTLINE_SUFFIX := $(call outline_suffix,$(OUTLINE))
+OUTLINE_GRADES := $(if $(filter narrow,$(OUTLINE)),1g25,$(GRADES))
+part_grade = $(if $(filter narrow,$(1)),1g25,$(1))
+part_outline = $(if $(filter narrow,$(1)),narrow,wide)
+part_name = $(if $(filter narrow,$(1)),pzu_narrow,$(call grade_name,$(1)))
+part_config = signoff/$(call part_name,$(1)).toml
+part_prefix = $(if $(filter narrow,$(1)),narrow-)
+PART := $(if $(filter narrow,$(OUTLINE)),narrow,$(GRADE))
+SIGNOFF_CONFIG = $(call part_config,$(PART))
+FLOW_OUT ?= build/flow$(OUTLINE_SUFFIX)
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -22,7 +37,11 @@ include tools/views.mk
 
 .DEFAULT_GOAL := place
 .PHONY: vectors test-model function mutants place early floorplan-check ci signoff own-checks handoff scan-shift-final \
-        $(addprefix signoff-run-,$(GRADES)) $(addprefix grade-checks-,$(GRADES))
+        layouts layouts-placed $(addprefix signoff-run-,$(PARTS)) $(addprefix grade-checks-,$(PARTS))
+
+# The same target on the narrow layout, in its own folders.
+narrow-%:
+	$(MAKE) --no-print-directory OUTLINE=narrow $*
 
 # REFERENCE MODEL AND VECTORS
 vectors:
@@ -51,41 +70,50 @@ mutants:
 place: flow-place
 
 early: $(FLOW_OUT)/placed.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out build/signoff/early$(OUTLINE_SUFFIX)
+
+# Both outlines side by side, each on its own pinned threads.
+layouts-placed:
+	$(MAKE) --no-print-directory -j 2 flow-place narrow-flow-place
+
+layouts:
+	$(MAKE) --no-print-directory -j 2 flow narrow-flow
 
 floorplan-check: flow-check
 
 # LANDING CHECKS
-CI_STEPS := design-check test-model function xcheck ctrl-bench synth flow-place equiv equiv-mapped equiv-placed early floorplan-check spare-reach-placed \
-  scan-shift
+CI_STEPS := design-check test-model function xcheck ctrl-bench synth layouts-placed equiv equiv-mapped equiv-placed narrow-equiv-placed \
+  early narrow-early floorplan-check narrow-floorplan-check spare-reach-placed narrow-spare-reach-placed scan-shift narrow-scan-shift
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS, then at each speed grade the sign-off command, the power report
-# and the own checks that depend on the period, then the own checks that do not, and the flow's timer
-# against OpenSTA at each grade. Each step runs even if one before it failed, and the target fails if any
-# did. The first step builds the layout, and the steps of each grade read it as it stands.
-SIGNOFF_STEPS := flow $(foreach grade,$(GRADES),signoff-run-$(grade) power-report-$(grade) grade-checks-$(grade)) \
-  own-checks $(addprefix timer-correlation-,$(GRADES))
+# Everything from a clean checkout to GDS, both outlines side by side, then for each part the sign-off
+# command, the power report and the own checks that depend on the period, then on each outline the own checks
+# that do not, and the flow's timer against OpenSTA for each part. Each step runs even if one before it
+# failed, and the target fails if any did. The first step builds the layouts, and later steps read them as
+# they stand.
+SIGNOFF_STEPS := layouts $(foreach part,$(PARTS),signoff-run-$(part) power-report-$(part) grade-checks-$(part)) \
+  own-checks narrow-own-checks $(addprefix timer-correlation-,$(GRADES)) narrow-timer-correlation-1g25
 
 # Each run renews its own rows of runs/signoff.csv, which is committed with the run's record. Sign-off
-# writes no other record file, so the rows are told apart by the configuration's name: pzu (1g125) and
-# pzu_1g25 (1g25).
+# writes no other record file, so the rows are told apart by the configuration's name: pzu (1g125),
+# pzu_1g25 (1g25) and pzu_narrow (narrow).
 SIGNOFF_JOBS ?= 8
-$(addprefix signoff-run-,$(GRADES)): signoff-run-%:
-	$(SIGNOFF) run $(call grade_config,$*) -j $(SIGNOFF_JOBS) --record
+$(addprefix signoff-run-,$(PARTS)): signoff-run-%:
+	$(SIGNOFF) run $(call part_config,$*) -j $(SIGNOFF_JOBS) --record
 
-# The own checks that depend on the period, at one grade: the routed design's timing reports, the hand-off
-# SDC with its check, and the abutted pair.
-$(addprefix grade-checks-,$(GRADES)): grade-checks-%:
-	STEPS_LOG_DIR=build/own-checks/$* scripts/run_steps.sh flow-report-$* sdc-check-$* abut-check-$*
+# The own checks that depend on the period, for one part on its layout: the routed design's timing reports,
+# the hand-off SDC with its check, and the abutted pair.
+$(addprefix grade-checks-,$(PARTS)): grade-checks-%:
+	STEPS_LOG_DIR=build/own-checks/$* scripts/run_steps.sh \
+	  $(addprefix $(call part_prefix,$*),flow-report-$(call part_grade,$*) sdc-check-$(call part_grade,$*) abut-check-$(call part_grade,$*))
 
-# The own checks that do not depend on the period, once. Those that read constraints take GRADE's.
+# The own checks that do not depend on the period, once an outline. Those that read constraints take GRADE's.
 own-checks:
-	STEPS_LOG_DIR=build/own-checks scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final arc-check cell-report \
-	  spare-reach
+	STEPS_LOG_DIR=build/own-checks$(OUTLINE_SUFFIX) scripts/run_steps.sh xcheck floorplan-check flow-clocks scan-shift-final arc-check \
+	  cell-report spare-reach
 
 # The routed design's chains are those that the tree stage ordered.
 scan-shift-final: $(FLOW_OUT)/final.v $(FLOW_OUT)/chains_final.txt
@@ -96,29 +124,31 @@ signoff:
 	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # POWER AND CELL REPORTS
-# Both read the routed layout and a grade's last sign-off run as they stand, so neither names them as
-# prerequisites. A grade's reports go to build/reports/GRADE.
-.PHONY: power-report cell-report spare-reach spare-reach-placed $(addprefix power-report-,$(GRADES))
+# Both read the routed layout and a part's last sign-off run as they stand, so neither names them as
+# prerequisites. A part's reports go to build/reports/PART, and an outline's spare report beside them.
+.PHONY: power-report cell-report spare-reach spare-reach-placed $(addprefix power-report-,$(PARTS))
 REPORTS_OUT := build/reports
 # Placed cells, with the spares counted beside them.
 CELL_LIMIT ?= 53000
-grade_signoff_out = build/signoff/$(call grade_name,$(1))
+part_signoff_out = build/signoff/$(call part_name,$(1))
+part_def = build/flow$(call outline_suffix,$(call part_outline,$(1)))/final.def
 
-power-report: power-report-$(GRADE)
+power-report: power-report-$(PART)
 
-$(addprefix power-report-,$(GRADES)): power-report-%:
-	$(PYTHON) scripts/cell_groups.py power --def $(FLOW_OUT)/final.def --config $(call grade_config,$*) \
-	  --instances $(call grade_signoff_out,$*)/power/instances.tsv --report $(call grade_signoff_out,$*)/report.json \
+$(addprefix power-report-,$(PARTS)): power-report-%:
+	$(PYTHON) scripts/cell_groups.py power --def $(call part_def,$*) --config $(call part_config,$*) \
+	  --instances $(call part_signoff_out,$*)/power/instances.tsv --report $(call part_signoff_out,$*)/report.json \
 	  --out $(REPORTS_OUT)/$*/power.rpt
 
 cell-report:
 	$(PYTHON) scripts/cell_groups.py cells --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
-	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/$(GRADE)/cells.rpt
+	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/$(PART)/cells.rpt
 
 # Every cell of the design within 20 um of a complete spare cluster, on the routed layout and, in CI, the placed one.
 SPARE_DEF ?= $(FLOW_OUT)/final.def
+SPARE_REPORT = $(REPORTS_OUT)/spares$(OUTLINE_SUFFIX).rpt
 spare-reach:
-	$(PYTHON) scripts/spare_reach.py --def $(SPARE_DEF) --settings flow/config.tcl --out $(REPORTS_OUT)/spares.rpt
+	$(PYTHON) scripts/spare_reach.py --def $(SPARE_DEF) --settings flow/config.tcl --out $(SPARE_REPORT)
 
 spare-reach-placed: $(FLOW_OUT)/placed.def
 	$(MAKE) --no-print-directory spare-reach SPARE_DEF=$(FLOW_OUT)/placed.def
@@ -129,18 +159,20 @@ handoff:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory views sdc-check
 	$(PYTHON) scripts/spare_reach.py --def $(FLOW_OUT)/final.def --settings flow/config.tcl \
-	  --out $(REPORTS_OUT)/spares.rpt --listing build/views/spares.txt
+	  --out $(SPARE_REPORT) --listing $(VIEWS_OUT)/spares.txt
+	$(if $(filter wide,$(OUTLINE)),$(MAKE) --no-print-directory narrow-handoff)
 
 # METAL-ONLY ECO
 # eco/NAME holds a change after release: the RTL patch, the bench's patched expectations and the gate-level
-# edit. A patched copy of the sources, its netlist and the changed layout go to build/eco/NAME; the
-# release's sources and layout stay as they are. The edit starts from the routed database in ECO_START. The
-# copy's design description is the 1.25 GHz part's, the grade at which the ECO is judged.
+# edit. A patched copy of the sources, its netlist and the changed layout go to build/eco/NAME (narrow_NAME on
+# the narrow layout); the release's sources and layout stay as they are. The edit starts from the routed
+# database in ECO_START. The copy's design description is the 1.25 GHz part's, the grade at which the ECO is
+# judged on either outline.
 ECO ?= trial
-ECO_DIR := build/eco/$(ECO)
+ECO_DIR := build/eco/$(if $(filter narrow,$(OUTLINE)),narrow_)$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_START ?= $(FLOW_OUT)/final.odb
-ECO_CONFIG := signoff/pzu_eco.toml
+ECO_CONFIG := signoff/pzu$(OUTLINE_SUFFIX)_eco.toml
 ECO_CHECKS ?= frozen,equiv,rtl,structure,routing,drc,lvs,slack,clocks
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_DERIVED = final.gds final.spef final_*.rpt clocks.rpt clocks_*.log views
@@ -188,11 +220,11 @@ eco-equiv:
 	  EQUIV_DIR=$(ECO_DIR)/eq/final
 
 eco-signoff:
-	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/pzu-eco-$(ECO) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/$(if $(filter narrow,$(OUTLINE)),pzu-narrow-eco,pzu-eco)-$(ECO) -j $(SIGNOFF_JOBS)
 
 # The bench of the patched copy, on its RTL and on the changed layout's netlist.
 eco-bench:
-	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only bench,gatesim --out build/signoff/pzu-eco-$(ECO)-bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only bench,gatesim --out build/signoff/$(if $(filter narrow,$(OUTLINE)),pzu-narrow-eco,pzu-eco)-$(ECO)-bench -j $(SIGNOFF_JOBS)
 
 # The README's picture: the routed layout, scaled down from the flow's own picture.
 doc/layout.png: $(FLOW_OUT)/final.png

@@ -10,7 +10,9 @@ proc setting {name default} {
   return $default
 }
 
-set out_dir [setting FLOW_OUT $root_dir/build/flow]
+# The outline picks the layout's build folder: the 2.5:1 part keeps the folder of the releases before the narrow one.
+set outline [setting OUTLINE wide]
+set out_dir [setting FLOW_OUT $root_dir/build/[expr {$outline eq "wide" ? "flow" : "flow_$outline"}]]
 set netlist_file [setting FLOW_NETLIST $out_dir/mapped.v]
 set sdc_file [setting FLOW_SDC $root_dir/constraints/pzu_flow.sdc]
 set top_module pzu
@@ -53,12 +55,20 @@ set repair_corners {SS FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICGx*DC_ASAP7*}
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze (53% starting utilization, 2.5:1), so later netlists keep it.
-set die_width 240.948
-set die_height 96.390
+# Two outlines of one netlist, each at 53% starting utilization on the row and site grid: 2.5:1 as fixed at
+# RTL freeze, and 1.6:1 for the narrow slot. The chip grid's M9 pitch divides each die width.
+set outlines {
+  wide   {die_width 240.948 die_height 96.390 outline_aspect 2.5 chip_straps 12}
+  narrow {die_width 192.240 die_height 120.150 outline_aspect 1.6 chip_straps 10}
+}
+if {![dict exists $outlines $outline]} {
+  error "unknown outline '$outline': [join [dict keys $outlines] { or }]"
+}
+foreach {name value} [dict get $outlines $outline] {
+  set $name $value
+}
 set core_margin 1.080
 set target_utilization 0.53
-set outline_aspect 2.5
 set site_name asap7sc7p5t
 set row_height 0.270
 set placement_grid 0.108
@@ -98,16 +108,20 @@ set version_tie_place_um {22.0 5.0}  ;# beside the ID register's read logic of r
 
 # POWER GRID
 # Width, pitch and offset from the core edge, with the gap between a VDD strap and the next VSS strap.
-# The chip grid joins M9 across the abutted array, so its pitch divides the die width (12 x 20.079 um)
-# and the pattern repeats from one instance to the next. The 1 nm grid allows no exact half pitch.
+# The chip grid joins M9 across the abutted array, so its pitch divides the die width (12 x 20.079 um at
+# 2.5:1, 10 x 19.224 um at 1.6:1) and the pattern repeats from one instance to the next. The VSS strap sits
+# half a pitch after the VDD strap, rounded down to the 1 nm grid where the half pitch falls between.
 set rail_width 0.018
 set strap_plan {
   M5 0.120 5.400 1.620 2.580
   M6 0.288 4.320 1.504 1.872
   M7 0.544 5.400 2.700 2.156
   M8 1.600 21.600 5.400 9.200
-  M9 1.600 20.079 5.400 8.439
 }
+set chip_strap_width 1.600
+set chip_strap_pitch [format %.3f [expr {$die_width / $chip_straps}]]
+set chip_strap_spacing [format %.3f [expr {floor(1000 * ($chip_strap_pitch / 2 - $chip_strap_width) + 1e-6) / 1000}]]
+lappend strap_plan M9 $chip_strap_width $chip_strap_pitch 5.400 $chip_strap_spacing
 set chip_strap_layers M9
 set macro_strap_plan {M5 0.120 2.160 0.300}
 set short_macros {fakeram7_64x28}   ;# fewer than two core M6 straps of each net cross them

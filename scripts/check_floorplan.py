@@ -34,7 +34,20 @@ def read_settings(path):
     return settings
 
 
-def settings_strap_plan(path):
+def read_outline(path, name):
+    text = open(path).read()
+    match = re.search(r"^set\s+outlines\s+\{\n(.*?)^\}", text, flags=re.M | re.S)
+    if not match:
+        raise SystemExit(f"FAIL {path} sets no outlines")
+    for line in match.group(1).splitlines():
+        found = re.match(r"^\s*(\w+)\s+\{([^}]*)\}\s*$", line)
+        if found and found.group(1) == name:
+            words = found.group(2).split()
+            return dict(zip(words[0::2], words[1::2]))
+    raise SystemExit(f"FAIL outline {name} is not in {path}")
+
+
+def settings_strap_plan(path, outline):
     text = open(path).read()
     match = re.search(r"^set\s+strap_plan\s+\{([^}]*)\}", text, flags=re.M)
     if not match:
@@ -43,6 +56,8 @@ def settings_strap_plan(path):
     for line in match.group(1).strip().splitlines():
         words = line.split()
         pitches[words[0]] = float(words[2])
+    # The chip grid's strap divides the die width (flow/config.tcl appends it to the plan).
+    pitches["M9"] = round(float(outline["die_width"]) / int(outline["chip_straps"]), 3)
     return pitches
 
 
@@ -159,6 +174,7 @@ def main():
     parser.add_argument("--netlist", default="build/synth/pzu.v")
     parser.add_argument("--chains", default="build/flow/chains.txt")
     parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE", "wide"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -170,6 +186,8 @@ def main():
 
     report = Report()
     settings = read_settings(args.settings)
+    outline = read_outline(args.settings, args.outline)
+    settings.update(outline)
     lefs = glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += glob.glob(os.path.join(args.lef_dir, "fakeram7_*.lef"))
     sizes, directions, blocks = read_lefs(lefs)
@@ -186,9 +204,9 @@ def main():
     frozen = (float(settings["die_width"]), float(settings["die_height"]))
     report.figure("outline_um", f"{die_width:.3f} x {die_height:.3f}",
                   (round(die_width * dbu), round(die_height * dbu)) == tuple(round(v * dbu) for v in frozen),
-                  f"frozen {frozen[0]:.3f} x {frozen[1]:.3f}")
+                  f"{args.outline} outline {frozen[0]:.3f} x {frozen[1]:.3f}")
     report.figure("outline_aspect", f"{aspect:.4f}", abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE,
-                  f"target {target_aspect}")
+                  f"{args.outline} outline, target {target_aspect}")
 
     # UTILIZATION FROM THE SYNTHESIZED NETLIST
     rows = layout["rows"]
@@ -284,7 +302,7 @@ def main():
     # Abutted instances continue each other's vertical straps only if every net's straps keep one pitch
     # that divides the die width, from edge to edge of the die.
     width_dbu = die[2] - die[0]
-    plan = settings_strap_plan(args.settings)
+    plan = settings_strap_plan(args.settings, outline)
     for layer in settings["chip_strap_layers"].split(","):
         problems = []
         pitches = set()
