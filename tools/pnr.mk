@@ -1,7 +1,7 @@
 # Layout stages on laypnr, one database a stage; make restarts from the stage whose inputs changed.
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_OUT ?= build/flow
+FLOW_OUT ?= build/flow$(OUTLINE_SUFFIX)
 FLOW_SYNTH ?= build/synth/pzu.v
 FLOW_NETLIST ?= $(FLOW_OUT)/mapped.v
 FLOW_SDC ?= constraints/pzu_flow.sdc
@@ -10,7 +10,7 @@ FLOW_THREADS ?= 4
 FLOW_ROUTE_THREADS ?= 4
 
 LAYPNR ?= laypnr
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_SYNTH=$(abspath $(FLOW_SYNTH)) \
+FLOW_ENV = OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_SYNTH=$(abspath $(FLOW_SYNTH)) \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath tools/pnr_hooks)
 laypnr_run = $(FLOW_ENV) FLOW_THREADS=$(1) $(LAYPNR) -threads $(1) -no_splash -exit -log $(FLOW_OUT)/$(2).log
@@ -87,7 +87,7 @@ flow-eco-metal: flow/eco_metal.tcl $(ECO_START) $(ECO_EDIT)
 # (final_GRADE_MODE_CORNER.rpt). make flow writes every grade's reports. flow-report-GRADE writes one grade's
 # from the layout as it stands, without starting the layout flow, and prints their worst slacks.
 grade_reports = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_OUT)/final_$(1)_$(mode)_$(corner).rpt))
-FLOW_REPORTS = $(foreach grade,$(GRADES),$(call grade_reports,$(grade)))
+FLOW_REPORTS = $(foreach grade,$(OUTLINE_GRADES),$(call grade_reports,$(grade)))
 FLOW_LAYOUT_FILES = $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef
 $(FLOW_OUT)/final_%.rpt: flow/report.tcl flow/grades.tcl $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef $(wildcard constraints/pzu*.sdc)
 	GRADE=$(word 1,$(subst _, ,$*)) FLOW_MODE=$(word 2,$(subst _, ,$*)) FLOW_CORNER=$(word 3,$(subst _, ,$*)) \

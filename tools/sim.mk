@@ -16,8 +16,8 @@ YOSYS ?= yosys
 
 # SCAN SHIFT THROUGH THE STITCHED CHAINS
 # The placed database gives the netlist by default; a routed one can be named with SCAN_NETLIST.
-SCAN_DIR := build/scan
-SCAN_FLOW_DIR ?= build/flow
+SCAN_DIR := build/scan$(OUTLINE_SUFFIX)
+SCAN_FLOW_DIR ?= $(FLOW_OUT)
 SCAN_DB ?= $(SCAN_FLOW_DIR)/5_place.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/placed.v
 SCAN_CHAINS ?= $(SCAN_FLOW_DIR)/chains.txt

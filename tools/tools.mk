@@ -11,7 +11,7 @@ SYNTH_SDC := constraints/pzu_flow.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/pzu.v
 EQUIV_DIR ?= build/eq
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_PLACED_NETLIST ?= build/flow/placed.v
+EQUIV_PLACED_NETLIST ?= $(FLOW_OUT)/placed.v
 SIZING_ENGINES := 1 2 3
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -75,14 +75,14 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_LIBS)
 # one-to-one pairing with either polarity gave no answer here, even for synthesis's netlist against the RTL:
 # INCONCLUSIVE, unmatched registers).
 # make equiv proves synthesis's netlist against the RTL.
-equiv-mapped: build/flow/mapped.v $(SYNTH_NETLIST)
+equiv-mapped: $(FLOW_OUT)/mapped.v $(SYNTH_NETLIST)
 	EQUIV_GOLDEN=$(SYNTH_NETLIST) $(MAKE) --no-print-directory equiv \
-	  EQUIV_NETLIST=build/flow/mapped.v EQUIV_DIR=build/eq/mapped
+	  EQUIV_NETLIST=$(FLOW_OUT)/mapped.v EQUIV_DIR=build/eq/mapped$(OUTLINE_SUFFIX)
 
 # The last netlist of the layout, with its scan chains, against the netlist after the polarity step; with
 # make equiv-mapped and make equiv this closes the chain from the RTL. Against the RTL directly, with
 # synthesis's stages as hints, eqcheck found no relation between the registers within 1,000 s once some
 # flops stored the complement.
-equiv-placed: $(EQUIV_PLACED_NETLIST) build/flow/mapped.v
-	EQUIV_GOLDEN=build/flow/mapped.v $(MAKE) --no-print-directory equiv \
-	  EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=build/eq/placed
+equiv-placed: $(EQUIV_PLACED_NETLIST) $(FLOW_OUT)/mapped.v
+	EQUIV_GOLDEN=$(FLOW_OUT)/mapped.v $(MAKE) --no-print-directory equiv \
+	  EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=build/eq/placed$(OUTLINE_SUFFIX)

@@ -5,25 +5,25 @@
 # as the chip's timer would read the views.
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_OUT ?= build/flow
+FLOW_OUT ?= build/flow$(OUTLINE_SUFFIX)
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 STA ?= sta
 PYTHON ?= python3
 
-VIEWS_OUT ?= build/views
+VIEWS_OUT ?= build/views$(OUTLINE_SUFFIX)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 # Threads of each session, so make -jN runs N times as many.
 VIEWS_THREADS ?= 1
-VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+VIEWS_ENV = OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
   FLOW_THREADS=$(VIEWS_THREADS) VIEWS_CORNERS="$(VIEWS_CORNERS)" FLOW_HOOKS=$(abspath tools/pnr_hooks)
 VIEWS_CONSTRAINTS = $(wildcard constraints/*.sdc)
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).spef)
 # One SDC a speed grade and mode (GRADES and grade_name come from the Makefile).
 views_sdcs = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(call grade_name,$(1))_$(mode).sdc)
-VIEWS_SDCS = $(foreach grade,$(GRADES),$(call views_sdcs,$(grade)))
+VIEWS_SDCS = $(foreach grade,$(OUTLINE_GRADES),$(call views_sdcs,$(grade)))
 
 # Limits of the arc check: the larger of the two, for every arc.
 ARC_LIMIT_PS ?= 10
@@ -106,7 +106,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_sdc_rules,$(grade))))
 
 views: $(VIEWS_OUT)/pzu.lef $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu.gds
 
-sdc-check: $(addprefix sdc-check-,$(GRADES))
+sdc-check: $(addprefix sdc-check-,$(OUTLINE_GRADES))
 
 # ARC CHECK
 # Each corner's view against the netlist with its parasitics, at the same corner. The report keeps every arc,
@@ -156,7 +156,7 @@ abut-check-$(1): $(foreach run,$(ABUT_RUNS),$(VIEWS_OUT)/abut/$(1)_$(run).pass)
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_abut_rules,$(grade))))
 
-abut-check: $(addprefix abut-check-,$(GRADES))
+abut-check: $(addprefix abut-check-,$(OUTLINE_GRADES))
 
 views-check: sdc-check arc-check abut-check
 
