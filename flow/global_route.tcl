@@ -21,7 +21,9 @@ repair_design
 source [file join [file dirname [info script]] inverter_pairs.tcl]
 source [file join [file dirname [info script]] hold_strings.tcl]
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt
+# The last congestion report is that of the saved routes; the overflow counts printed before it follow each
+# extra iteration of the first routing.
+global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
