@@ -72,11 +72,11 @@ place: flow-place
 early: $(FLOW_OUT)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out build/signoff/early$(OUTLINE_SUFFIX)
 
-# Both outlines side by side, each on its own pinned threads.
-layouts-placed:
+# Both outlines side by side, each on its own pinned threads, from one synthesis.
+layouts-placed: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -j 2 flow-place narrow-flow-place
 
-layouts:
+layouts: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -j 2 flow narrow-flow
 
 floorplan-check: flow-check
@@ -89,13 +89,16 @@ ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS, both outlines side by side, then for each part the sign-off
-# command, the power report and the own checks that depend on the period, then on each outline the own checks
+# Everything from a clean checkout to GDS, both outlines side by side. Then two lanes run side by side: the
+# sign-off command with the power report for each part, one run at a time, and the own checks, which
+# never start the sign-off command: for each part those that depend on the period, on each outline those
 # that do not, and the flow's timer against OpenSTA for each part. Each step runs even if one before it
-# failed, and the target fails if any did. The first step builds the layouts, and later steps read them as
-# they stand.
-SIGNOFF_STEPS := layouts $(foreach part,$(PARTS),signoff-run-$(part) power-report-$(part) grade-checks-$(part)) \
-  own-checks narrow-own-checks $(addprefix timer-correlation-,$(GRADES)) narrow-timer-correlation-1g25
+# failed, and the target fails if any did. Later steps read the layouts as they stand.
+SIGNOFF_RUNS := $(foreach part,$(PARTS),signoff-run-$(part) power-report-$(part))
+SIGNOFF_CHECKS := $(addprefix grade-checks-,$(PARTS)) own-checks narrow-own-checks $(addprefix timer-correlation-,$(GRADES)) \
+  narrow-timer-correlation-1g25
+# Threads of the own checks' view and timing sessions, beside the sign-off command's.
+CHECK_JOBS ?= 3
 
 # Each run renews its own rows of runs/signoff.csv, which is committed with the run's record. Sign-off
 # writes no other record file, so the rows are told apart by the configuration's name: pzu (1g125),
@@ -121,7 +124,13 @@ scan-shift-final: $(FLOW_OUT)/final.v $(FLOW_OUT)/chains_final.txt
 	  SCAN_POLARITY=$(FLOW_OUT)/polarity.txt
 
 signoff:
-	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_STEPS)
+	@mkdir -p build/signoff-steps
+	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh layouts; layouts=$$?; \
+	STEPS_LOG_DIR=build/signoff-steps scripts/run_steps.sh $(SIGNOFF_RUNS) > build/signoff-steps/runs.txt 2>&1 & runs=$$!; \
+	STEPS_LOG_DIR=build/signoff-steps MAKEFLAGS=-j$(CHECK_JOBS) scripts/run_steps.sh $(SIGNOFF_CHECKS) \
+	  > build/signoff-steps/checks.txt 2>&1; checks=$$?; wait $$runs; runs=$$?; \
+	cat build/signoff-steps/runs.txt build/signoff-steps/checks.txt; \
+	[ $$layouts -eq 0 ] && [ $$runs -eq 0 ] && [ $$checks -eq 0 ]
 
 # POWER AND CELL REPORTS
 # Both read the routed layout and a part's last sign-off run as they stand, so neither names them as
