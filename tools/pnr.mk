@@ -182,3 +182,17 @@ flow-check: $(FLOW_OUT)/placed.def $(FLOW_OUT)/chains.txt
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --netlist $(FLOW_NETLIST) \
 	  --chains $(FLOW_OUT)/chains.txt --settings flow/config.tcl
 	python3 scripts/slvt_share.py --def $(FLOW_OUT)/placed.def
+
+# WORST PATHS BY GROUP ON A LAYOUT STAGE
+# The worst path to every end under PATHS_SLACK_MAX ps in a stage's database (PATHS_STAGE: 5_place on the
+# placement's wires, 8_grt on the global routes), setup at SS under the 1.25 GHz constraints, grouped by unit
+# and path kind (paths_STAGE.txt).
+PATHS_STAGE ?= 8_grt
+PATHS_SLACK_MAX ?= 30
+.PHONY: flow-paths
+flow-paths: scripts/grade_paths.tcl scripts/grade_paths.py $(FLOW_OUT)/$(PATHS_STAGE).odb
+	$(FLOW_ENV) PATHS_DB=$(abspath $(FLOW_OUT))/$(PATHS_STAGE).odb PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	  PATHS_OUT=$(abspath $(FLOW_OUT))/paths_$(PATHS_STAGE).rpt $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit \
+	  -log $(FLOW_OUT)/paths_$(PATHS_STAGE).log scripts/grade_paths.tcl > /dev/null
+	$(PYTHON) scripts/grade_paths.py $(FLOW_OUT)/paths_$(PATHS_STAGE).rpt --label "$(OUTLINE) $(PATHS_STAGE)" \
+	  | tee $(FLOW_OUT)/paths_$(PATHS_STAGE).txt
