@@ -75,7 +75,7 @@ $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: flow/final.tc
 
 # METAL-ONLY ECO
 # The edit (ECO_EDIT) on a routed database (ECO_START), in the ECO's own FLOW_OUT, where no other stage runs.
-ECO_START ?= build/flow/final.odb
+ECO_START ?= $(FLOW_OUT)/final.odb
 ECO_EDIT ?=
 .PHONY: flow-eco-metal
 flow-eco-metal: flow/eco_metal.tcl $(ECO_START) $(ECO_EDIT)
