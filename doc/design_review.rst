@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27. Release 2.1 adds the 1.6:1 outline. Its plan was reviewed from the requirements and the plan alone, working pin counts, channel widths, the clock from the corner, the strap pitch and the spare reach; R28 to R35 are that review's findings. The flow's first narrow build ran beside the review to check that the scripts accept the outline, and the plan was corrected after it from the review's findings.
 
 The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of runs 040 (commit 734f648) and 043 (commit c9849b5, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
@@ -153,6 +153,46 @@ Findings
      - low
      - The bench drives ``core_reset_next`` from its reset pins as the top does. Its first-access check now expects the access of the first AXI cycle with both core cycles out of reset to be performed after the reset and answered OKAY, as the interface specification's Core reset section gives, and a new check holds the readies low in every AXI cycle whose first core cycle is in reset. No RTL changed.
      - ``make ctrl-bench`` in CI. It passes on release 1.2's RTL and failed on copies with a read ready that ignores the core reset (475 failures), with the readies released one AXI cycle late, and with a new ERROR bit lost to a clear in the same cycle.
+   * - R28
+     - Narrow outline. The quadrant centres of the clock H fall on macros: the north-west end (48.6, 89.6) um on key words 3 and 4, the north-east end (143.6, 89.6) um on the east data SRAM, and the north-west tap (24.8, 89.6) um on the left key column. Legalized, the arms from the H ends to their taps become unequal (12.6 and 35.0 um, 32.4 and 15.2 um, against 23.8 um).
+     - medium
+     - None to the tree script, which legalizes every hand-placed clock buffer to the nearest free rows (the north-east H end lies on the east data SRAM at 2.5:1 too) and then balances the taps by delay. The plan names the moved buffers.
+     - Run 055: H ends at (57.9, 89.5) and (131.7, 89.5) um, taps balanced within 12.6 ps, insertion 306.9 ps and skew 30.9 ps at SS (52.1 ps with the gated SRAM pins), clock check passes at every corner and mode.
+   * - R29
+     - Narrow outline. Spare reach depends on the measure: on the 8 x 5 grid a Manhattan distance of 23.7 um exceeds 20 um in open rows. The plan's 3 um allowance for clusters moved off macros is wrong: nine grid points fall on macros and move up to 12.4 um.
+     - medium
+     - The plan states the measure (straight line from a cell's centre to the centroid of the nearest complete cluster, as ``make spare-reach`` takes it) and the moves. The review's worst free site after the moves lies 17.0 um from a cluster.
+     - ``make narrow-spare-reach``: 16.81 um on run 055's routed layout, 40 of 40 clusters complete; its planted fault (a cluster short of cells) is in the narrow configuration.
+   * - R30
+     - The narrow part's M9 pitch is the block's choice: no 1.6:1 width within 23,230 um2 is a whole number of the 2.5:1 part's 20.079 um pitches on the site grid (nine give 180.711 um, 3,306.5 sites), so the second die's chip grid must be built to the narrow block.
+     - medium
+     - The plan and the integration notes give the narrow grid as a requirement on that die: M9 at 19.224 um, VSS centred 6.48 um from each instance's west edge and VDD 9.612 um after it, M8 at 21.6 um.
+     - The floorplan check (``chip_straps_repeat_M9``) holds the pitch to the die width on every placed and routed narrow layout, in CI.
+   * - R31
+     - Static IR drop at 1.25 GHz is not planned for the narrow grid. SRAM powers scale to 20.7 mW from 18.6 mW and logic power with them, and M9 is only 4% denser, so scaling passes only if the 2.5:1 drop at 1.125 GHz stays under about 2.34%.
+     - medium
+     - The plan gives the 2.5:1 part's drop at 1.25 GHz (1.02% VDD, 0.63% VSS, run 051), and sign-off measures the narrow grid with the scaled SRAM powers.
+     - Sign-off's IR check of ``signoff/pzu_narrow.toml`` (run 055).
+   * - R32
+     - The M6 chain pins ignore the M6 straps. The plan's 10.8 um span is 84 pins at two tracks with none blocked. The pin script reads the strap plan four words at a time (its entries have five), so it finds only the M5 straps.
+     - low
+     - No script change, since the 2.5:1 layout must stay as released. The core's M6 straps end at the core edge, 1.08 um inside the die, and a chain pin reaches 0.035 um in, so the two never meet. The plan says the M6 pins are placed by track alone.
+     - Sign-off's DRC on run 051 (2.5:1) and run 055 (narrow).
+   * - R33
+     - Statements of the narrow plan that do not hold: the chain band lies beside key word 2, not at its foot; the south band is 57.7 um tall under the line buffer and 50.2 um under the key store, not 58 um over the full width; and the east room beside the line buffer is not for drain wiring, since the east SRAM's pins face the channel.
+     - low
+     - Corrected in the plan. The key store's feet (52.3 and 74.9 um) stand: the review's figures assumed row-aligned macros, while the flow puts them on the 0.048 um macro grid from the core's top.
+     - Floorplan log and check of run 055.
+   * - R34
+     - The clock plan's figures are stale: the Clock plan section gives 285 um to the farthest register and plans 300 ps, while the 2.5:1 part measured 315.3 ps, and the narrow estimate mixes runs 021 and 051.
+     - low
+     - The narrow section gives both trees' lengths computed alike (332 and 308 um) and its estimate; the 2.5:1 figures stay as the record of that plan.
+     - Run 055: 306.9 ps at SS against the 303 ps estimate.
+   * - R35
+     - SRAM pins may sit off the M4 tracks: with row-aligned macro origins the pin centres fall 0.030 um between tracks.
+     - none
+     - No fault. The flow snaps macro origins to the 0.048 um macro grid (y = 72.240, 65.280, 97.440, 74.880 and 52.320 um in the narrow floorplan), which puts every pin centre (origin + 0.060 + 0.048k) on an M4 track (0.012 + 0.048k).
+     - The floorplan check's ``macros_on_track_grid`` passes on both outlines, in CI.
 
 Protocol model checking
 -----------------------

@@ -488,7 +488,8 @@ layout, so the RTL ties ``scan_out`` low.
 Floorplan
 ---------
 
-The outline is a 2.5:1 rectangle with its long axis east-west, matching the slice pitch. It is
+The outline is a 2.5:1 rectangle with its long axis east-west, matching the slice pitch, and a
+1.6:1 derivative serves a die with a shorter slice pitch (below). The 2.5:1 outline is
 sized at RTL freeze for a starting utilization of 53%, counted as standard-cell plus macro area over
 core area from the synthesized netlist, and then stays fixed. The flow computes it from the netlist
 that it places. The figures below are estimates from the sizing run at N = 3.
@@ -616,6 +617,129 @@ south-west corner, at x = 18.04 to 20.47 um and y = 4.86 um, where the ID regist
 placed, and each is followed on its east side by a spare tie of the other value (``spare_version_B``).
 A new version is a metal-only change of a few microns a bit: the read logic's pin moves from the
 bit's tie to the spare tie beside it.
+
+Narrow outline
+~~~~~~~~~~~~~~
+
+A second server die places its cache slices at a shorter pitch, so the macro is also built in a 1.6:1
+outline, long axis east-west, with the same neighbours on the chains. It holds the same netlist, SRAMs,
+spares and version ties, and is signed off as the 1.25 GHz part (``signoff/pzu_narrow.toml``). The edges
+keep their roles, both clocks still enter at the south-west corner, and M8 and M9 stay the chip grid. The
+flow builds either outline from the same scripts (``OUTLINE=wide`` or ``OUTLINE=narrow``), which find
+every macro, pin, strap, spare cluster and clock tap from the die and core sizes in ``flow/config.tcl``.
+
+The die is sized for the same core area as the 2.5:1 part, since the utilization of the frozen netlist
+(6,770 um2 of cells and 5,094 um2 of macros after the polarity step) stays at 53%. Rows are 0.270 um and
+sites 0.054 um, with a 1.08 um core margin on every side, so a die is 2.16 + 0.270 n um tall and
+2.16 + 0.054 m um wide. At n = 437 rows and m = 3,520 sites the ratio is exactly 1.6, and the width is
+exactly ten M9 pitches of 19.224 um on the 1 nm grid. One more row (n = 438, m = 3,528) is also exactly
+1.6:1 within the area limit, but its width (192.672 um) divides into whole nanometres only as 8, 9 or 12
+pitches, further from the 2.5:1 part's 20.079 um.
+
+======================================  =====================  =====================
+item                                    2.5:1 part             1.6:1 part
+======================================  =====================  =====================
+die                                     240.948 x 96.390 um    192.240 x 120.150 um
+die area (at most 23,230 um2)           23,225.0 um2           23,097.6 um2
+core                                    238.788 x 94.230 um    190.080 x 117.990 um
+core area                               22,501.0 um2           22,427.5 um2
+starting utilization                    52.73%                 52.90%
+M9 pitch (straps across the die)        20.079 um (12)         19.224 um (10)
+======================================  =====================  =====================
+
+::
+
+      north:      req_ lk_      wr_ (616 pins, over the line buffer)
+    +-----------------+--------+----------+-----+----------+--------+
+    | key     key     | page   | LB data  |drain| LB data  | east   |
+    | store   store   | table, |   lo     |chan-|   hi     | chain  |
+    | words   words   | seq.   |  (MY)    | nel |  (R0)    | output |
+    | 0-2     3-4     |        |  MAC lo  |     |  MAC hi  | regs   |
+    |- chain band on M6: west input regs, middle stage, pending copy -|
+    |  AXI, resets  |  engine 0, hash  |  engine 1, hash  |  engine 2 |
+    +---------------------------------------------------------------+
+      south:  clocks and resets (south-west corner), s_axi_, scan
+
+Macros are placed by the same rules as in the 2.5:1 outline, measured from the core:
+
+- The drain channel (21.6 um) is centred at 64% of the core width, at x = 122.7 um. The data SRAMs
+  (33.25 x 46.80 um) hang from the north edge on either side of it, from x = 78.7 to 111.9 um (MY) and
+  133.5 to 166.7 um (R0), with their pin edges facing the channel, and the MAC SRAMs sit below them,
+  flush with the channel. The line buffer spans 88 um of the north edge, so the write port's 616 pins
+  (about 65 um at two M5 tracks, below) fit over it, and the drain runs from the SRAM pins up the
+  channel to the north edge as before. East of the line buffer, 24.4 um of core remain (22.2 um
+  beyond the halo, 42 um at 2.5:1) for the east chain output registers and the capture registers of
+  the east SRAM that placement puts there.
+- The line buffer reaches 53.8 um down from the north edge, with its 6.5 um mouth below the MAC SRAMs,
+  so the south band that holds the three engines and their hashes is 57.7 um tall under the line buffer
+  and 50.2 um under the key store (40 um under the line buffer at 2.5:1), and the engines' write side
+  still faces the line buffer.
+- The key store stays in the west, 8.64 um from the core edge, in two columns facing a 12.96 um
+  channel: words 0 to 2 from the north edge down to y = 52.3 um, words 3 and 4 down to y = 74.9 um.
+  The chain band at the middle of the west edge (y = 54.8 to 65.5 um) lies beside word 2, as it lies
+  beside words 1 and 2 at 2.5:1, so the chain input registers sit in the 7.5 um strip west of the
+  column and below it, next to the key store that they write. The engines read the key words
+  southwards into the south band.
+- Between the key store (x = 56.1 um) and the line buffer (x = 78.7 um) the page table and sequencer
+  have a 22.6 um column under the request and lookup pins, and spread into the middle of the core
+  below the line buffer.
+
+Pins follow the 2.5:1 rules. On M5 they take only tracks that no strap covers, and the straps leave
+18.95 free tracks per micron of edge. The M6 chain pins are placed by track alone: the core's M6 straps
+end at the core edge, 1.08 um inside the die, and a pin reaches 0.035 um in. With one pin every second
+free track:
+
+==============  ===============================  ======  =====  ==========================================
+edge            ports                            layer   pins   span
+==============  ===============================  ======  =====  ==========================================
+west            ``kiw_*``, ``krw_*``             M6      84     10.8 um centred on y = 60.1 um
+east            ``kie_*``, ``kre_*``             M6      84     same heights as the west pins
+north           ``req_*``, ``lk_*``              M5      98     10.3 um, centred between key store and
+                                                                line buffer (x = 67.4 um)
+north           ``wr_*``                         M5      616    65.0 um, centred on the channel, over the
+                                                                88 um of the line buffer
+south           ``s_axi_*``                      M5      106    16.8 um at three tracks, centred at 14% of
+                                                                the core (x = 27.7 um)
+south           ``scan_*``                       M5      33     one pair per sixteenth of the core
+south-west      clocks and resets                M5      4      within 2 um of the corner
+==============  ===============================  ======  =====  ==========================================
+
+The north edge is 48.7 um shorter than at 2.5:1, and its pins take 75 of its 192 um.
+
+The power grid keeps its straps. M5, M6 and M7 keep their widths, pitches and offsets from the core
+edge, and stop at the core. M8 runs east-west at 21.6 um pitch to both die edges, so abutted instances
+continue it at any width. M9 runs north-south at the chip grid's pitch, which divides the die width, so
+the straps of two abutted instances stand at one pitch across their shared edge: 10 pitches of 19.224 um,
+each net's strap 1.6 um wide, 8.012 um apart (half a pitch less the width).
+
+The M9 pitch of the narrow part is set by its die width, so the second die's chip grid must use it:
+19.224 um, with 1.6 um straps, VSS centred 6.48 um from each instance's west edge and VDD 9.612 um
+east of each VSS strap (6.48 and 10.039 um at 2.5:1). M8 keeps 21.6 um. The integration notes give both outlines'
+grids.
+
+The clock plan is the same tree: a trunk on M6 and M7 from the south-west corner east along the south
+edge and north to the core centre (96.1, 60.1) um, an H to the centres of the four quadrants, and one tap
+for each region of a 4 x 2 grid (47.5 x 59.0 um regions). From the corner, the trunk is 154 um (166 um at
+2.5:1) and an H arm 77 um (83 um), and a leaf reaches at most 53 um from its tap in either outline, so
+the farthest register is about 308 um of tree from the corner against about 332 um. The 2.5:1 part's
+tree measured 315.3 ps of insertion at SS (run 051), of which about 165 ps reach the H ends (run 021).
+The narrow trunk and H are 7% shorter and keep two trunk buffers ahead of the root at the 90 um step,
+so the narrow tree is estimated at about 303 ps at SS, within the 350 ps limit. Skew is set by the
+leaves, which keep their size, so it is expected near the 2.5:1 part's 36 ps. Quadrant centres and taps
+that fall on a macro (the north-west H end on key words 3 and 4, the north-east one on the east data
+SRAM, the north-west tap on the left key column) are legalized to the nearest free rows, as the
+north-east H end is at 2.5:1, and the tap balance evens out the arms that this makes unequal.
+
+The spare clusters stand on an 8 x 5 grid (23.76 x 23.60 um pitch), 40 clusters as before. Reach is
+the straight-line distance from a cell's centre to the centroid of the nearest complete cluster, as
+``make spare-reach`` measures it, and a grid point is at most 16.7 um from any point of its cell. Nine
+grid points fall on macros, and their clusters move to the nearest free rows, up to 12 um. The
+review's worst free site after those moves lies 17.0 um from a cluster. The version ties stay at the south-west corner beside the ID
+register's read logic, which the AXI block keeps there.
+
+The 16 scan chains are stitched by location after the first placement and ordered by leaf clock driver
+after the tree, as at 2.5:1. ``scan_in`` and ``scan_out`` of chain n sit at the n-th sixteenth of the
+south edge, and the ``axi_clk`` chain keeps scan pair 1.
 
 Clock plan
 ----------
