@@ -1,8 +1,9 @@
 Implementation
 ==============
 
-Mignonette-PZU is hardened once in ASAP7 as an arrayable macro with three line engines, and one layout
-serves two parts: 1.25 GHz and 1.125 GHz. The layout of record is release 2.0, run 051: ``make signoff``
+Mignonette-PZU is hardened in ASAP7 as an arrayable macro with three line engines. One 2.5:1 layout
+serves two parts, 1.25 GHz and 1.125 GHz, and a 1.6:1 layout of the same netlist serves a third part at
+1.25 GHz (Narrow outline). The layout of record is release 2.0, run 051: ``make signoff``
 from a clean checkout, from synthesis of the RTL to GDS through an ECO round, then the sign-off command
 at each part and the project's own checks. Release 2.0 keeps release 1.2's RTL, outline, pins, spares and
 ECO stage, and closes the layout at 0.8 ns (Timing closure). Release 1.2 had added 40 clusters of spare
@@ -60,6 +61,50 @@ south  ``scan_en``, ``scan_in``,    M5     33    each chain's pair under its flo
 
 Pins lie on tracks that no strap covers, so their wires leave straight. The write port fits on M5,
 so M7 carries no pins.
+
+Narrow outline
+--------------
+
+The 1.6:1 part is the same netlist in a 192.240 x 120.150 um die (190.080 x 117.990 um core, 52.90%
+starting utilization), derived in the specification's floorplan section. ``flow/config.tcl`` holds both
+outlines' die sizes and the number of M9 pitches across each; every floorplan, macro, pin, grid, spare and
+clock script takes its places from the core and die it finds, so the 1.6:1 layout comes from the same
+scripts and settings (``OUTLINE=narrow``, built in ``build/flow_narrow``), and the 2.5:1 layout from them
+is release 2.0's file for file (run 055).
+
+=======================  ===================  ===========  ========  =========================
+instance (1.6:1)         macro                orientation  x (um)    y (um), lower left
+=======================  ===================  ===========  ========  =========================
+line buffer data low     fakeram7_64x256      MY           78.672    72.240
+line buffer data high    fakeram7_64x256      R0           133.488   72.240
+line buffer MAC low      fakeram7_64x28       MY           97.296    65.280
+line buffer MAC high     fakeram7_64x28       R0           133.488   65.280
+key store words 0 to 2   3 x fakeram7_128x64  MY           9.696     97.440, 74.880, 52.320
+key store words 3 and 4  2 x fakeram7_128x64  R0           39.360    97.440, 74.880
+=======================  ===================  ===========  ========  =========================
+
+=====  ===========================  =====  ====  =====================================
+edge   ports (1.6:1)                layer  pins  position (um)
+=====  ===========================  =====  ====  =====================================
+west   ``kiw_*``, ``krw_*``         M6     84    y = 54.80 to 65.42
+east   ``kie_*``, ``kre_*``         M6     84    same y as the matching west pin
+north  ``req_*``, ``lk_*``          M5     98    x = 62.56 to 72.54
+north  ``wr_*``                     M5     616   x = 90.64 to 154.86, over the line buffer
+south  clocks and resets            M5     4     x = 1.12 to 1.69
+south  ``s_axi_*``                  M5     106   x = 19.45 to 35.92
+south  ``scan_*``                   M5     33    x = 6.92 to 185.29
+=====  ===========================  =====  ====  =====================================
+
+The grid keeps every width, pitch and offset but M9's, which is 19.224 um (a tenth of the die width),
+and the spare clusters stand on an 8 x 5 grid. The clock tree's quadrant ends and two taps fall on
+macros and are legalized beside them (R28), and the tap balance evens out the arms.
+
+The first narrow build closed without a setting of its own (run 055). Global routing ended without
+overflow after four extra iterations, against six at 2.5:1, with 3.3% of the die over 100% of what
+detailed routing fills (7.6%), and no end under 0 ps at 1.25 GHz on the global routes. Routed, it gives
++52.0 ps of setup at SS and +1.15 ps of hold at FF, 306.9 ps of insertion at SS, 6.6% less wire, 390
+hold buffers and 2.29% SLVT cells (5.28% at 2.5:1), at 47.93 mW. On the shorter wires setup repair
+took fewer cells to SLVT.
 
 Power grid
 ----------

@@ -41,25 +41,33 @@ Clocks and resets
   chain registers see nearly the same clock. The chip's tree must deliver the clock to every
   instance's corner pin with its own skew budget on top.
 
-Speed grades
-------------
+Parts
+-----
 
-One layout, netlist and set of Liberty, LEF and SPEF views serve both parts. The parts differ only in
-their clocks, so the chip picks the constraints and the power figure of the part it builds.
+One RTL and netlist make three parts. The 2.5:1 layout, with one set of Liberty, LEF and SPEF views,
+serves the 1.125 GHz and the 1.25 GHz parts, which differ only in their clocks. The 1.6:1 layout serves a
+die with a shorter slice pitch at 1.25 GHz and has views of its own. The chip picks the layout, views,
+constraints and power figure of the part it builds.
 
-=========================  ===================================  ===================================
-item                       1.125 GHz part                       1.25 GHz part
-=========================  ===================================  ===================================
-``core_clk``, ``axi_clk``  888.889 ps, 1777.778 ps              800 ps, 1600 ps
-functional constraints     ``pzu_func.sdc``                     ``pzu_1g25_func.sdc``
-shift constraints          ``pzu_shift.sdc``                    ``pzu_1g25_shift.sdc``
-workload power at TT       43.91 mW (goal 50.0, run 051)        48.62 mW (goal 55.5, run 051)
-SRAM power for IR          2.0, 3.5 and 0.8 mW                  2.222, 3.889 and 0.889 mW
-=========================  ===================================  ===================================
+=========================  =========================  =========================  =========================
+item                       1.125 GHz, 2.5:1           1.25 GHz, 2.5:1            1.25 GHz, 1.6:1
+=========================  =========================  =========================  =========================
+die                        240.948 x 96.390 um        240.948 x 96.390 um        192.240 x 120.150 um
+views (``make handoff``)   ``build/views``            ``build/views``            ``build/views_narrow``
+``core_clk``, ``axi_clk``  888.889 ps, 1777.778 ps    800 ps, 1600 ps            800 ps, 1600 ps
+functional constraints     ``pzu_func.sdc``           ``pzu_1g25_func.sdc``      ``pzu_1g25_func.sdc``
+shift constraints          ``pzu_shift.sdc``          ``pzu_1g25_shift.sdc``     ``pzu_1g25_shift.sdc``
+sign-off configuration     ``signoff/pzu.toml``       ``signoff/pzu_1g25.toml``  ``signoff/pzu_narrow.toml``
+workload power at TT       43.91 mW (goal 50.0,       48.62 mW (goal 55.5,       47.93 mW (goal 55.5,
+                           run 051)                   run 051)                   run 055)
+SRAM power for IR          2.0, 3.5 and 0.8 mW        2.222, 3.889 and 0.889 mW  2.222, 3.889 and 0.889 mW
+=========================  =========================  =========================  =========================
 
-The shift constraints are the same in both parts (200 MHz). The power figures are sign-off's, at TT
-with the testbench's sustained workload, and rest on the abstract SRAM models (estimates). An array
-of the faster part draws about 32 times its figure, and its chip grid must carry that current.
+The shift constraints are the same in every part (200 MHz), and the two 1.25 GHz parts read the same
+constraint files, each against its own netlist and SPEF. The power figures are sign-off's, at TT with the
+testbench's sustained workload, and rest on the abstract SRAM models (estimates). An array draws about
+32 times its part's figure, and its chip grid must carry that current. Pins keep their edges, layers and
+order in both outlines, but not their positions.
 
 Pins and abutment
 -----------------
@@ -101,7 +109,34 @@ them from above. Offsets are strap centres from the die's south-west corner.
      - y = 6.480 + 21.600 k, k = 0 to 4
      - y = 17.280 + 21.600 k, k = 0 to 3
 
-The die is 240.948 um wide, exactly 12 M9 pitches, so across the 32 abutted instances the M9 straps
+The 1.6:1 outline's grid keeps the widths and the M8 pitch, and its M9 pitch follows its die width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer (1.6:1)
+     - direction
+     - width (um)
+     - pitch (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M9
+     - vertical
+     - 1.600
+     - 19.224
+     - x = 6.480 + 19.224 k, k = 0 to 9
+     - x = 16.092 + 19.224 k, k = 0 to 9
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.600
+     - y = 6.480 + 21.600 k, k = 0 to 5
+     - y = 17.280 + 21.600 k, k = 0 to 4
+
+A die that arrays the 1.6:1 part must build its chip grid's M9 at 19.224 um, since no 1.6:1 width within
+the area limit is a whole number of 20.079 um pitches (design review R30).
+
+The 2.5:1 die is 240.948 um wide, exactly 12 M9 pitches, so across the 32 abutted instances the M9 straps
 of each net lie on one 20.079 um pitch from the west edge of the first instance to the east edge of
 the last. The gap from a VSS strap to the next VDD strap is 10.039 um inside a pitch and 10.040 um
 across it, because the 1 nm grid allows no exact half pitch. The M8 straps are at the same height in
@@ -115,7 +150,9 @@ VSS in the 1.25 GHz part, and 0.92% and 0.57% in the 1.125 GHz part, at the SRAM
 (estimates, run 051; release 1.2 drew 0.57% and 0.57%). The worst VDD node is a leaf clock buffer of
 tap 01 at the short rows beside the key store (27.9, 71.6 um). The specification's 2.5% per rail covers
 the chip's grid and the block together, because their drops add, so the chip's own drop at the block's
-M9 straps must stay under 1.48% of the supply in the faster part and 1.58% in the slower one.
+M9 straps must stay under 1.48% of the supply in the faster part and 1.58% in the slower one. The 1.6:1
+part drops 1.04% on VDD and 0.75% on VSS (run 055), worst at tap 01 (28.1, 89.4 um) beside the left key
+column, so its chip may drop 1.46% at the block.
 
 Scan
 ----
@@ -164,8 +201,9 @@ setup and hold arcs, which therefore lack the block's own variation between data
 20 ps more setup slack at SS and 12 ps more hold slack at FF than flat timing (run 051), so the chip must
 keep that margin at the block's inputs or time those paths flat. Every arc of the views lies within
 1.14 ps of the routed netlist timed with its SPEF (run 051), and the views time each input of a gate on
-its own, as OpenSTA does (implementation note, Timing views). One set of views serves both parts; only the
-SDC differs (Speed grades).
+its own, as OpenSTA does (implementation note, Timing views). One set of views serves both 2.5:1 parts; only
+the SDC differs (Parts). The 1.6:1 part's views show 19 ps more setup slack and 12 ps more hold slack than
+flat timing through the chains of two abutted instances (run 055).
 
 Metal-only changes
 ------------------
@@ -204,8 +242,9 @@ What the spares allow:
 Views
 -----
 
-``make handoff`` builds every view into ``build/views`` from the routed layout, and builds the layout
-first if it is missing. ``make signoff`` builds the same files and checks them. Nothing of these is
+``make handoff`` builds every view of the 2.5:1 layout into ``build/views`` and of the 1.6:1 layout into
+``build/views_narrow``, from the routed layouts, and builds a layout first if it is missing. The narrow
+folder holds only the 1.25 GHz constraints. ``make signoff`` builds the same files and checks them. Nothing of these is
 committed.
 
 .. list-table::
@@ -241,7 +280,7 @@ committed.
      - every spare cell with its cell, place and orientation, then each version bit's tie, its value and
        place, and the spare tie of the other value beside it (see Metal-only changes)
    * - scan chains
-     - ``chains_final.txt``, in ``build/flow``
+     - ``chains_final.txt``, in ``build/flow`` (``build/flow_narrow``)
      - written by the layout flow's clock tree stage: chain, position, flop, clock, leaf clock driver and
        what each flop stores (see Scan)
 

@@ -107,7 +107,7 @@ the tree from -83.4 to +31.2 ps and on global routes from -69.7 to -9.5 ps, and 
 The final figures are OpenSTA's from the routed DEF and its extraction (``scripts/grade_paths.tcl``).
 At 1.25 GHz setup at SS is +52.0 ps and hold at FF +0.73 ps in the functional mode, and hold at FF
 +1.08 ps in the shift mode. The same layout under the 1.125 GHz constraints has +100.9 ps of setup.
-Global routing left one track of overflow, and the router 0 markers. The cell report gave 51,467
+Global routing ended with no overflow (run 055 corrects the one track first read here, which was the count after the fifth extra iteration), and the router left 0 markers. The cell report gave 51,467
 placed cells (968 spares beside), 7,887.2 um2 of placed cells, SLVT at 5.28% of cells and 5.16% of
 their area, and 430 hold buffers (336 in release 1.2). Run 050 is the first layout of release 2.0, and
 the plan needed no RTL change.

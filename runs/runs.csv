@@ -46,7 +46,8 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 047,eco-trial,47701,eco,12.7,0.0,0.6,,0,13216,make eco ECO=trial on run 045's database: version 0x02 and a stall register from 1 spare flop and 3 spare gates (BUF INV NOR2) of clusters 0 and 1; 12 nets routed again; ECO sign-off frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench and gatesim pass; not released
 048,paths-1.2-at-1g25,47701,timing,-58.1,-1278.7,0.6,,0,13216,release 1.2's routed layout (run 045) timed by OpenSTA under the 1.25 GHz constraints; 80 failing ends in 4 groups (counters; req_page behind merged hold cells; key expansion; hash); hold and shift unchanged
 049,first-layout-0.8ns,47930,8_grt,-69.7,-6019.4,-24.8,2,,13308,synthesis at 800 ps; setup repair with every threshold voltage put 44306 cells on RVT at placement; scan_en paths timed at core speed in the layout's constraints
-050,second-layout-0.8ns,47930,final,52.0,0.0,0.73,1,0,13227,setup repair on LVT and SLVT with 10 ps margin; scan_en setup left to the sign-off modes; hold pairs merged only onto one pin; OpenSTA at 0.8 ns; +100.9 ps at 1.125 GHz; SLVT 5.28% of cells
+050,second-layout-0.8ns,47930,final,52.0,0.0,0.73,0,0,13227,setup repair on LVT and SLVT with 10 ps margin; scan_en setup left to the sign-off modes; hold pairs merged only onto one pin; OpenSTA at 0.8 ns; +100.9 ps at 1.125 GHz; SLVT 5.28% of cells
 051,make-signoff-2.0,47930,signoff,52.0,0.0,0.73,,0,13227,make signoff in a clean clone of acd16d6; layout equal to run 050's; SIGNOFF PASS 28 at 1.25 GHz (pzu_1g25) and at 1.125 GHz (pzu; setup +100.9 ps); own checks 10 of 10 steps; power 48.62 and 43.91 mW; arcs worst 1.14/0.60/0.56 ps
 052,release-2.0,47930,release,52.0,0.0,0.73,,0,13227,signoff run --release on acd16d6 over run 051's build: SIGNOFF PASS 30 at 1.25 GHz (pzu_1g25) and 30 at 1.125 GHz (pzu); faults 9 of 9 and record 17 of 17 at each; make handoff with one SDC a mode for each part
 053,eco-trial-2.0,47930,eco,52.1,0.0,0.76,,0,13227,make eco ECO=trial on release 2.0's database (byte-equal to run 051's) judged with the 1.25 GHz limits: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench and gatesim pass; 12 nets routed again; not released
+055,narrow-outline-first,47930,signoff,52.0,0.0,1.15,0,0,13194,first 1.6:1 layout (192.240 x 120.150 um) in the working tree; SIGNOFF PASS 28 (pzu_narrow); 2.5:1 layout from the same scripts equal to run 051; power 47.93 mW; IR 1.04/0.75%; insertion 306.9 ps; SLVT 2.29%; wire 508786 um; overflow of run 050 corrected to 0 (the 1 was the count after extra iteration 5)

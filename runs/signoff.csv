@@ -29,3 +29,18 @@ pzu_1g25,setup_slack_ns,0.052037
 pzu_1g25,synth_cells,47930
 pzu_1g25,timed_endpoints,40232
 pzu_1g25,wire_length_um,544653
+pzu_narrow,bench_chain_latency_cycles,3
+pzu_narrow,bench_cycles_per_line,20
+pzu_narrow,bench_lookup_latency_cycles,3
+pzu_narrow,cell_area_um2,8001.68
+pzu_narrow,core_area_um2,22427.5
+pzu_narrow,die_area_um2,23097.6
+pzu_narrow,excepted_endpoints,0
+pzu_narrow,exceptions,2
+pzu_narrow,hold_slack_ns,0.001148
+pzu_narrow,period_ns,0.8
+pzu_narrow,power_mw,47.9254
+pzu_narrow,setup_slack_ns,0.052025
+pzu_narrow,synth_cells,47930
+pzu_narrow,timed_endpoints,40210
+pzu_narrow,wire_length_um,508786

@@ -1,0 +1,209 @@
+Release notes
+=============
+
+Every release of Mignonette-PZU is a layout built by ``make signoff`` from a clean checkout of one
+commit, then released by ``signoff run --release`` on the same build and handed over with ``make
+handoff``. The run records named below hold the sign-off lines, the own checks and the checksums of
+the handed-over views. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
+specification's SRAM powers) and are estimates.
+
+Release 2.1
+-----------
+
+In progress: the 1.6:1 outline at 1.25 GHz beside the 2.0 parts, for a die with a shorter slice pitch.
+The same RTL and netlist are laid out in a 192.240 x 120.150 um die from the same scripts, with the
+outline as a make variable (``OUTLINE=narrow``), and signed off by ``signoff/pzu_narrow.toml`` with the
+1.25 GHz part's limits and goals. The 2.5:1 layout from these scripts is release 2.0's file for file.
+The first narrow build gave SIGNOFF PASS in the working tree (run 055): setup +52.0 ps at SS, hold
++1.15 ps at FF, 47.93 mW, IR 1.04% and 0.75% (est.).
+
+Release 2.0
+-----------
+
+Release 2.0 is signed off on commit acd16d6 at 1.25 GHz and at 1.125 GHz, from one 2.5:1 layout. Run
+051 is ``make signoff`` in a clean clone of that commit, with SIGNOFF PASS and every own check at both
+parts. Run 052 is the release run of each part on the same build (``signoff/pzu_1g25.toml`` and
+``signoff/pzu.toml``), SIGNOFF PASS with 30 passed and 9 of 9 planted faults caught at each, followed by
+``make handoff`` with one SDC a mode for each part. Runs 048 to 050 closed the faster part.
+
+The release keeps release 1.2's function, RTL, outline, pins, spares and ECO stage. Timed at 0.8 ns,
+release 1.2's layout missed setup by 58.1 ps on 80 ends (run 048). Three causes stood behind the misses:
+
+- The event counters' increment was a ripple of OR gates built for 889 ps.
+- Every ``req_page`` bit reached the page table entries through merged HB3 hold cells, each driving up
+  to 16 flops.
+- The key expansion and hash paths were deep LVT logic, because setup repair could not change a cell's
+  threshold voltage.
+
+Synthesis now aims at 800 ps, setup repair may take a cell to SLVT (RVT serves hold alone), and hold
+buffer pairs merge into one delay cell only where they drive one pin. The layout's own constraints
+leave the setup of ``scan_en`` paths to the two sign-off modes, which hold it at 0 or time it at 5 ns.
+The first layout at 0.8 ns failed on global routes (run 049, -69.7 ps), and the second met every target
+(run 050). Run 051 rebuilt the second file for file. The three changes went into one run, so their
+gains were not separated.
+
+Run 053 applied the metal-only ECO trial (``eco/trial``) to the released database, judged with the
+1.25 GHz limits in ``signoff/pzu_eco.toml``. The version goes to 0x02, and STALL_CYCLES counts a
+waiting cycle only when the write port also waited in the cycle before, through a new register. The
+edit takes one spare flop and three spare gates from clusters 0 and 1 and two version spare ties, and
+12 nets are routed again. The frozen, equivalence, structure, routing, DRC, LVS, slack and clock checks
+pass, with +52.1 ps of setup and +0.76 ps of hold. The trial is not released. Run 054 corrected the
+control port's unit bench and made it a CI step (review R27), with no change to the RTL.
+
+=====================================  ==========================  ====================
+figure (runs 051 and 052)              1.25 GHz                    1.125 GHz
+=====================================  ==========================  ====================
+setup at SS, functional                +52.0 ps (est.)             +100.9 ps (est.)
+hold at FF, both modes                 +0.73 ps (est.)             +0.73 ps (est.)
+power, workload at TT                  48.62 mW (est.)             43.91 mW (est.)
+static IR drop, VDD and VSS            1.02%, 0.63% (est.)         0.92%, 0.57% (est.)
+standard-cell area, spares in          8,035.72 um2                8,035.72 um2
+placed cells, spares beside            51,467                      51,467
+SLVT, by count                         5.28%                       5.28%
+arcs, worst at SS, TT and FF           1.14, 0.60, 0.56 ps (est.)  the same views
+=====================================  ==========================  ====================
+
+To rebuild:
+
+.. code-block:: sh
+
+   git checkout acd16d6 && make signoff      # make handoff for the views alone
+
+The commit lacks the narrow part's locked limits (see Lock check on older commits).
+
+Release 1.2
+-----------
+
+Release 1.2 is signed off on commit 9b5dd62 at 1.125 GHz. Run 045 is ``make signoff`` in a clean clone,
+with SIGNOFF PASS and every own check, and its layout equals that of run 044, the rehearsal in the
+working tree. Run 046 is the release run, SIGNOFF PASS with 30 passed and 9 of 9 planted faults caught,
+followed by ``make handoff`` with the spare-cell listing.
+
+The release keeps release 1.1's function, outline, pins, clocks, constraints and sign-off bars, and
+makes the base layers ready for metal-only ECOs:
+
+- 40 clusters of spare cells (968 cells, 148.5 um2) are fixed at the floorplan, kept out of the chains
+  and off the tree.
+- The ID register's version field (0x01) comes from eight tie cells, each beside a spare tie of the
+  other value (review R25, the release's only RTL change).
+- Every layout stage times each input of a gate on its own, as sign-off's timer does, and the ECO
+  round keeps 0.5 ps of hold and 1.5 ps of setup, the measured difference to OpenSTA.
+- The ``axi_clk`` chain stays on scan pair 1.
+- ``make eco`` runs a metal-only ECO on the routed database. Run 047 tried it on the released database
+  with version 0x02 and a new stall register, and the trial is recorded and not released.
+
+===================================  ======================
+figure (runs 045 and 046)            1.125 GHz
+===================================  ======================
+setup at SS, functional              +11.3 ps (est.)
+hold at FF, both modes               +0.6 ps (est.)
+power, workload at TT                43.70 mW (est.)
+static IR drop, VDD and VSS          0.57%, 0.57% (est.)
+standard-cell area, spares in        8,025.60 um2
+placed cells, spares beside          51,622
+arcs, worst at SS, TT and FF         1.17, 0.60, 0.65 ps (est.)
+===================================  ======================
+
+To rebuild:
+
+.. code-block:: sh
+
+   git checkout 9b5dd62 && make signoff      # make handoff for the views alone
+
+The commit lacks the locked limits of the 1.25 GHz part and of the narrow part (see Lock check on
+older commits).
+
+Release 1.1
+-----------
+
+Release 1.1 is signed off on commit c9849b5 at 1.125 GHz. Run 042 is ``make signoff`` in a clean clone,
+with SIGNOFF PASS and every own check, and run 043 is the release run, SIGNOFF PASS with 30 passed and 8
+of 8 planted faults caught, followed by ``make handoff``. The layout is that of run 040 (commit
+734f648), file for file. The first release run (run 041) failed on the arc check, because the router's
+timer timed the inputs of a gate that carry one net as switching together and read the SS hold arc of
+``req_valid`` 11.70 ps pessimistic. Run 042 found the cause and removed it in the view sessions.
+
+The release keeps release 1.0's function, outline, pins, clocks, constraints and sign-off bars, and
+lowers power and area (run 039):
+
+- Each SRAM's clock passes a clock gate enabled by that macro's access (review R17, the release's only
+  RTL change).
+- A polarity step ahead of the floorplan lets a flop store the complement where that saves an inverter.
+- The scan chains are ordered by leaf clock driver once the tree is built.
+- The Liberty views time the netlist as sign-off's timer reads it.
+
+=====================================  ======================
+figure (runs 040, 042 and 043)         1.125 GHz
+=====================================  ======================
+setup at SS, functional                +12.2 ps (est.)
+hold at FF, both modes                 +1.5 ps (est.)
+power, workload at TT                  43.85 mW (est.)
+static IR drop, VDD and VSS            0.58%, 0.57% (est.)
+standard-cell area                     7,883.95 um2
+placed cells                           51,568
+arcs, worst at SS, TT and FF           1.22, 0.71, 0.68 ps (est.)
+=====================================  ======================
+
+Against release 1.0 the workload's power fell from 72.2 to 43.85 mW, the cell area from 8,446 to
+7,884 um2 and the placed cells from 58,106 to 51,568.
+
+To rebuild:
+
+.. code-block:: sh
+
+   git checkout c9849b5 && make signoff      # make handoff for the views alone
+
+The commit lacks the locked limits of the 1.25 GHz part and of the narrow part (see Lock check on
+older commits).
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of run 035, built by ``make signoff`` in a clean clone of commit 91976d8 with
+SIGNOFF PASS and every own check. The same clone was then moved to commit 3c290af, which adds the run's
+sign-off figures and changes only the landing checks' equivalence job, and the release run passed
+there with 30 passed and 6 of 6 planted faults caught, followed by ``make handoff`` (run 036). Run 037
+reports the power and cells of the same build by group.
+
+RTL freeze was declared at commit 1588b0f, and the outline (240.948 x 96.390 um die, 2.5:1, 53%
+starting utilization) has been fixed since. The release reaches GDS through a scripted ECO round in one
+``make signoff``, with M9 straps that repeat at the die width and the Murphi models of the ordering
+protocol. Its one RTL change after freeze holds the AXI readies low while the core domain is in reset
+(review R16).
+
+=====================================  ======================
+figure (runs 035 and 036)              1.125 GHz
+=====================================  ======================
+setup at SS, functional                +23.3 ps (est.)
+hold at FF, both modes                 +13.5 ps (est.)
+power, workload at TT                  72.17 mW (est.)
+static IR drop, VDD and VSS            1.57%, 1.74% (est.)
+standard-cell area                     8,445.95 um2
+placed cells                           58,106
+arcs, worst at SS, TT and FF           9.68, 7.29, 5.89 ps (est.)
+=====================================  ======================
+
+To rebuild:
+
+.. code-block:: sh
+
+   git checkout 3c290af && make signoff      # make handoff for the views alone
+
+The commit lacks the locked limits of the 1.25 GHz part and of the narrow part (see Lock check on
+older commits).
+
+Lock check on older commits
+---------------------------
+
+The locked limits now include the 1.25 GHz part's file (``signoff/pzu_1g25.limits.toml``), which the
+commits of releases 1.0 to 1.2 lack, and the narrow part's (``signoff/pzu_narrow.limits.toml``), which
+no release commit has, release 2.0 included. The lock check of a rebuilt release passes only once the
+missing files are copied in from main:
+
+.. code-block:: sh
+
+   git show main:signoff/pzu_1g25.limits.toml > signoff/pzu_1g25.limits.toml
+   git show main:signoff/pzu_narrow.limits.toml > signoff/pzu_narrow.limits.toml
+
+The first copy was tried on 9b5dd62. The narrow part's file was added after release 2.0, and the same
+applies to it.
