@@ -3,9 +3,10 @@ Implementation
 
 Mignonette-PZU is hardened in ASAP7 as an arrayable macro with three line engines. One 2.5:1 layout
 serves two parts, 1.25 GHz and 1.125 GHz, and a 1.6:1 layout of the same netlist serves a third part at
-1.25 GHz (Narrow outline). The layout of record is release 2.0, run 051: ``make signoff``
-from a clean checkout, from synthesis of the RTL to GDS through an ECO round, then the sign-off command
-at each part and the project's own checks. Release 2.0 keeps release 1.2's RTL, outline, pins, spares and
+1.25 GHz (Narrow outline). The layouts of record are release 2.1's, run 056: ``make signoff`` from a
+clean checkout, from synthesis of the RTL to GDS through an ECO round for both outlines, then the
+sign-off command at each part and the project's own checks. The 2.5:1 layout is release 2.0's (run 051)
+file for file. Release 2.0 keeps release 1.2's RTL, outline, pins, spares and
 ECO stage, and closes the layout at 0.8 ns (Timing closure). Release 1.2 had added 40 clusters of spare
 cells and a version field on tie cells for metal-only ECOs (Spare cells, Metal-only ECO stage), and
 release 1.1 had taken the workload's power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and
@@ -354,17 +355,21 @@ flat timing, because the views carry no derate.
 What was run
 ------------
 
-Run 051 ran ``make signoff`` from a clean checkout of release 2.0: synthesis at 800 ps, the polarity
-step, every layout stage with the spares and the ECO round, the GDS merge, then at each part the sign-off
-command with ``--record``, the power report, the routed design's timing reports, the hand-off SDC check
-and the abutted pair, then once the four-state check, the floorplan and scan targets, clock insertion and
-skew, scan shift on the routed netlist with the stored polarity, the arc check at three corners, the
-placed-cell count and the spare clusters' reach, and last the flow's timer against OpenSTA at both
-periods. The release runs (``signoff run --release`` for each part, run 052) also plant one bad input for
-each own check. Run 053 ran ``make eco`` for the trial on run 051's database. The Murphi models (``make
-model``), the mutant proofs (``make mutant-proofs``) and the equivalence jobs (``make equiv``, ``make
-equiv-mapped``, ``make equiv-placed``, which CI runs) run outside ``make signoff``.
+Run 056 ran ``make signoff`` from a clean checkout of release 2.1: synthesis at 800 ps, then both
+outlines side by side through the polarity step, every layout stage with the spares and the ECO round,
+the GDS merge, the timing reports, the clock check and the picture. Two lanes followed side by side: the
+sign-off command with ``--record`` and the power report for each part, one run at a time; and the own
+checks, namely for each part the routed design's timing reports, the hand-off SDC check and the abutted
+pair, on each outline the four-state check, the floorplan and scan targets, clock insertion and skew,
+scan shift on the routed netlist with the stored polarity, the arc check at three corners, the
+placed-cell count and the spare clusters' reach, and the flow's timer against OpenSTA for each part. The
+release runs (``signoff run --release`` for each part, run 057) also plant one bad input for each own
+check. Run 058 ran ``make narrow-eco`` for the trial on the narrow database, and run 053 ``make eco`` on
+release 2.0's. The Murphi models (``make model``), the mutant proofs (``make mutant-proofs``) and the
+equivalence jobs (``make equiv``, ``make equiv-mapped``, ``make equiv-placed`` for each outline, which CI
+runs) run outside ``make signoff``.
 
 Not run: timing of the real SRAMs (the kit has only abstract views), any power or IR figure from
-activity other than the sustained workload, flat timing of more than two instances, and a chip-level
-check of a metal-only ECO across the array.
+activity other than the sustained workload, flat timing of more than two instances, a chip-level check
+of a metal-only ECO across the array, and an abutted pair of one 2.5:1 and one 1.6:1 instance, which no
+array holds.

@@ -10,12 +10,31 @@ specification's SRAM powers) and are estimates.
 Release 2.1
 -----------
 
-In progress: the 1.6:1 outline at 1.25 GHz beside the 2.0 parts, for a die with a shorter slice pitch.
-The same RTL and netlist are laid out in a 192.240 x 120.150 um die from the same scripts, with the
-outline as a make variable (``OUTLINE=narrow``), and signed off by ``signoff/pzu_narrow.toml`` with the
-1.25 GHz part's limits and goals. The 2.5:1 layout from these scripts is release 2.0's file for file.
-The first narrow build gave SIGNOFF PASS in the working tree (run 055): setup +52.0 ps at SS, hold
-+1.15 ps at FF, 47.93 mW, IR 1.04% and 0.75% (est.).
+Release 2.1 is signed off on commit d21032e at three parts: the 1.25 GHz and 1.125 GHz parts of the
+2.5:1 layout, and the 1.25 GHz part of a 1.6:1 layout for a die that places its cache slices at a shorter
+pitch. Run 056 is ``make signoff`` in a clean clone of that commit, with SIGNOFF PASS at every part and
+every own check on both outlines. Run 057 is the release run of each part on the same build
+(``signoff/pzu_1g25.toml``, ``signoff/pzu.toml`` and ``signoff/pzu_narrow.toml``), followed by ``make
+handoff`` with each outline's views in a folder of its own.
+
+The RTL, netlist, SRAMs, bench, spares, version ties and ECO stage are those of release 2.0. The outline
+is now a parameter of the flow (``OUTLINE=wide`` or ``OUTLINE=narrow``): ``flow/config.tcl`` holds both
+die sizes and derives the M9 pitch from the die width, and every floorplan, macro, pin, grid, spare and
+clock script finds its places from the die and core. The 2.5:1 layout built from these scripts is release
+2.0's file for file (``final.def``, ``final.v``, ``final.odb``; runs 055 and 056).
+
+The narrow die is 192.240 x 120.150 um (exactly 1.6:1, 52.90% starting utilization, ten M9 pitches of
+19.224 um), planned in the specification's floorplan section and reviewed before it was laid out (design
+review R28 to R35). Its first build closed with no setting of its own (run 055): no overflow after four
+extra iterations of global routing, setup +52.0 ps at SS, hold +1.15 ps at FF, 47.93 mW, IR 1.04% and
+0.75%, insertion 306.9 ps, 6.6% less wire and 2.29% SLVT cells (est.). Run 058 applied the metal-only
+ECO trial to the narrow database, judged by ``signoff/pzu_narrow_eco.toml``.
+
+``make signoff`` now builds both outlines side by side and runs the sign-off command and the own checks
+as two lanes (95 minutes for three parts). Run 055 also found that run 050's one track of overflow was
+the count after the fifth extra iteration of global routing; the routes ended without overflow.
+
+Rebuild with ``git checkout d21032e && make signoff``.
 
 Release 2.0
 -----------

@@ -4,19 +4,20 @@ Mignonette-PZU is the encrypted-memory page zeroing unit of one system cache sli
 ciphertext and the 56-bit integrity MAC of every zero line of a newly allocated 4 KB page under the
 page's key, so that a confidential VM never fetches a page from DRAM only to clear it. The ASAP7 macro,
 placed beside each of the 32 cache slices, holds three AES-128 line engines, a 16-entry in-flight page
-table, a key store of five SRAMs and a one-page line buffer of four SRAMs, and one 2.5:1 layout of it
-serves a 1.25 GHz and a 1.125 GHz part.
+table, a key store of five SRAMs and a one-page line buffer of four SRAMs. One 2.5:1 layout of it serves
+a 1.25 GHz and a 1.125 GHz part, and a 1.6:1 layout of the same netlist serves a 1.25 GHz part for a die
+with a shorter slice pitch.
 
-![Routed layout, run 051 (release 2.0)](doc/layout.png)
+![Routed layouts, run 056 (release 2.1): 2.5:1 on the left, 1.6:1 on the right, at one scale](doc/layout.png)
 
 ## Targets and results
 
-Release 2.0 gives **SIGNOFF PASS** at both 2.5:1 parts on commit acd16d6, from one `make signoff` in a
-clean checkout with every own check passing (run 051), and the release runs pass on the same build (run
-052). The 1.25 GHz part in a 1.6:1 outline belongs to release 2.1 and has not been run yet. Figures
-marked (est.) rest on the abstract SRAM models (typical-only timing, the specification's SRAM powers).
+Release 2.1 gives **SIGNOFF PASS** at all three parts on commit d21032e, from one `make signoff` in a
+clean checkout with every own check passing (run 056), and the release runs pass on the same build (run
+057). The 2.5:1 layout is release 2.0's file for file. Figures marked (est.) rest on the abstract SRAM
+models (typical-only timing, the specification's SRAM powers).
 
-| target | 1.25 GHz, 2.5:1 (run 051) | 1.125 GHz, 2.5:1 (run 051) | 1.25 GHz, 1.6:1 (run 055) |
+| target | 1.25 GHz, 2.5:1 (run 056) | 1.125 GHz, 2.5:1 (run 056) | 1.25 GHz, 1.6:1 (run 056) |
 |---|---|---|---|
 | Setup slack at SS 0.63 V 100 C, `core_clk` and `axi_clk` of the part, >= 0 | +52.0 ps at 0.8 and 1.6 ns (est.) | +100.9 ps at 0.889 and 1.78 ns (est.) | +52.0 ps at 0.8 and 1.6 ns (est.) |
 | Hold slack at FF, both modes, >= 0 | +0.73 ps (est.) | +0.73 ps (est.) | +1.15 ps (est.) |
@@ -47,27 +48,41 @@ marked (est.) rest on the abstract SRAM models (typical-only timing, the specifi
 
 Closed, with the run that shows it:
 
-- Release 2.0 is signed off at both 2.5:1 parts. `signoff run --release` gives SIGNOFF PASS for `signoff/pzu_1g25.toml`
-  and `signoff/pzu.toml` with 9 of 9 planted faults caught at each (run 052, commit acd16d6), after
-  `make signoff` from a clean checkout (run 051). The pending list is empty.
-- The 1.25 GHz part closed on release 1.2's outline, pins and RTL, with the area, placed-cell and power goals of
-  both parts met (runs 048 to 050).
-- The flow's timer agrees with OpenSTA within the ECO round's margins at both periods (run 051).
-- The metal-only ECO stage passes on release 2.0's database, judged with the 1.25 GHz limits (run 053, not
-  released).
-- The control port's unit bench runs in CI, driving the input that review R16 added (review R27, run 054).
+- Release 2.1 is signed off at all three parts. `signoff run --release` gives SIGNOFF PASS for
+  `signoff/pzu_1g25.toml`, `signoff/pzu.toml` and `signoff/pzu_narrow.toml` with 9 of 9 planted faults
+  caught at each (run 057, commit d21032e), after `make signoff` from a clean checkout (run 056). The
+  pending list is empty.
+- The outline is a parameter of the flow, and the 2.5:1 layout from the 2.1 scripts is release 2.0's file
+  for file (runs 055 and 056). The narrow floorplan was planned in the specification and reviewed
+  (design review R28 to R35), judged at placement and global route, and closed on its first build with
+  no overflow before detailed routing (run 055).
+- Global routing of release 2.0 ended without overflow; the one track recorded for run 050 was the count
+  after the fifth extra iteration (run 055).
+- The flow's timer agrees with OpenSTA within the ECO round's margins for every part (run 056).
+- The metal-only ECO stage passes on the narrow part's database, judged with the narrow limits (run 058,
+  not released), as it did on release 2.0's (run 053).
 
 What the earlier releases closed is listed in the release notes.
 
 Open or weak:
 
-- The narrow part is signed off in the working tree (run 055), not yet from a clean checkout with its release runs.
-- Hold at FF is +0.73 ps at both parts, and the ECO round keeps only the measured margins, so a later
-  metal ECO has little hold to spend near the worst ends. The Liberty views' own session, which times
-  the ports without a driver, prints -1.9 ps of hold at FF, where sign-off with the specification's
-  drivers reads +0.73 ps.
-- Static IR drop on VDD is 1.02% at 1.25 GHz (0.57% at release 1.2), at a leaf clock buffer on the
-  short rows beside the key store, which leaves the chip 1.48% of the supply.
+- The narrow part's arc check is 3.4 to 3.8 ps on one arc (hold of `wr_ready` falling) at every corner,
+  against about 1 ps at 2.5:1, inside the 10 ps limit; the cause was not traced. Its SRAM clocks arrive
+  earlier than its registers, so skew with the SRAM pins is 52.1 ps at SS (35.8 ps at 2.5:1).
+- A die that arrays the narrow part must build its chip grid's M9 at 19.224 um, the narrow die width's
+  tenth (design review R30).
+- The pin script reads the strap plan four words at a time, so it checks only the M5 straps; the M6 chain
+  pins are placed by track alone, which is harmless because the core's M6 straps end 1.08 um inside the
+  die (design review R32). It is left as is, so that the 2.5:1 layout stays release 2.0's.
+- No congestion picture: the router draws none, and OpenROAD's heat map stayed empty in batch mode, so
+  congestion is judged from the router's crowded-area figures and overflowing edges (run 055).
+- Hold at FF is +0.73 ps at both 2.5:1 parts and +1.15 ps at 1.6:1, and the ECO round keeps only the
+  measured margins, so a later metal ECO has little hold to spend near the worst ends. The Liberty views'
+  own session, which times the ports without a driver, prints -1.9 ps (2.5:1) and -0.7 ps (1.6:1) of
+  hold at FF, where sign-off with the specification's drivers reads the positive figures.
+- Static IR drop on VDD is 1.02% at 1.25 GHz on the 2.5:1 layout (0.57% at release 1.2), at a leaf clock
+  buffer on the short rows beside the key store, and 1.04% on the 1.6:1 layout, at the tap beside the left
+  key column, which leaves the chip 1.48% and 1.46% of the supply.
 - The layout's own constraints leave the setup of `scan_en` paths to the sign-off modes (functional with
   `scan_en` at 0, shift at 5 ns), so the flow does not time the scan enable at core speed.
 - About 6,100 AND-OR cells from synthesis carry one net on two inputs of one group (7,293 with a shared
@@ -81,7 +96,8 @@ Open or weak:
   minimum reset (run 033). The bars are met.
 - The Liberty views carry no derate, so the chains read up to 20 ps more setup slack and 12 ps more hold
   slack from the views than flat.
-- Clock insertion is 315.3 ps at SS, above the 300 ps plan and inside the 350 ps limit.
+- Clock insertion is 315.3 ps at SS at 2.5:1 and 306.9 ps at 1.6:1, above the 300 ps plan and inside the
+  350 ps limit.
 - The scan chains are unbalanced (one `axi_clk` chain of 68 flops, fifteen `core_clk` chains of up to
   595), and a pattern generator must read each flop's stored polarity from the chain listing. The spare
   flops are in no chain, so a used spare flop is not scanned.
@@ -119,6 +135,5 @@ outline. `make narrow-TARGET` runs a target on the narrow layout.
 ## Release history
 
 Each release is described, with its run records, headline figures and rebuild commands, in
-[doc/release_notes.rst](doc/release_notes.rst). Release 2.0 was signed off on commit acd16d6, release 1.2
-on 9b5dd62, release 1.1 on c9849b5 and release 1.0 on 3c290af. Release 2.1, the narrow part, is in
-progress.
+[doc/release_notes.rst](doc/release_notes.rst). Release 2.1 was signed off on commit d21032e, release 2.0
+on acd16d6, release 1.2 on 9b5dd62, release 1.1 on c9849b5 and release 1.0 on 3c290af.
