@@ -3,8 +3,9 @@ Mignonette-PZU specification
 
 Mignonette-PZU writes the ciphertext and integrity MAC of zero lines for newly allocated pages, so
 that a confidential VM never fetches a page from DRAM only to clear it. One instance sits beside
-each of the 32 cache slices, and the block is hardened once in ASAP7 as an arrayable macro. One
-layout serves two parts, at 1.125 GHz and at 1.25 GHz at SS, 0.63 V, 100 C (Speed grades).
+each of the 32 cache slices, and the block is hardened in ASAP7 as an arrayable macro. One 2.5:1
+layout serves two parts, at 1.125 GHz and at 1.25 GHz at SS, 0.63 V, 100 C (Speed grades), and a 1.6:1
+layout of the same netlist serves a third part at 1.25 GHz (Narrow outline).
 
 A page-zero request names a 4 KB page and a 7-bit key ID. The page is held in a 16-entry in-flight
 page table, its keys are read from the key store and its 64 lines are issued to N AES-128 engines
@@ -369,7 +370,8 @@ window in which a read may or may not include it.
 Speed grades
 ~~~~~~~~~~~~
 
-The block is signed off for two parts from one layout. The 1.25 GHz part serves the faster cache
+The 2.5:1 layout is signed off for two parts, and the narrow outline (Floorplan) is signed off as a
+third part at 1.25 GHz with the same constraints as the 1.25 GHz part (``signoff/pzu_narrow.toml``). The 1.25 GHz part serves the faster cache
 slices of the server processor, and the 1.125 GHz part is the grade of releases 1.0 to 1.2. Only the
 clock periods and the SRAM powers for IR analysis differ. Uncertainties, port budgets as shares of the
 period, the shift mode at 200 MHz, the clock insertion and skew limits, the SLVT cap, the outline, pins

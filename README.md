@@ -13,8 +13,8 @@ with a shorter slice pitch.
 ## Targets and results
 
 Release 2.1 gives **SIGNOFF PASS** at all three parts on commit d21032e, from one `make signoff` in a
-clean checkout with every own check passing (run 056), and the release runs pass on the same build (run
-057). The 2.5:1 layout is release 2.0's file for file. Figures marked (est.) rest on the abstract SRAM
+clean checkout with every own check passing (run 056; the clone held no lock for its lock item, which
+passed on its own run afterwards), and the release runs pass on the same build (run 057). The 2.5:1 layout is release 2.0's file for file. Figures marked (est.) rest on the abstract SRAM
 models (typical-only timing, the specification's SRAM powers).
 
 | target | 1.25 GHz, 2.5:1 (run 056) | 1.125 GHz, 2.5:1 (run 056) | 1.25 GHz, 1.6:1 (run 056) |
