@@ -52,4 +52,5 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 053,eco-trial-2.0,47930,eco,52.1,0.0,0.76,,0,13227,make eco ECO=trial on release 2.0's database (byte-equal to run 051's) judged with the 1.25 GHz limits: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench and gatesim pass; 12 nets routed again; not released
 055,narrow-outline-first,47930,signoff,52.0,0.0,1.15,0,0,13194,first 1.6:1 layout (192.240 x 120.150 um) in the working tree; SIGNOFF PASS 28 (pzu_narrow); 2.5:1 layout from the same scripts equal to run 051; power 47.93 mW; IR 1.04/0.75%; insertion 306.9 ps; SLVT 2.29%; wire 508786 um; overflow of run 050 corrected to 0 (the 1 was the count after extra iteration 5)
 056,make-signoff-2.1,47930,signoff,52.0,0.0,0.73,0,0,13227,make signoff in a clean clone of d21032e (both outlines side by side then sign-off and own checks as two lanes; 95 min); 2.5:1 layout equal to run 051 and 1.6:1 equal to run 055; SIGNOFF PASS 27 at pzu_1g25 (setup +52.0) pzu (+100.9) and pzu_narrow (+52.0 / hold +1.15) with the lock item not applicable (no lock beside the clone; lock-only runs then 3/3); own checks 8 of 8 steps
+057,release-2.1,47930,release,52.0,0.0,0.73,0,0,13227,signoff run --release on d21032e over run 056's build: SIGNOFF PASS 30 at pzu_1g25 (2.5:1) pzu (2.5:1; setup +100.9) and pzu_narrow (1.6:1; setup +52.0 hold +1.15); lock 3/3 faults 9/9 and record 17/17 at each; make handoff with build/views and build/views_narrow; 2.5:1 views equal to release 2.0 but for written dates
 058,eco-trial-narrow,47930,eco,52.0,0.0,1.14,,0,13194,make narrow-eco ECO=trial on the narrow database (byte-equal to run 056) judged by signoff/pzu_narrow_eco.toml: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench 16/16 and gatesim 24/24; 12 nets routed again; not released
