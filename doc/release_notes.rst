@@ -216,13 +216,12 @@ Lock check on older commits
 
 The locked limits now include the 1.25 GHz part's file (``signoff/pzu_1g25.limits.toml``), which the
 commits of releases 1.0 to 1.2 lack, and the narrow part's (``signoff/pzu_narrow.limits.toml``), which
-no release commit has, release 2.0 included. The lock check of a rebuilt release passes only once the
-missing files are copied in from main:
+the commits of releases 1.0 to 2.0 lack. The lock check of a rebuilt release passes only once the missing
+files are copied in from main:
 
 .. code-block:: sh
 
    git show main:signoff/pzu_1g25.limits.toml > signoff/pzu_1g25.limits.toml
    git show main:signoff/pzu_narrow.limits.toml > signoff/pzu_narrow.limits.toml
 
-The first copy was tried on 9b5dd62. The narrow part's file was added after release 2.0, and the same
-applies to it.
+The first copy was tried on 9b5dd62. The second was not tried on an older commit.
