@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27. Release 2.1 adds the 1.6:1 outline. Its plan was reviewed from the requirements and the plan alone, working pin counts, channel widths, the clock from the corner, the strap pitch and the spare reach; R28 to R35 are that review's findings. The flow's first narrow build ran beside the review to check that the scripts accept the outline, and the plan was corrected after it from the review's findings.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27. Release 2.1 adds the 1.6:1 outline. Its plan was reviewed from the requirements and the plan alone, working pin counts, channel widths, the clock from the corner, the strap pitch and the spare reach; R28 to R35 are that review's findings. The flow's first narrow build ran beside the review to check that the scripts accept the outline, and the plan was corrected after it from the review's findings. Release 2.2 adds the 256-key derivative. Its plan was reviewed from the requirements and the plan alone, before any RTL change and any derivative layout, working keys k and k + 128, retire queries and installs against the aliased key, the install split over two macros, pin counts, insertion from the corner, utilization and IR with ten key macros; R36 to R48 are that review's findings, and the plan was fixed from them before the RTL was changed. The derivative's first layout ran after that.
 
 The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of runs 040 (commit 734f648) and 043 (commit c9849b5, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
@@ -193,6 +193,71 @@ Findings
      - none
      - No fault. The flow snaps macro origins to the 0.048 um macro grid (y = 72.240, 65.280, 97.440, 74.880 and 52.320 um in the narrow floorplan), which puts every pin centre (origin + 0.060 + 0.048k) on an M4 track (0.012 + 0.048k).
      - The floorplan check's ``macros_on_track_grid`` passes on both outlines, in CI.
+   * - R36
+     - The die was to be chosen within 0.1% of 2.5:1 and 53% with its M9 pitch nearest 20 um, but the plan gave 257.796 um (12 pitches of 21.483 um, 1.48 um from 20 um), while 257.634 um (13 x 19.818 um) also qualifies. At 12 straps half the pitch (10.7415 um) is off the 1 nm grid, so VDD cannot stand halfway between VSS straps, and no M9 offsets were given.
+     - medium
+     - The rule now also asks for the half pitch on the 1 nm grid. The estimate becomes 257.634 x 103.140 um with 13 straps of 19.818 um (VSS 6.48 um from the west edge, VDD 9.909 um east of it), and the final die is chosen by the rule from the frozen netlist; the integration notes give its grid.
+     - The floorplan and scan target check on the derivative (die on the grid, ratio, utilization, M9 pitch dividing the width), in CI; IR and DRC in sign-off.
+   * - R37
+     - The wrapper ``pzu_k256`` puts ``u_pzu.`` in front of every cell name. Lookups written for ``pzu`` (the version ties kept by name, the spare tie placed beside each version bit, an ECO that moves a bit from one tie to the other, cell references in constraints) would find nothing, and the ties could be merged or the version left without a tie to move.
+     - medium
+     - The plan states which lookups accept the prefix: the version ties are kept by cell type in synthesis and found by an unanchored pattern in placement, which stops unless it finds all eight; the constraints name ports and the flow's own cells only; report groups match a unit's name anywhere in the path.
+     - Placement of the derivative (stops on a tie count other than 8); the early sign-off's unmatched-constraint check, in CI.
+   * - R38
+     - The insertion estimate scaled only the trunk and H (327 ps), though tap offsets and leaf reach grow by 7% too. Scaling the whole 315.3 ps path by 355/332 um gives 337 ps, and the 5% derate then takes 32.2 ps against the 28.5 ps that the timing budget allows.
+     - low
+     - Plan on 337 ps (13 ps under the limit) and judge the derate's share on the first placement's timing.
+     - The flow through the tree on the derivative; sign-off's insertion and skew at every corner.
+   * - R39
+     - The plan named the north-west centre and both north-west taps as falling on the key store. The north-west right tap (95.9, 75.7) lies in the free table column; the south-west centre (63.9, 25.2) and south-west left tap (32.0, 25.2) fall on key columns, since the key store reaches down to y = 16.0 um of the core.
+     - low
+     - Four nodes are listed: the north-west centre and left tap and the south-west centre and left tap, each moving about 3 um into a key channel. The north-east centre stays on the east data SRAM as at 2.5:1.
+     - The tree stage's report of moved taps on the derivative.
+   * - R40
+     - The placed-cell estimate summed to 52,197, not 52,100, and left out tap and row-end cells for 25 more rows, with about 800 cells of margin to 53,000.
+     - low
+     - Sum corrected and the taps counted from the first floorplan.
+     - The placed-cell count of the derivative's layout (make k256-cell-report) and sign-off's cell count.
+   * - R41
+     - The pending check compares each query and install with 16 entries and the registered accept, 34 compares, not 32, and the accept's key belongs to the pending check (153 flops at 8 bits). Only the accept compare decides a query for k in the cycle a request for k + 128 is accepted, an install to k in that cycle, and a word-4 install to k beside a request for k + 128, and no test named them.
+     - low
+     - Table corrected; the three same-cycle alias cases are in the specification and are directed tests of the testbench at 256 keys.
+     - The testbench at 256 keys (design_k256.json).
+   * - R42
+     - The plan said the pipeline model covers both key counts, but with key IDs abstracted to two values it cannot express a compare that ignores bit 7, and it leaves out the installed bits and the key store.
+     - low
+     - The claim is withdrawn: the separation of k and k + 128 rests on the testbench.
+     - As R41.
+   * - R43
+     - The floorplan picture put the key store over a full-width chain band with the AXI block and engine 0 under it from the west edge, while the text leaves 15 um under the key store and starts the engines east of x = 81.8 um.
+     - low
+     - Picture redrawn.
+     - None needed (document).
+   * - R44
+     - The key read path was said to spread over 72 um instead of 43 um, a width that matches neither key store; the farthest pins lie about 25 um further from the table column, and the +44.8 ps slack was release 1.2's.
+     - low
+     - Both dimensions stated (46.4 x 66.8 um against 72.0 x 85.0 um), and the paths from the macros to the key buffers judged on the derivative's first placement.
+     - make k256-flow-paths at placement and global route; the early sign-off in CI.
+   * - R45
+     - The plan had no IR statement, though the SRAM load rises from 20.7 to 31.8 mW and the key store draws 70% of it over 24% of the core.
+     - low
+     - The 1.25 GHz part's measured drop (1.02% VDD, run 051) and the derivative's estimate (about 1.3%) are stated; straps would be added only near the limit.
+     - Sign-off's static IR on the derivative with ten key macros at 2.222 mW.
+   * - R46
+     - The plan did not say how the 128-key netlist keeps its names: a generate ``if`` puts the five 128x64 macros into a new scope (named or genblkN) and renames them.
+     - low
+     - The macro type is chosen by the bounds of two generate loops, so the 128-key instances keep their paths.
+     - Synthesis of the 128-key part compared byte for byte with release 2.1's netlist, and both released layouts compared file for file (run record).
+   * - R47
+     - The derivative's verification list left out the scan shift, spare reach, the floorplan and scan target check, the early sign-off and its own limits.
+     - low
+     - Listed for the derivative.
+     - CI on the derivative's placed layout; make signoff.
+   * - R48
+     - The interface's conflict row spoke of one key macro, which at 256 keys is a pair; and ``KEY_ID_BITS`` had no stated range, so a value below 7 would make the ID field negative.
+     - low
+     - Row reworded to a key word; the range is 7 or 8.
+     - The control port bench's ID read for both key counts.
 
 Protocol model checking
 -----------------------

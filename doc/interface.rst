@@ -7,6 +7,8 @@ All core ports are sampled and driven on the rising edge of ``core_clk``. A cycl
 
 The top parameter ``NUM_ENGINES`` (1 to 3, 3 by default) sets the number of line engines and is readable in the ID register.
 
+The top parameter ``KEY_ID_BITS`` (7 or 8, 7 by default) sets the width of every key ID port and the number of keys, 2 to the power ``KEY_ID_BITS``. The 128-key parts have 7-bit key IDs. The 256-key derivative is the module ``pzu_k256``, with the same ports and 8-bit key IDs, and reads its key count in the ID register. Tables below give the 128-key widths, and every rule holds at 8 bits with the key ID compared on all its bits, so keys k and k + 128 are separate keys.
+
 Ports
 -----
 
@@ -208,7 +210,7 @@ Addresses are byte offsets on the 12-bit AXI address, and every register is 32 b
 ====== ============= ====== ========== ====================================================
 Offset Name          Access Reset      Contents
 ====== ============= ====== ========== ====================================================
-0x000  ID            RO     0x505A01NN [31:16] 0x505A, [15:8] version 0x01, [7:0] NUM_ENGINES
+0x000  ID            RO     0x505A01KN [31:16] 0x505A, [15:8] version 0x01, [7:4] KEY_ID_BITS - 7 (key count 128 x 2^K), [3:0] NUM_ENGINES
 0x004  CTRL          RW     0x00000001 [0] ENABLE, other bits read 0
 0x008  STATUS        RO     0          [4:0] PAGES, pages in the table (0 to 16)
 0x00C  ERROR         RW1C   0          [0] INSTALL_PENDING, [1] BAD_WORD, [2] NOT_INSTALLED
@@ -305,10 +307,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - written, INSTALL_PENDING set or not, order free
    * - Install to a key with pages in the table
      - written, INSTALL_PENDING set, counted in INSTALLS, the pages' data undefined
-   * - Install and a prefetch read on one key macro in one cycle
+   * - Install and a prefetch read of one key word (one macro, or at 256 keys the pair of macros that holds it) in one cycle
      - the install is written and the prefetch retries in a later cycle, so line issue is delayed but no data changes
    * - Word-4 install and a request for its key within 2 cycles
      - NOT_INSTALLED set or not, order free
+   * - Install, request or retire query for key k in the cycle of an event for key k + 128 (256 keys)
+     - as for two different keys: no INSTALL_PENDING, busy or NOT_INSTALLED from the other key
    * - Chain transfer while the core domain is in reset
      - dropped (see Core reset)
    * - AXI access presented while the core domain is in reset

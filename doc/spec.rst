@@ -743,6 +743,283 @@ The 16 scan chains are stitched by location after the first placement and ordere
 after the tree, as at 2.5:1. ``scan_in`` and ``scan_out`` of chain n sit at the n-th sixteenth of the
 south edge, and the ``axi_clk`` chain keeps scan pair 1.
 
+256-key derivative
+------------------
+
+A processor generation with 256 key IDs a slice uses the same unit with 8-bit key IDs. The derivative
+is the 1.25 GHz part with a larger key store, in a 2.5:1 outline sized for its own netlist, and it is
+signed off as a fourth part (``signoff/pzu_k256.toml``). Its views carry the cell name ``pzu_k256``,
+so that a library cannot confuse it with the 128-key macro.
+
+Everything else holds as for the 128-key part: ciphertext and MAC, 16 pages in flight, lookup and
+retire answers within 3 cycles, installs and retire queries 3 cycles west to east on matched pins, one
+line every 64/3 cycles, full scan and clock gating, the AXI4-Lite port, the spare cells, the
+metal-programmable version and the ECO stage. So do the clocks (0.8 and 1.6 ns), uncertainties, modes,
+port budgets, the SLVT cap, the insertion and skew limits, the IR limit, the routing layers and the
+edges.
+
+RTL and parameters
+~~~~~~~~~~~~~~~~~~
+
+The top ``pzu`` takes the parameter ``KEY_ID_BITS`` (7 or 8, 7 by default). Every key ID in the
+design is ``KEY_ID_BITS`` wide, and the key store chooses its macros from it. The derivative's top is
+the module ``pzu_k256``, which holds one ``pzu`` with ``KEY_ID_BITS`` = 8 and the same ports, so its
+netlist, LEF, Liberty and GDS carry that name. Its cell names therefore begin with ``u_pzu.``. Every
+script that finds a cell by name must accept that prefix: the version ties are found by a pattern that
+is not anchored (and placement stops unless it finds all eight), the constraints name only ports and the
+flow's own cells, and the path groups of the reports match the unit's name anywhere in the path.
+
+The 128-key parts must not change. At ``KEY_ID_BITS`` = 7 every signal has its former width, and the
+key store keeps its five 128x64 macros under their former instance names. A generate ``if`` would put
+them into a new scope and rename them, so the macro type is chosen by the bounds of two generate loops
+instead: the loop of 128x64 words runs five times at 7 bits and not at all at 8, and the loop of split
+words the other way round. Synthesis of ``pzu`` must give the netlist of release 2.1 byte for byte, and
+both released layouts must come out equal to release 2.1's file for file (``final.def``, ``final.v``,
+``final.odb``). ``KEY_ID_BITS`` takes 7 or 8 only. The ID register tells the two apart:
+
+==========  ======================================================  ==============  ==============
+bits        field                                                   128 keys        256 keys
+==========  ======================================================  ==============  ==============
+[31:16]     0x505A                                                  0x505A          0x505A
+[15:8]      version                                                 0x01            0x01
+[7:4]       key ID width less 7 (key count = 128 x 2^field)         0               1
+[3:0]       ``NUM_ENGINES``                                         3               3
+==========  ======================================================  ==============  ==============
+
+The field was 0 in every earlier release, so the 128-key part's ID stays 0x505A0103, and the derivative
+reads 0x505A0113.
+
+Where the key ID widens
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==================================================  ==================
+unit                   registers and logic                                 added at 8 bits
+=====================  ==================================================  ==================
+ports                  ``req_key_id``, ``kiw_key_id``, ``kie_key_id``,     5 pins
+                       ``krw_key_id``, ``kre_key_id``
+key chain              install and query key IDs in the west, middle and   6 flops
+                       east stages
+page table             16 entry key IDs and the accepted request's key     17 flops
+key pending            16 copied key IDs and the accept's key, 34          17 flops, 34 XOR
+                       compares (query and install against the 16 entries
+                       and the accept)
+sequencer              the loading buffer's key ID and its 16-way select   1 flop
+key store              installed vector (256 bits), its set decode and     128 flops, about
+                       the NOT_INSTALLED read, macro addresses             400 gates
+registers              ID register field                                   none (a constant)
+=====================  ==================================================  ==================
+
+A key ID is compared on all its bits everywhere, so keys k and k + 128 are separate keys. A retire query
+for one is not busy because the other has pages in flight, and an install to one does not set the
+other's installed bit or flag INSTALL_PENDING for the other's pages. The registered accept is the only
+compare that decides the same-cycle cases, so these are tested at 256 keys:
+
+- a retire query for k in the cycle that a request for k + 128 is accepted answers idle,
+- an install to k in that cycle leaves INSTALL_PENDING clear,
+- a word-4 install to k with a request for k + 128 within two cycles still sets NOT_INSTALLED for the
+  request if k + 128 was never installed.
+
+The pending check holds 153 flops at 8 bits (136 at 7).
+
+Key store
+~~~~~~~~~
+
+The key store holds five 64-bit words a key (K1 low and high, K2 low and high, H) in ten
+``fakeram7_256x32`` macros. Word w is split over two macros at one address, the key ID: macro 2w holds
+bits 31:0 and macro 2w + 1 bits 63:32.
+
+- An install writes both macros of its word in the same cycle, with the address ``kiw_key_id`` as
+  registered in the chain's middle stage and the two halves of ``kiw_data``. An install is one transfer
+  and the chain never stalls, so no half is ever written without the other.
+- A prefetch read of word w reads both macros in one cycle. Each pair is granted as one macro was, in a
+  cycle in which no install writes that word, and both halves are captured together into the
+  sequencer's key buffer.
+- The 256x32 has the 128x64's timing tables (clock-to-output, setup and hold, typical view only), so
+  the read keeps its cycle: macro outputs are registered in the key buffers in the cycle after the
+  read, and key expansion reads those registers as before. The key store grows from 46.4 x 66.8 um to
+  72.0 x 85.0 um, and its farthest pins (word 0, top of the first channel) lie about 25 um further from
+  the table column than before. The SRAM pin paths had +44.8 ps when release 1.2's layout was timed at
+  0.8 ns (run 048). The derivative's paths from the macros to the key buffers are judged on its first
+  placement, before detailed routing.
+- Each macro has its own wrapper and clock gate, as the 128x64 macros have, and both gates of a word
+  take the same enable.
+
+=========================  ======================  ============  ===============================  ========
+instance                   macro                   size (um)     contents                         power
+=========================  ======================  ============  ===============================  ========
+key store, words 0 to 3    8 x fakeram7_256x32     8.36 x 42.0   K1 and K2 halves, by key ID      2.222 mW
+                                                                                                  each
+key store, word 4          2 x fakeram7_256x32     8.36 x 42.0   H halves, by key ID              2.222 mW
+                                                                                                  each
+line buffer                as the 128-key part     as before     as before                        3.889 and
+                                                                                                  0.889 mW
+=========================  ======================  ============  ===============================  ========
+
+The SRAM power for IR analysis is 31.8 mW (22.2 mW in the key store) against 20.7 mW in the 1.25 GHz
+part, at one access per cycle. The 256x32 figure is a planning estimate, the 128x64's at the same
+capacity. The key store then draws 70% of the SRAM load over 24% of the core at the west end, though
+the power density over it (3.6 uW/um2) hardly changes. The 1.25 GHz part's drop was 1.02% on VDD and
+0.63% on VSS (run 051), highest at a leaf clock buffer beside the key store. With the same straps the
+derivative is estimated at about 1.3% on VDD, against the 2.5% limit, and sign-off measures it with
+all ten key macros at 2.222 mW. M5 to M7 straps over the key store would be added only if the drop
+came near the limit.
+
+Size
+~~~~
+
+The derivative adds about 170 flops and 500 gates to the 128-key netlist, about 100 um2 at synthesis
+(128 installed flops at 0.29 um2 and their decode and select, the rest in the widened registers). It
+has 15 more spare clusters (below), about 56 um2. The estimates at RTL freeze:
+
+=========================================  =====================  =====================
+item                                       1.25 GHz part          derivative (estimate)
+=========================================  =====================  =====================
+standard cells after the polarity step     6,770 um2              about 6,870 um2
+macros, from their outlines                5,094 um2 (5+2+2)      6,799 um2 (10+2+2)
+placed cells, spares beside                51,467                 about 52,200
+standard-cell area with spares             8,035.7 um2            about 8,200 um2
+=========================================  =====================  =====================
+
+The placed-cell estimate adds about 670 new cells and about 60 hold buffers at the 55 more SRAM inputs
+(420 against 365) to the 2.5:1 layout's count, 52,197, and tap and row-end cells for 25 more rows
+that the first floorplan counts. Both stay under the goals of 53,000 cells and 8,300 um2, with about
+800 cells to spare.
+
+Floorplan
+~~~~~~~~~
+
+The die is a 2.5:1 rectangle on the row and site grid (2.16 + 0.270 n by 2.16 + 0.054 m um), sized for
+53% starting utilization of the derivative's netlist after the polarity step, and fixed once that
+netlist is frozen. The width must divide into whole nanometres by the chip strap count, with the half
+pitch on the 1 nm grid, so that VDD stands halfway between VSS straps. Among the sizes within 0.1% of
+2.5:1 and of 53%, the one whose M9 pitch lies nearest 20 um is taken. With the estimate above, n = 374
+rows and m = 4,731 sites give:
+
+======================================  =====================  ==========================
+item                                    1.25 GHz part          derivative (estimate)
+======================================  =====================  ==========================
+die                                     240.948 x 96.390 um    257.634 x 103.140 um
+die area (at most 27,000 um2)           23,225.0 um2           26,572.4 um2
+core                                    238.788 x 94.230 um    255.474 x 100.980 um
+starting utilization                    52.73%                 about 53.0%
+M9 pitch (straps across the die)        20.079 um (12)         19.818 um (13)
+======================================  =====================  ==========================
+
+The final die is chosen by this rule from the frozen netlist and written into the flow's settings.
+
+::
+
+      north:              req_ lk_     wr_ (616 pins, over the line buffer)
+    +-+----------------------+------+-----------+-----+-----------+--------+
+    |w| key store, 5 x 2     | page | LB data lo|drain| LB data hi| east   |
+    |e| lo|hi  lo|hi  lo     | table| (MY)      |chan-| (R0)      | chain  |
+    |s| w0,1   w2,3   w4     | seq. | MAC lo    | nel | MAC hi    | output |
+    |t|                      |      |           |     |           | regs   |
+    | |                      |------+-----------+-----+-----------+--------|
+    |r|                      |                                             |
+    |e|                      |  engine 0, hash | engine 1, hash | engine 2 |
+    |g+----------------------+                                             |
+    | middle stage, pending copy, AXI, resets |                             |
+    +----------------------------------------------------------------------+
+      south:  clocks and resets (south-west corner), s_axi_, scan
+
+- The line buffer and its drain channel keep their rules: the channel (21.6 um) is centred at 64% of
+  the core width, the data SRAMs hang from the north edge on either side with their pins facing it, and
+  the MAC SRAMs sit below them. The line buffer reaches 53.8 um down from the north edge.
+- The key store stays in the west, 8.64 um from the core edge, in five columns of two macros that hang
+  from the north edge. Columns 1 and 2, and 3 and 4, face a 12.96 um channel each (MY, then R0), so each
+  word's low and high halves sit side by side across one channel and share its address and data wires.
+  Words 0 and 1 use the first channel, words 2 and 3 the second. The fifth column holds the two halves
+  of H, mirrored so that its pins face the logic to the east. Between the backs of columns 2 and 3 only
+  the two halos (2.16 um) remain. The key store is then 72.0 um wide and reaches 85.0 um down from the
+  core top, to y = 17.1 um.
+- The chain pins at the middle of the west edge (y = 46.1 to 57.1 um) lie beside the lower macro of the
+  first column (y = 17.1 to 59.1 um). The chain input registers sit in the 7.5 um strip west of the key
+  store, and the middle stage, the pending copy and the AXI block in the 15 um under it and east of it.
+  The chain's install data reach the key store's channels from below.
+- Between the key store (x = 81.8 um) and the line buffer (x = 120.6 um) the page table and sequencer
+  have a 38.8 um column under the request and lookup pins.
+- The engines fill the south band under the line buffer and east of the key store, 47 um tall under
+  the line buffer, with their write side facing north.
+
+One arrangement table in the flow's settings gives each part's key columns (their macros and
+orientation); the placement script computes every position from the core, the macro sizes, the halo
+and the channel, as for the 128-key parts.
+
+Pins follow the 1.25 GHz part's rules, taking only free tracks:
+
+==============  ===============================  ======  =====  ==========================================
+edge            ports                            layer   pins   span
+==============  ===============================  ======  =====  ==========================================
+west            ``kiw_*``, ``krw_*``             M6      86     11.0 um centred on y = 51.6 um
+east            ``kie_*``, ``kre_*``             M6      86     same heights as the west pins
+north           ``req_*``, ``lk_*``              M5      99     10.4 um, centred between key store and
+                                                                line buffer (x = 101.2 um)
+north           ``wr_*``                         M5      616    65.0 um, centred on the channel
+south           ``s_axi_*``                      M5      106    16.8 um at three tracks, centred at 14% of
+                                                                the core (x = 36.9 um)
+south           ``scan_*``                       M5      33     one pair per sixteenth of the core
+south-west      clocks and resets                M5      4      within 2 um of the corner
+==============  ===============================  ======  =====  ==========================================
+
+The pin scripts take every port's width from the netlist, so the key ID pins need no setting.
+
+The power grid keeps its straps. M9 runs north-south at the die width over the chip strap count (13
+straps of 19.818 um with the estimate, VSS 6.48 um from the west edge and VDD 9.909 um east of each
+VSS strap), so the straps of two abutted derivative instances stand at one pitch across their shared
+edge. The chip grid of a die with the derivative must use that pitch, which the integration notes give
+from the final die. The key store's ten macros get the macro grid on M5 over their M4 supply pins, as
+the other macros do.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the same: a trunk on M6 and M7 from the south-west corner east along the south edge and
+north to the core centre, an H to the quadrant centres, and a 4 x 2 grid of taps. The derivative's die
+is 7% wider and 7% taller than the 1.25 GHz part's, so the trunk (about 178 um against 166 um), the H
+arms (about 89 um against 83 um), the tap offsets and the leaf reach (regions of 63.9 x 50.5 um) are
+7% longer, and the farthest register is about 355 um of tree from the corner against 332 um. Scaling
+the 1.25 GHz part's whole 315.3 ps of insertion at SS (run 051) by that length gives about 337 ps,
+within the 350 ps limit with 13 ps to spare. The 5% derate then takes 32.2 ps from a path's budget
+where the timing budget below allows 28.5 ps for a 300 ps tree, which the first placement's timing
+shows. The trunk keeps two buffers ahead of the root at the 90 um step. The leaves keep their sizes, so
+skew is expected near 36 ps. Four nodes fall on the key store and move about 3 um into a key channel:
+the north-west quadrant centre and left tap, and the south-west quadrant centre and left tap. The
+north-east centre falls on the east data SRAM, as at 2.5:1. Each key macro's clock gate sits straight
+off its tap beside the macro's clock pin, so the ten macro branches are balanced like the five before.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters stay on a grid of at most 24 um, which over the derivative's core gives 11 x 5 clusters
+(23.24 x 20.20 um) instead of 10 x 4. A grid point is then at most 15.4 um from any point of its cell,
+against the 20 um limit, and clusters that fall on the key store move to the nearest free rows. The 55
+clusters add 15 x 24 cells (about 56 um2) to the spares. The version ties stay at the south-west
+corner.
+
+Scan
+~~~~
+
+The derivative has about 170 more flops in the same 16 chains (about 11 more a chain), stitched by
+location and ordered by leaf clock driver as before, with the ``axi_clk`` chain on scan pair 1.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the key count. The vectors for 256 keys are written by the same generator
+into files of their own, with keys 0, 127, 128 and 255 and pairs k and k + 128 installed with different
+values. The testbench takes the key count from the design description (``design_k256.json``, written
+from ``design.json`` by a script), and every earlier run keeps its stimulus and checks at 128 keys. At
+256 keys it adds installs and retires at both ends of the range and across bit 7, keys k and k + 128
+with pages in flight under both, retire queries for one while the other is busy, the same-cycle cases
+of the registered accept listed above, and the workload with keys over the whole range. The four-state
+check, the control port bench with its ID read, and the equivalence chain (RTL, synthesis, polarity
+step, placed netlist) run for both tops. On the derivative's layout CI also runs the early sign-off,
+the floorplan and scan target check, spare reach and the scan shift, and sign-off holds it to its own
+limits (die area at most 27,000 um2). The pipeline model abstracts key IDs to two values and leaves out
+the installed bits and the key store, so it cannot tell keys k and k + 128 apart. Their separation
+rests on the testbench.
+
 Clock plan
 ----------
 
