@@ -5,6 +5,7 @@
     "rtl/pzu_clock_gate.sv",
     "rtl/pzu_tie.sv",
     "rtl/pzu_sram_128x64.sv",
+    "rtl/pzu_sram_256x32.sv",
     "rtl/pzu_sram_64x256.sv",
     "rtl/pzu_sram_64x28.sv",
     "rtl/pzu_aes_sbox.sv",
@@ -26,18 +27,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "axi_clk", "period_ns": 1.777778, "target_ns": 1.777778}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": true}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "pzu_tb",
-    "files": ["tb/pzu_ref_pkg.sv", "tb/pzu_tb_pkg.sv", "tb/pzu_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/pzu_ref_pkg.sv",
+      "tb/pzu_tb_pkg.sv",
+      "tb/pzu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=keys",
@@ -55,9 +80,21 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/pzu_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/pzu_flow.sdc"]},
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/pzu_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

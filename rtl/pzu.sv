@@ -1,7 +1,8 @@
 // Encrypted-memory page zeroing unit of one cache slice.
 
 module pzu #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 3,
+  parameter int KEY_ID_BITS = 7     // 7 or 8: 128 or 256 keys
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -12,7 +13,7 @@ module pzu #(
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [39:0]  req_page,
-  input  logic [6:0]   req_key_id,
+  input  logic [KEY_ID_BITS-1:0] req_key_id,
 
   // HAZARD LOOKUP
   input  logic         lk_valid,
@@ -29,20 +30,20 @@ module pzu #(
 
   // KEY INSTALL CHAIN
   input  logic         kiw_valid,
-  input  logic [6:0]   kiw_key_id,
+  input  logic [KEY_ID_BITS-1:0] kiw_key_id,
   input  logic [2:0]   kiw_word,
   input  logic [63:0]  kiw_data,
   output logic         kie_valid,
-  output logic [6:0]   kie_key_id,
+  output logic [KEY_ID_BITS-1:0] kie_key_id,
   output logic [2:0]   kie_word,
   output logic [63:0]  kie_data,
 
   // RETIRE QUERY CHAIN
   input  logic         krw_valid,
-  input  logic [6:0]   krw_key_id,
+  input  logic [KEY_ID_BITS-1:0] krw_key_id,
   input  logic         krw_busy,
   output logic         kre_valid,
-  output logic [6:0]   kre_key_id,
+  output logic [KEY_ID_BITS-1:0] kre_key_id,
   output logic         kre_busy,
 
   // AXI4-LITE CONTROL
@@ -110,17 +111,17 @@ module pzu #(
   assign axi_in_reset = ~(axi_rst_n_stage1 & rst_n_ctrl_axi);
 
   // KEY CHAIN
-  logic [6:0]  query_key_id;
-  logic [6:0]  probe_key_id;
+  logic [KEY_ID_BITS-1:0]  query_key_id;
+  logic [KEY_ID_BITS-1:0]  probe_key_id;
   logic        query_pending;
   logic        probe_pending;
   logic        install_valid;
-  logic [6:0]  install_key_id;
+  logic [KEY_ID_BITS-1:0]  install_key_id;
   logic [2:0]  install_word;
   logic [63:0] install_data;
   logic        install_pending;
 
-  pzu_key_chain u_key_chain (
+  pzu_key_chain #(.KEY_ID_BITS(KEY_ID_BITS)) u_key_chain (
     .clk             (core_clk),
     .rst_n           (rst_n_chain),
     .kiw_valid       (kiw_valid),
@@ -154,13 +155,13 @@ module pzu #(
   logic             line_last;
   logic [15:0]      entry_valid;
   logic [15:0][39:0] entry_page;
-  logic [15:0][6:0] entry_key_id;
+  logic [15:0][KEY_ID_BITS-1:0] entry_key_id;
   logic             accept_valid;
-  logic [6:0]       accept_key_id;
+  logic [KEY_ID_BITS-1:0]       accept_key_id;
   logic [4:0]       status_pages;
   logic             ev_page_done;
 
-  pzu_page_table u_page_table (
+  pzu_page_table #(.KEY_ID_BITS(KEY_ID_BITS)) u_page_table (
     .clk           (core_clk),
     .rst_n         (rst_n_page_table),
     .domain_rst_n  (core_rst_n_stage1),
@@ -186,7 +187,7 @@ module pzu #(
   );
 
   // KEY PENDING
-  pzu_key_pending u_key_pending (
+  pzu_key_pending #(.KEY_ID_BITS(KEY_ID_BITS)) u_key_pending (
     .clk           (core_clk),
     .rst_n         (rst_n_pending),
     .scan_en       (scan_en),
@@ -202,7 +203,7 @@ module pzu #(
 
   // KEY STORE
   logic [4:0]       key_read_request;
-  logic [6:0]       key_read_key_id;
+  logic [KEY_ID_BITS-1:0]       key_read_key_id;
   logic [4:0]       key_read_grant;
   logic [4:0][63:0] key_read_data;
   logic             ev_install;
@@ -210,7 +211,7 @@ module pzu #(
   logic             err_bad_word;
   logic             err_not_installed;
 
-  pzu_key_store u_key_store (
+  pzu_key_store #(.KEY_ID_BITS(KEY_ID_BITS)) u_key_store (
     .clk                 (core_clk),
     .rst_n               (rst_n_key_store),
     .scan_en             (scan_en),
@@ -241,7 +242,7 @@ module pzu #(
   logic [5:0]             cmd_slot;
   logic                   slot_drained;
 
-  pzu_sequencer #(.NUM_ENGINES(NUM_ENGINES)) u_sequencer (
+  pzu_sequencer #(.NUM_ENGINES(NUM_ENGINES), .KEY_ID_BITS(KEY_ID_BITS)) u_sequencer (
     .clk              (core_clk),
     .rst_n            (rst_n_sequencer),
     .scan_en          (scan_en),
@@ -366,7 +367,7 @@ module pzu #(
   );
 
   // CONTROL
-  pzu_ctrl #(.NUM_ENGINES(NUM_ENGINES)) u_ctrl (
+  pzu_ctrl #(.NUM_ENGINES(NUM_ENGINES), .KEY_ID_BITS(KEY_ID_BITS)) u_ctrl (
     .axi_clk             (axi_clk),
     .axi_rst_n           (rst_n_ctrl_axi),
     .core_clk            (core_clk),

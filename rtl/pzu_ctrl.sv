@@ -1,7 +1,8 @@
 // Control port: the AXI4-Lite slave and the core-domain register file.
 
 module pzu_ctrl #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 2,
+  parameter int KEY_ID_BITS = 7
 ) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -85,7 +86,8 @@ module pzu_ctrl #(
 
   // CORE DOMAIN
   pzu_regs #(
-    .NUM_ENGINES (NUM_ENGINES)
+    .NUM_ENGINES (NUM_ENGINES),
+    .KEY_ID_BITS (KEY_ID_BITS)
   ) u_regs (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),

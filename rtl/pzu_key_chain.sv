@@ -1,36 +1,38 @@
 // Three-stage pass-through of the key install and retire-query chains.
 
-module pzu_key_chain (
+module pzu_key_chain #(
+  parameter int KEY_ID_BITS = 7
+) (
   input  logic        clk,
   input  logic        rst_n,
 
   // WEST PINS
   input  logic        kiw_valid,
-  input  logic [6:0]  kiw_key_id,
+  input  logic [KEY_ID_BITS-1:0]  kiw_key_id,
   input  logic [2:0]  kiw_word,
   input  logic [63:0] kiw_data,
   input  logic        krw_valid,
-  input  logic [6:0]  krw_key_id,
+  input  logic [KEY_ID_BITS-1:0]  krw_key_id,
   input  logic        krw_busy,
 
   // EAST PINS
   output logic        kie_valid,
-  output logic [6:0]  kie_key_id,
+  output logic [KEY_ID_BITS-1:0]  kie_key_id,
   output logic [2:0]  kie_word,
   output logic [63:0] kie_data,
   output logic        kre_valid,
-  output logic [6:0]  kre_key_id,
+  output logic [KEY_ID_BITS-1:0]  kre_key_id,
   output logic        kre_busy,
 
   // PENDING CHECK
-  output logic [6:0]  query_key_id,     // retire key in the west stage
-  output logic [6:0]  probe_key_id,     // install key in the west stage
+  output logic [KEY_ID_BITS-1:0]  query_key_id,     // retire key in the west stage
+  output logic [KEY_ID_BITS-1:0]  probe_key_id,     // install key in the west stage
   input  logic        query_pending,
   input  logic        probe_pending,
 
   // INSTALL FROM THE MIDDLE STAGE
   output logic        install_valid,
-  output logic [6:0]  install_key_id,
+  output logic [KEY_ID_BITS-1:0]  install_key_id,
   output logic [2:0]  install_word,
   output logic [63:0] install_data,
   output logic        install_pending
@@ -39,11 +41,11 @@ module pzu_key_chain (
   // WEST STAGE
   logic        west_live;
   logic        west_install_valid;
-  logic [6:0]  west_install_key_id;
+  logic [KEY_ID_BITS-1:0]  west_install_key_id;
   logic [2:0]  west_install_word;
   logic [63:0] west_install_data;
   logic        west_query_valid;
-  logic [6:0]  west_query_key_id;
+  logic [KEY_ID_BITS-1:0]  west_query_key_id;
   logic        west_query_busy;
 
   // The west registers take the pins with no gate in front, so their valid
@@ -65,12 +67,12 @@ module pzu_key_chain (
 
   // MIDDLE STAGE
   logic        middle_install_valid;
-  logic [6:0]  middle_install_key_id;
+  logic [KEY_ID_BITS-1:0]  middle_install_key_id;
   logic [2:0]  middle_install_word;
   logic [63:0] middle_install_data;
   logic        middle_install_pending;
   logic        middle_query_valid;
-  logic [6:0]  middle_query_key_id;
+  logic [KEY_ID_BITS-1:0]  middle_query_key_id;
   logic        middle_query_busy;
 
   always_ff @(posedge clk) begin

@@ -1,19 +1,21 @@
 // Per-key pending check for retire queries and installs at the middle chain stage.
 
-module pzu_key_pending (
+module pzu_key_pending #(
+  parameter int KEY_ID_BITS = 7
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
 
   // PAGE TABLE
   input  logic [15:0]     entry_valid,
-  input  logic [15:0][6:0] entry_key_id,
+  input  logic [15:0][KEY_ID_BITS-1:0] entry_key_id,
   input  logic            accept_valid,    // request handshake of the previous cycle
-  input  logic [6:0]      accept_key_id,
+  input  logic [KEY_ID_BITS-1:0]      accept_key_id,
 
   // CHAIN
-  input  logic [6:0]      query_key_id,
-  input  logic [6:0]      probe_key_id,
+  input  logic [KEY_ID_BITS-1:0]      query_key_id,
+  input  logic [KEY_ID_BITS-1:0]      probe_key_id,
   output logic            query_pending,
   output logic            probe_pending
 );
@@ -23,7 +25,7 @@ module pzu_key_pending (
   // the page taken in the cycle before. A query then sees every page accepted
   // up to its own cycle at the west pins.
   logic [15:0]      pending_valid;
-  logic [15:0][6:0] pending_key_id;
+  logic [15:0][KEY_ID_BITS-1:0] pending_key_id;
   logic             key_clk;
 
   always_ff @(posedge clk) begin

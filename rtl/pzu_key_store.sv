@@ -1,26 +1,28 @@
 // Key SRAMs with install writes, prefetch reads and the installed vector.
 
-module pzu_key_store (
+module pzu_key_store #(
+  parameter int KEY_ID_BITS = 7
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
 
   // INSTALL
   input  logic            install_valid,
-  input  logic [6:0]      install_key_id,
+  input  logic [KEY_ID_BITS-1:0]      install_key_id,
   input  logic [2:0]      install_word,
   input  logic [63:0]     install_data,
   input  logic            install_pending,
 
   // PREFETCH
   input  logic [4:0]      read_request,
-  input  logic [6:0]      read_key_id,
+  input  logic [KEY_ID_BITS-1:0]      read_key_id,
   output logic [4:0]      read_grant,
   output logic [4:0][63:0] read_data,      // macro outputs, one cycle after the grant
 
   // REQUEST CHECK
   input  logic            accept_valid,
-  input  logic [6:0]      accept_key_id,
+  input  logic [KEY_ID_BITS-1:0]      accept_key_id,
 
   // EVENTS
   output logic            ev_install,
@@ -30,11 +32,17 @@ module pzu_key_store (
 );
 
   // MACROS
-  // An install always takes its macro, because the chain cannot stall. The
-  // prefetch read of that macro waits for a later cycle.
+  // An install always takes its word, because the chain cannot stall. The
+  // prefetch read of that word waits for a later cycle. The loop bounds
+  // choose the macros, so that the 128-key part keeps its instance names: a
+  // 64-bit word is one 128x64 macro at 128 keys, and two 256x32 macros at one
+  // address, low half first, at 256 keys.
+  localparam int WholeWords = (KEY_ID_BITS == 7) ? 5 : 0;
+  localparam int SplitWords = (KEY_ID_BITS == 8) ? 5 : 0;
+
   logic [4:0] install_write;
 
-  for (genvar w = 0; w < 5; w++) begin : g_word
+  for (genvar w = 0; w < WholeWords; w++) begin : g_word
     assign install_write[w] = install_valid & (install_word == w[2:0]);
     assign read_grant[w] = read_request[w] & ~install_write[w];
 
@@ -48,8 +56,24 @@ module pzu_key_store (
     );
   end
 
+  for (genvar w = 0; w < SplitWords; w++) begin : g_split_word
+    assign install_write[w] = install_valid & (install_word == w[2:0]);
+    assign read_grant[w] = read_request[w] & ~install_write[w];
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      pzu_sram_256x32 u_sram (
+        .clk   (clk),
+        .ce    (install_write[w] | read_request[w]),
+        .we    (install_write[w]),
+        .addr  (install_write[w] ? install_key_id : read_key_id),
+        .wdata (install_data[32 * h +: 32]),
+        .rdata (read_data[w][32 * h +: 32])
+      );
+    end
+  end
+
   // INSTALLED VECTOR
-  logic [127:0] installed;
+  logic [2**KEY_ID_BITS-1:0] installed;
   logic         installed_clk;
 
   pzu_clock_gate u_installed_gate (

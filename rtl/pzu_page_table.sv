@@ -1,6 +1,8 @@
 // In-flight page table with request accept and hazard lookup.
 
-module pzu_page_table (
+module pzu_page_table #(
+  parameter int KEY_ID_BITS = 7
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             domain_rst_n,     // first reset stage of the core domain
@@ -11,7 +13,7 @@ module pzu_page_table (
   input  logic             req_valid,
   output logic             req_ready,
   input  logic [39:0]      req_page,
-  input  logic [6:0]       req_key_id,
+  input  logic [KEY_ID_BITS-1:0]       req_key_id,
 
   // LOOKUP
   input  logic             lk_valid,
@@ -26,9 +28,9 @@ module pzu_page_table (
   // ENTRIES
   output logic [15:0]      entry_valid,
   output logic [15:0][39:0] entry_page,
-  output logic [15:0][6:0] entry_key_id,
+  output logic [15:0][KEY_ID_BITS-1:0] entry_key_id,
   output logic             accept_valid,     // request handshake of the previous cycle
-  output logic [6:0]       accept_key_id,
+  output logic [KEY_ID_BITS-1:0]       accept_key_id,
   output logic [4:0]       page_count,
   output logic             page_done
 );
@@ -108,7 +110,7 @@ module pzu_page_table (
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic        entry_clk;
     logic [39:0] page_q;
-    logic [6:0]  key_id_q;
+    logic [KEY_ID_BITS-1:0]  key_id_q;
 
     pzu_clock_gate u_gate (
       .clk_in      (clk),

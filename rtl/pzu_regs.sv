@@ -1,7 +1,8 @@
 // Control and status registers and event counters in the core clock domain.
 
 module pzu_regs #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 2,
+  parameter int KEY_ID_BITS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -140,7 +141,7 @@ module pzu_regs #(
 
   always_comb begin
     case (index)
-      REG_ID:            read_value = {16'h505A, version, 8'(NUM_ENGINES)};
+      REG_ID:            read_value = {16'h505A, version, 4'(KEY_ID_BITS - 7), 4'(NUM_ENGINES)};
       REG_CTRL:          read_value = {31'd0, ctrl_enable};
       REG_STATUS:        read_value = {27'd0, status_pages};
       REG_ERROR:         read_value = {29'd0, error_bits};

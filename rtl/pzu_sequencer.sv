@@ -1,7 +1,8 @@
 // Key prefetch and line issue to the engines, one page after another.
 
 module pzu_sequencer #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 2,
+  parameter int KEY_ID_BITS = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -10,11 +11,11 @@ module pzu_sequencer #(
   // PAGE TABLE
   input  logic                   page_added,     // request handshake of the previous cycle
   input  logic [15:0][39:0]      entry_page,
-  input  logic [15:0][6:0]       entry_key_id,
+  input  logic [15:0][KEY_ID_BITS-1:0]       entry_key_id,
 
   // KEY STORE
   output logic [4:0]             key_read_request,
-  output logic [6:0]             key_read_key_id,
+  output logic [KEY_ID_BITS-1:0]             key_read_key_id,
   input  logic [4:0]             key_read_grant,
   input  logic [4:0][63:0]       key_read_data,
 
@@ -40,7 +41,7 @@ module pzu_sequencer #(
   logic       loading;
   logic [4:0] read_pending;
   logic [4:0] read_returned;
-  logic [6:0] load_key_id;
+  logic [KEY_ID_BITS-1:0] load_key_id;
   logic [1:0] buffer_ready;
   logic [1:0] buffer_ready_next;
   logic       start_load;
