@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 
 module pzu_ctrl_tb #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 2,
+  parameter int KEY_ID_BITS = 7
 );
 
   localparam realtime HALF = 0.444;
@@ -22,7 +23,7 @@ module pzu_ctrl_tb #(
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = {16'h505A, 8'h01, 8'(ENGINES)};
+  localparam logic [31:0] ID_VALUE = {16'h505A, 8'h01, 4'(KEY_ID_BITS - 7), 4'(ENGINES)};   // key count 128 x 2^[7:4]
 
   // CLOCKS
   // Both clocks change in one process, so every axi_clk rising edge is a core_clk rising edge.
@@ -90,7 +91,8 @@ module pzu_ctrl_tb #(
   logic        err_not_installed = 1'b0;
 
   pzu_ctrl #(
-    .NUM_ENGINES (ENGINES)
+    .NUM_ENGINES (ENGINES),
+    .KEY_ID_BITS (KEY_ID_BITS)
   ) dut (
     .axi_clk             (axi_clk),
     .axi_rst_n           (axi_stage2),

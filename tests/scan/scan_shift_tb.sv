@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The 256-key derivative runs with PZU_TOP=pzu_k256.
+`ifndef PZU_TOP
+`define PZU_TOP pzu
+`endif
+
 module scan_shift_tb;
 
   `include "chains.svh"
@@ -23,23 +28,23 @@ module scan_shift_tb;
 
   // DUT
   // Both clocks run at the shift period and every functional input rests at 0.
-  pzu dut (
+  `PZU_TOP dut (
     .core_clk      (clk),
     .core_rst_n    (1'b0),
     .axi_clk       (clk),
     .axi_rst_n     (1'b0),
     .req_valid     (1'b0),
     .req_page      (40'd0),
-    .req_key_id    (7'd0),
+    .req_key_id    ('0),
     .lk_valid      (1'b0),
     .lk_line       (46'd0),
     .wr_ready      (1'b0),
     .kiw_valid     (1'b0),
-    .kiw_key_id    (7'd0),
+    .kiw_key_id    ('0),
     .kiw_word      (3'd0),
     .kiw_data      (64'd0),
     .krw_valid     (1'b0),
-    .krw_key_id    (7'd0),
+    .krw_key_id    ('0),
     .krw_busy      (1'b0),
     .s_axi_awvalid (1'b0),
     .s_axi_awaddr  (12'd0),

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// The 256-key derivative runs with PZU_TOP=pzu_k256 and PZU_KEY_ID_BITS=8.
+`ifndef PZU_TOP
+`define PZU_TOP pzu
+`endif
+`ifndef PZU_KEY_ID_BITS
+`define PZU_KEY_ID_BITS 7
+`endif
+
 module xcheck_tb;
 
   localparam real HALF_PERIOD_NS = 0.444;   // core_clk; the exact period does not matter at zero delay
@@ -9,7 +17,8 @@ module xcheck_tb;
   localparam int LINES_PER_PAGE = 64;
   localparam int TIMEOUT_CYCLES = 20000;
   localparam int REPORT_LIMIT = 20;
-  localparam logic [6:0] KEY_ID = 7'd37;
+  localparam int KEY_ID_BITS = `PZU_KEY_ID_BITS;
+  localparam logic [KEY_ID_BITS-1:0] KEY_ID = KEY_ID_BITS'(2 ** KEY_ID_BITS - 91);   // 37, or 165 across bit 7
 
   // PORTS
   logic         core_clk = 1'b0;
@@ -19,7 +28,7 @@ module xcheck_tb;
   logic         req_valid;
   logic         req_ready;
   logic [39:0]  req_page;
-  logic [6:0]   req_key_id;
+  logic [KEY_ID_BITS-1:0]   req_key_id;
   logic         lk_valid;
   logic [45:0]  lk_line;
   logic         lk_resp_valid;
@@ -30,18 +39,18 @@ module xcheck_tb;
   logic [511:0] wr_data;
   logic [55:0]  wr_mac;
   logic         kiw_valid;
-  logic [6:0]   kiw_key_id;
+  logic [KEY_ID_BITS-1:0]   kiw_key_id;
   logic [2:0]   kiw_word;
   logic [63:0]  kiw_data;
   logic         kie_valid;
-  logic [6:0]   kie_key_id;
+  logic [KEY_ID_BITS-1:0]   kie_key_id;
   logic [2:0]   kie_word;
   logic [63:0]  kie_data;
   logic         krw_valid;
-  logic [6:0]   krw_key_id;
+  logic [KEY_ID_BITS-1:0]   krw_key_id;
   logic         krw_busy;
   logic         kre_valid;
-  logic [6:0]   kre_key_id;
+  logic [KEY_ID_BITS-1:0]   kre_key_id;
   logic         kre_busy;
   logic         s_axi_awvalid;
   logic         s_axi_awready;
@@ -64,7 +73,7 @@ module xcheck_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  pzu dut (.*);
+  `PZU_TOP dut (.*);
 
   // CLOCKS
   // axi_clk toggles with every rising core_clk edge, in the same assignment, so the two stay phase-aligned.
@@ -154,7 +163,7 @@ module xcheck_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  task automatic install_key(logic [6:0] key_id);
+  task automatic install_key(logic [KEY_ID_BITS-1:0] key_id);
     for (int word = 0; word < 5; word++) begin
       kiw_valid = 1'b1;
       kiw_key_id = key_id;
@@ -165,7 +174,7 @@ module xcheck_tb;
     kiw_valid = 1'b0;
   endtask
 
-  task automatic retire_query(logic [6:0] key_id);
+  task automatic retire_query(logic [KEY_ID_BITS-1:0] key_id);
     krw_valid = 1'b1;
     krw_key_id = key_id;
     krw_busy = 1'b0;
@@ -174,7 +183,7 @@ module xcheck_tb;
   endtask
 
   // req_ready is registered, so its value at the falling edge is the one the next rising edge takes.
-  task automatic request_page(logic [39:0] page, logic [6:0] key_id);
+  task automatic request_page(logic [39:0] page, logic [KEY_ID_BITS-1:0] key_id);
     req_valid = 1'b1;
     req_page = page;
     req_key_id = key_id;
