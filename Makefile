@@ -6,26 +6,36 @@ SIGNOFF ?= signoff
 export FLOW_HOME
 
 # SPEED GRADES, OUTLINES AND PARTS
-# One RTL in two outlines makes three parts. The 2.5:1 layout (OUTLINE=wide, build/flow) serves 1g25
-# (1.25 GHz, the grade that it closes at) and 1g125 (1.125 GHz), whose files keep the names of the releases
-# before the faster part. The 1.6:1 layout (OUTLINE=narrow, build/flow_narrow) serves the narrow part at
-# 1.25 GHz. GRADE and OUTLINE pick one where one is needed, and narrow-TARGET runs TARGET on the narrow layout.
+# The 128-key RTL in two outlines and the 256-key derivative in its own make four parts. The 2.5:1 layout
+# (OUTLINE=wide, build/flow) serves 1g25 (1.25 GHz, the grade that it closes at) and 1g125 (1.125 GHz), whose
+# files keep the names of the releases before the faster part. The 1.6:1 layout (OUTLINE=narrow,
+# build/flow_narrow) serves the narrow part at 1.25 GHz. The derivative (OUTLINE=k256, top pzu_k256, build/flow_k256)
+# is the k256 part at 1.25 GHz, from its own design description and synthesis. GRADE and OUTLINE pick one where
+# one is needed, and narrow-TARGET and k256-TARGET run TARGET on those layouts.
 GRADES := 1g25 1g125
 GRADE ?= 1g25
-OUTLINES := wide narrow
+OUTLINES := wide narrow k256
 OUTLINE ?= wide
-PARTS := 1g25 1g125 narrow
+PARTS := 1g25 1g125 narrow k256
+SINGLE_GRADE_OUTLINES := narrow k256
 grade_name = $(if $(filter 1g125,$(1)),pzu,$(if $(filter 1g25,$(1)),pzu_1g25,$(error unknown speed grade '$(1)': 1g25 or 1g125)))
 grade_config = signoff/$(call grade_name,$(1)).toml
-outline_suffix = $(if $(filter wide,$(1)),,$(if $(filter narrow,$(1)),_narrow,$(error unknown outline '$(1)': wide or narrow)))
+outline_suffix = $(if $(filter wide,$(1)),,$(if $(filter $(SINGLE_GRADE_OUTLINES),$(1)),_$(1),$(error unknown outline '$(1)': $(OUTLINES))))
 OUTLINE_SUFFIX := $(call outline_suffix,$(OUTLINE))
-OUTLINE_GRADES := $(if $(filter narrow,$(OUTLINE)),1g25,$(GRADES))
-part_grade = $(if $(filter narrow,$(1)),1g25,$(1))
-part_outline = $(if $(filter narrow,$(1)),narrow,wide)
-part_name = $(if $(filter narrow,$(1)),pzu_narrow,$(call grade_name,$(1)))
+OUTLINE_GRADES := $(if $(filter $(SINGLE_GRADE_OUTLINES),$(OUTLINE)),1g25,$(GRADES))
+part_grade = $(if $(filter $(SINGLE_GRADE_OUTLINES),$(1)),1g25,$(1))
+part_outline = $(if $(filter $(SINGLE_GRADE_OUTLINES),$(1)),$(1),wide)
+part_name = $(if $(filter $(SINGLE_GRADE_OUTLINES),$(1)),pzu_$(1),$(call grade_name,$(1)))
 part_config = signoff/$(call part_name,$(1)).toml
-part_prefix = $(if $(filter narrow,$(1)),narrow-)
-PART := $(if $(filter narrow,$(OUTLINE)),narrow,$(GRADE))
+part_prefix = $(if $(filter $(SINGLE_GRADE_OUTLINES),$(1)),$(1)-)
+PART := $(if $(filter $(SINGLE_GRADE_OUTLINES),$(OUTLINE)),$(OUTLINE),$(GRADE))
+
+# The netlist of a layout: the derivative has its own top, design description, key SRAM and synthesis folder.
+NETLIST_SUFFIX := $(if $(filter k256,$(OUTLINE)),_k256)
+TOP := $(if $(filter k256,$(OUTLINE)),pzu_k256,pzu)
+DESIGN_FILE := $(if $(filter k256,$(OUTLINE)),design_k256.json,design.json)
+KEY_MACRO := $(if $(filter k256,$(OUTLINE)),fakeram7_256x32,fakeram7_128x64)
+MACROS := $(KEY_MACRO) fakeram7_64x256 fakeram7_64x28
 SIGNOFF_CONFIG = $(call part_config,$(PART))
 FLOW_OUT ?= build/flow$(OUTLINE_SUFFIX)
 
@@ -36,12 +46,15 @@ include formal/model.mk
 include tools/views.mk
 
 .DEFAULT_GOAL := place
-.PHONY: vectors test-model function mutants place early floorplan-check ci signoff own-checks handoff scan-shift-final \
+.PHONY: vectors test-model function bench mutants place early floorplan-check ci signoff own-checks handoff scan-shift-final \
         layouts layouts-placed $(addprefix signoff-run-,$(PARTS)) $(addprefix grade-checks-,$(PARTS))
 
-# The same target on the narrow layout, in its own folders.
+# The same target on the narrow layout or the derivative's, in their own folders.
 narrow-%:
 	$(MAKE) --no-print-directory OUTLINE=narrow $*
+
+k256-%:
+	$(MAKE) --no-print-directory OUTLINE=k256 $*
 
 # REFERENCE MODEL AND VECTORS
 vectors:
@@ -51,17 +64,23 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 # DESIGN DESCRIPTIONS
-# The 1.25 GHz part's sign-off reads design.json with its own clocks, written from design.json.
+# The 1.25 GHz part's sign-off reads design.json with its own clocks, and the derivative's reads it with those
+# clocks, its own top and key SRAM and the bench's defines for 256 keys; both are written from design.json.
 .PHONY: design-check
-design_1g25.json: design.json scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --source design.json --out $@
+design_1g25.json design_k256.json: design_%.json: design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --source design.json --part $* --out $@
 
 design-check:
-	$(PYTHON) scripts/grade_design.py --source design.json --out design_1g25.json --check
+	$(PYTHON) scripts/grade_design.py --source design.json --part 1g25 --out design_1g25.json --check
+	$(PYTHON) scripts/grade_design.py --source design.json --part k256 --out design_k256.json --check
 
 # FUNCTION
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(OUTLINE_SUFFIX) -j 4
+
+# The bench alone, for the derivative's 256-key runs in CI.
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench$(OUTLINE_SUFFIX) -j 4
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -72,18 +91,21 @@ place: flow-place
 early: $(FLOW_OUT)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out build/signoff/early$(OUTLINE_SUFFIX)
 
-# Both outlines side by side, each on its own pinned threads, from one synthesis.
+# The three layouts side by side, each on its own pinned threads: both 128-key outlines from one synthesis,
+# and the derivative from its own.
 layouts-placed: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -j 2 flow-place narrow-flow-place
+	$(MAKE) --no-print-directory -j 3 flow-place narrow-flow-place k256-flow-place
 
 layouts: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -j 2 flow narrow-flow
+	$(MAKE) --no-print-directory -j 3 flow narrow-flow k256-flow
 
 floorplan-check: flow-check
 
 # LANDING CHECKS
-CI_STEPS := design-check test-model function xcheck ctrl-bench synth layouts-placed equiv equiv-mapped equiv-placed narrow-equiv-placed \
-  early narrow-early floorplan-check narrow-floorplan-check spare-reach-placed narrow-spare-reach-placed scan-shift narrow-scan-shift
+CI_STEPS := design-check test-model function k256-bench xcheck k256-xcheck ctrl-bench k256-ctrl-bench synth k256-synth layouts-placed \
+  equiv equiv-mapped equiv-placed narrow-equiv-placed k256-equiv k256-equiv-mapped k256-equiv-placed \
+  early narrow-early k256-early floorplan-check narrow-floorplan-check k256-floorplan-check \
+  spare-reach-placed narrow-spare-reach-placed k256-spare-reach-placed scan-shift narrow-scan-shift k256-scan-shift
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -95,8 +117,8 @@ ci:
 # that do not, and the flow's timer against OpenSTA for each part. Each step runs even if one before it
 # failed, and the target fails if any did. Later steps read the layouts as they stand.
 SIGNOFF_RUNS := $(foreach part,$(PARTS),signoff-run-$(part) power-report-$(part))
-SIGNOFF_CHECKS := $(addprefix grade-checks-,$(PARTS)) own-checks narrow-own-checks $(addprefix timer-correlation-,$(GRADES)) \
-  narrow-timer-correlation-1g25
+SIGNOFF_CHECKS := $(addprefix grade-checks-,$(PARTS)) own-checks narrow-own-checks k256-own-checks \
+  $(addprefix timer-correlation-,$(GRADES)) narrow-timer-correlation-1g25 k256-timer-correlation-1g25
 # Threads of the own checks' view and timing sessions, beside the sign-off command's.
 CHECK_JOBS ?= 3
 
@@ -170,6 +192,7 @@ handoff:
 	$(PYTHON) scripts/spare_reach.py --def $(FLOW_OUT)/final.def --settings flow/config.tcl \
 	  --out $(SPARE_REPORT) --listing $(VIEWS_OUT)/spares.txt
 	$(if $(filter wide,$(OUTLINE)),$(MAKE) --no-print-directory narrow-handoff)
+	$(if $(filter wide,$(OUTLINE)),$(MAKE) --no-print-directory k256-handoff)
 
 # METAL-ONLY ECO
 # eco/NAME holds a change after release: the RTL patch, the bench's patched expectations and the gate-level

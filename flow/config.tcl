@@ -15,7 +15,6 @@ set outline [setting OUTLINE wide]
 set out_dir [setting FLOW_OUT $root_dir/build/[expr {$outline eq "wide" ? "flow" : "flow_$outline"}]]
 set netlist_file [setting FLOW_NETLIST $out_dir/mapped.v]
 set sdc_file [setting FLOW_SDC $root_dir/constraints/pzu_flow.sdc]
-set top_module pzu
 file mkdir $out_dir
 
 set_thread_count [setting FLOW_THREADS 4]
@@ -23,19 +22,11 @@ set_thread_count [setting FLOW_THREADS 4]
 # LIBRARIES
 set vt_tags {L R SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set macro_masters {fakeram7_128x64 fakeram7_64x256 fakeram7_64x28}
 
 set cell_lefs {}
 foreach tag $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-set macro_lefs {}
-set macro_libs {}
-foreach master $macro_masters {
-  lappend macro_lefs $platform_dir/lef/$master.lef
-  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
-}
-
 # Standard cells first: the first library read sets the time unit (ps), and the SRAM views are in ns.
 # The SRAMs have a typical view only, which serves every corner.
 proc corner_libs {corner} {
@@ -48,18 +39,19 @@ proc corner_libs {corner} {
   }
   return [concat $files $::macro_libs]
 }
-set slow_libs [corner_libs SS]
 set repair_corners {SS FF}
 
 # Thin cells and the unscannable flops stay out of repair; SDFH comes in by the scan swap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICGx*DC_ASAP7*}
 
 # FLOORPLAN
-# Two outlines of one netlist, each at 53% starting utilization on the row and site grid: 2.5:1 as fixed at
-# RTL freeze, and 1.6:1 for the narrow slot. The chip grid's M9 pitch divides each die width.
+# Each outline at 53% starting utilization of its netlist on the row and site grid: the 128-key netlist at
+# 2.5:1 as fixed at RTL freeze and at 1.6:1 for the narrow slot, and the 256-key netlist (top pzu_k256) at
+# 2.5:1. The chip grid's M9 pitch divides each die width.
 set outlines {
-  wide   {die_width 240.948 die_height 96.390 outline_aspect 2.5 chip_straps 12}
-  narrow {die_width 192.240 die_height 120.150 outline_aspect 1.6 chip_straps 10}
+  wide   {die_width 240.948 die_height 96.390 outline_aspect 2.5 chip_straps 12 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L}
+  narrow {die_width 192.240 die_height 120.150 outline_aspect 1.6 chip_straps 10 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L}
+  k256   {die_width 257.634 die_height 103.140 outline_aspect 2.5 chip_straps 13 top_module pzu_k256 key_master fakeram7_256x32 setup_margin 50.0 tap_cell BUFx16f_ASAP7_75t_L}
 }
 if {![dict exists $outlines $outline]} {
   error "unknown outline '$outline': [join [dict keys $outlines] { or }]"
@@ -67,6 +59,15 @@ if {![dict exists $outlines $outline]} {
 foreach {name value} [dict get $outlines $outline] {
   set $name $value
 }
+set macro_masters [list $key_master fakeram7_64x256 fakeram7_64x28]
+
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set slow_libs [corner_libs SS]
 set core_margin 1.080
 set target_utilization 0.53
 set site_name asap7sc7p5t
@@ -90,6 +91,12 @@ set line_buffer_centre 0.64
 set drain_channel 21.6
 set key_store_left 8.64
 set key_channel 12.96
+# Key store columns from the west, by macro: orientation, then the macros from the north edge down by their
+# place in name order.
+set key_columns {
+  fakeram7_128x64 {{MY 0 1 2} {R0 3 4}}
+  fakeram7_256x32 {{MY 0 2} {R0 1 3} {MY 4 6} {R0 5 7} {MY 8 9}}
+}
 set mouth_depth 6.48
 set north_mouth_depth 1.62           ;# um of rows kept free at the top of the channel
 
@@ -147,7 +154,11 @@ set trunk_step 90.0                 ;# um between trunk buffers
 set trunk_layers M6-M7
 set trunk_cell BUFx16f_ASAP7_75t_L
 set root_cell BUFx24_ASAP7_75t_L     ;# drives the whole H
-set tap_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}   ;# strongest first
+# Taps start at the outline's tap cell and weaken from there to balance. The derivative's taps drive leaves
+# through the key store's channels on a 7% longer die: with BUFx12f taps its latest tap was 344 ps and the
+# balanced tree 350.2 ps at SS, over the 350 ps limit (run 059), so it starts from BUFx16f.
+set tap_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set tap_cells [lrange $tap_cells [lsearch -exact $tap_cells $tap_cell] end]   ;# strongest first
 set leaf_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set sram_gate_cell ICGx4_ASAP7_75t_L        ;# one a macro, straight off its tap
 set sram_gate_offset {2.0 3.0}            ;# um from the clock pin, away from the macro and down
@@ -164,9 +175,11 @@ set clock_max_slew 60                 ;# ps at SS, at register clock pins
 # TIMING REPAIR
 # Setup repair chooses between LVT and SLVT, and RVT serves hold alone. With RVT open to it, the first
 # placement at 0.8 ns gave its slack beyond the target to 44,000 RVT cells, which missed by 65 ps on the
-# global routes. The margin covers part of the step from placement to global routes.
+# global routes. The margin covers part of the step from placement to global routes, which each outline
+# sets: the 256-key layout's worst paths lost 89 ps from placement to global routes where the 2.5:1 part's
+# lost 41 ps, with the hashes of two engines placed 60 to 100 um from their rounds (run 059), so it keeps
+# 40 ps more.
 set setup_dont_use {*_ASAP7_75t_R}
-set setup_margin 10.0
 
 # Before routing, 2 ps of hold covers the routed hold slack falling below the placement estimate (5th
 # percentile 1.1 ps, run 038). The ECO round's margins cover the flow timer's optimism against OpenSTA at

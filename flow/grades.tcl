@@ -17,3 +17,11 @@ proc grade_sdc {grade mode} {
   }
   return $file
 }
+
+# A delivered SDC is named after the part: the 128-key parts by grade, the derivative by its top.
+proc view_sdc_name {grade} {
+  if {$::top_module ne "pzu"} {
+    return $::top_module
+  }
+  return [grade_name $grade]
+}

@@ -59,19 +59,28 @@ put_macro $mac_low [expr {$channel_left - $mac_width}] $mac_bottom MY
 put_macro $mac_high $channel_right $mac_bottom R0
 
 # KEY STORE
-# Two columns in the west third face a shared channel: words 0 to 2 mirrored on the left, 3 and 4 on the right.
-set key_srams [macro_instances fakeram7_128x64]
+# Columns in the west hang from the north edge as the settings arrange them. A mirrored column faces the
+# next one across the key channel; where their backs meet, only the two halos lie between.
+set key_srams [macro_instances $key_master]
 lassign [master_size [lindex $key_srams 0]] key_width key_height
-set left_column [expr {$core_left + $key_store_left}]
-set right_column [expr {$left_column + $key_width + $key_channel}]
 set key_top [on_macro_grid $core_top]
-foreach inst $key_srams index {0 1 2 3 4} {
-  if {$index < 3} {
-    put_macro $inst $left_column [expr {$key_top - ($index + 1) * $key_height - $index * $macro_gap}] MY
-  } else {
-    put_macro $inst $right_column [expr {$key_top - ($index - 2) * $key_height - ($index - 3) * $macro_gap}] R0
+set column_x [expr {$core_left + $key_store_left}]
+set previous_orientation ""
+foreach column [dict get $key_columns $key_master] {
+  set orientation [lindex $column 0]
+  if {$previous_orientation eq "MY" && $orientation eq "R0"} {
+    set column_x [expr {$column_x + $key_width + $key_channel}]
+  } elseif {$previous_orientation ne ""} {
+    set column_x [expr {$column_x + $key_width + 2 * $macro_halo}]
   }
+  set row 0
+  foreach index [lrange $column 1 end] {
+    put_macro [lindex $key_srams $index] $column_x [expr {$key_top - ($row + 1) * $key_height - $row * $macro_gap}] $orientation
+    incr row
+  }
+  set previous_orientation $orientation
 }
+set key_store_right [expr {$column_x + $key_width}]
 
 # CHANNEL MOUTH
 # Engine write data and drain reads meet under the MAC SRAMs; a soft blockage there keeps room for their wires.

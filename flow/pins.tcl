@@ -92,6 +92,22 @@ proc bits {port width} {
   return $names
 }
 
+# A port's bits from the netlist, so that bus widths need no setting.
+proc port_bits {port} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $port] ne "NULL"} {
+    return [list $port]
+  }
+  set width 0
+  while {[$block findBTerm "$port\[$width\]"] ne "NULL"} {
+    incr width
+  }
+  if {$width == 0} {
+    error "the netlist has no port $port"
+  }
+  return [bits $port $width]
+}
+
 proc pin_at {name side layer position} {
   switch $side {
     north { set location [list $position $::die_height] }
@@ -110,10 +126,10 @@ proc place_row {names side layer step centre} {
 
 # CHAINS
 # West inputs and east outputs share one list of heights, so abutted instances meet pin to pin.
-set chain_west [concat [bits kiw_valid 1] [bits kiw_key_id 7] [bits kiw_word 3] [bits kiw_data 64] \
-                       [bits krw_valid 1] [bits krw_key_id 7] [bits krw_busy 1]]
-set chain_east [concat [bits kie_valid 1] [bits kie_key_id 7] [bits kie_word 3] [bits kie_data 64] \
-                       [bits kre_valid 1] [bits kre_key_id 7] [bits kre_busy 1]]
+set chain_west [concat [port_bits kiw_valid] [port_bits kiw_key_id] [port_bits kiw_word] [port_bits kiw_data] \
+                       [port_bits krw_valid] [port_bits krw_key_id] [port_bits krw_busy]]
+set chain_east [concat [port_bits kie_valid] [port_bits kie_key_id] [port_bits kie_word] [port_bits kie_data] \
+                       [port_bits kre_valid] [port_bits kre_key_id] [port_bits kre_busy]]
 set chain_heights [take_run west $chain_layer [llength $chain_west] $chain_pitch_tracks [expr {$die_height / 2}]]
 foreach west $chain_west east $chain_east y $chain_heights {
   pin_at $west west $chain_layer $y
@@ -122,16 +138,15 @@ foreach west $chain_west east $chain_east y $chain_heights {
 
 # NORTH EDGE
 # The write port spans the line buffer: low data over the low SRAM, MAC and line over the channel.
-set data_bits [bits wr_data 512]
-set mac_bits [bits wr_mac 56]
-set write_pins [concat [lrange $data_bits 0 255] [lrange $mac_bits 0 27] [bits wr_valid 1] [bits wr_ready 1] \
-                       [bits wr_line 46] [lrange $mac_bits 28 55] [lrange $data_bits 256 511]]
+set data_bits [port_bits wr_data]
+set mac_bits [port_bits wr_mac]
+set write_pins [concat [lrange $data_bits 0 255] [lrange $mac_bits 0 27] [port_bits wr_valid] [port_bits wr_ready] \
+                       [port_bits wr_line] [lrange $mac_bits 28 55] [lrange $data_bits 256 511]]
 place_row $write_pins north $edge_layer $write_pitch_tracks $channel_centre
 
-set key_store_right [expr {$right_column + $key_width}]
 set table_centre [expr {($key_store_right + $channel_left - $data_width) / 2}]
-set table_pins [concat [bits req_valid 1] [bits req_ready 1] [bits req_key_id 7] [bits req_page 40] \
-                       [bits lk_valid 1] [bits lk_line 46] [bits lk_resp_valid 1] [bits lk_resp_hit 1]]
+set table_pins [concat [port_bits req_valid] [port_bits req_ready] [port_bits req_key_id] [port_bits req_page] \
+                       [port_bits lk_valid] [port_bits lk_line] [port_bits lk_resp_valid] [port_bits lk_resp_hit]]
 place_row $table_pins north $edge_layer $north_pitch_tracks $table_centre
 
 # SOUTH EDGE

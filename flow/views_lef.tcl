@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] config.tcl]
 
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set lef_file $views_dir/pzu.lef
+set lef_file $views_dir/$top_module.lef
 file mkdir $views_dir
 
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {

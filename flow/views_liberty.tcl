@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] config.tcl]
 
 set corner [setting VIEWS_CORNER SS]
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set liberty_file $views_dir/pzu_$corner.lib
+set liberty_file $views_dir/${top_module}_$corner.lib
 file mkdir $views_dir
 
 # DESIGN
@@ -14,7 +14,7 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $out_dir/final.odb
-read_spef $views_dir/pzu_$corner.spef
+read_spef $views_dir/${top_module}_$corner.spef
 
 # CONSTRAINTS
 # The functional constraints without the ports' drivers: a driver on the clock port would count its delay
@@ -34,5 +34,5 @@ run_hook timer_options
 # Every arc is written without the block's derates, so the chip derates each instance once, with its own
 # figures. With the derates left in, the checks would carry them and the clock-to-output arcs would not.
 unset_timing_derate
-write_timing_model -library_name pzu_$corner -cell_name $top_module $liberty_file.part
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $liberty_file.part
 file rename -force $liberty_file.part $liberty_file

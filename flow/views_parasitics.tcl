@@ -27,7 +27,7 @@ close $rc_file
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner $corners {
-  set spef_file $views_dir/pzu_$corner.spef
+  set spef_file $views_dir/${top_module}_$corner.spef
   write_spef $spef_file.part
   file rename -force $spef_file.part $spef_file
 }

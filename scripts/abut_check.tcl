@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow config.t
 set corner [setting ABUT_CORNER SS]
 set source [setting ABUT_SOURCE model]
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set liberty_file [setting ABUT_LIBERTY $views_dir/pzu_$corner.lib]
+set liberty_file [setting ABUT_LIBERTY $views_dir/${top_module}_$corner.lib]
 set min_slack [setting ABUT_MIN_SLACK 0]
 set work_dir $views_dir/abut
 file mkdir $work_dir
@@ -84,7 +84,7 @@ read_verilog $pair_file
 link_design pzu_pair
 if {$source eq "netlist"} {
   foreach instance {u_west u_east} {
-    read_spef -path $instance $views_dir/pzu_$corner.spef
+    read_spef -path $instance $views_dir/${top_module}_$corner.spef
   }
 }
 

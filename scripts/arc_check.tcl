@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow config.t
 set corner [setting ARC_CORNER SS]
 set side [setting ARC_SIDE netlist]
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set liberty_file [setting ARC_LIBERTY $views_dir/pzu_$corner.lib]
+set liberty_file [setting ARC_LIBERTY $views_dir/${top_module}_$corner.lib]
 set slews [setting ARC_SLEWS {0 40}]
 set work_dir $views_dir/arcs
 file mkdir $work_dir
@@ -21,7 +21,7 @@ foreach lib [corner_libs $corner] {
 if {$side eq "netlist"} {
   read_verilog $out_dir/final.v
   link_design $top_module
-  read_spef $views_dir/pzu_$corner.spef
+  read_spef $views_dir/${top_module}_$corner.spef
 } else {
   set netlist [open $out_dir/final.v]
   set header [read $netlist 100000]

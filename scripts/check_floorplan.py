@@ -92,6 +92,15 @@ def netlist_masters(path):
     return [m for m in masters if m not in ("module", "input", "output", "wire", "assign")]
 
 
+def netlist_port_bits(path, pattern):
+    text = open(path).read()
+    total = 0
+    for msb, lsb, names in re.findall(r"^\s*(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", text, flags=re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        total += width * sum(1 for name in names.split(",") if re.match(pattern, name.strip()))
+    return total
+
+
 def read_def(path):
     layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set(),
               "straps": defaultdict(list)}
@@ -232,7 +241,8 @@ def main():
     macros = {name: c for name, c in components.items() if c[0] in blocks}
     bad_orient = [n for n, c in macros.items() if c[3] not in MACRO_ORIENTS]
     off_grid = [n for n, c in macros.items() if c[1] % grid or c[2] % grid]
-    report.figure("macros", len(macros), len(macros) == 9 and not bad_orient,
+    netlist_macros = sum(1 for m in masters if m in blocks)
+    report.figure("macros", len(macros), len(macros) == netlist_macros and not bad_orient,
                   f"not R0/MY: {bad_orient}" if bad_orient else "")
     report.figure("macros_on_track_grid", len(macros) - len(off_grid), not off_grid,
                   f"off grid: {off_grid}" if off_grid else "")
@@ -288,7 +298,9 @@ def main():
             if partner is None or partner["at"] is None or partner["at"][1] != pin["at"][1]:
                 unmatched.append(name)
     chain_pins = sum(1 for n in pins if re.match(r"^k[ir]w_", n))
-    report.figure("chain_pins_same_height", chain_pins - len(unmatched), chain_pins == 84 and not unmatched,
+    netlist_chain_pins = netlist_port_bits(args.netlist, r"^k[ir]w_")
+    report.figure("chain_pins_same_height", chain_pins - len(unmatched),
+                  chain_pins == netlist_chain_pins and not unmatched,
                   f"unmatched: {unmatched[:6]}" if unmatched else "")
     if len(data) == 2:
         channel = (boxes[data[0][1]][2] + boxes[data[1][1]][0]) / 2

@@ -4,18 +4,20 @@ import argparse
 import re
 import sys
 
+# The derivative's cells sit one level down, under u_pzu.
+TOP = r"^(?:u_pzu\.)?"
 UNITS = [
     ("AES round", r"\.u_round\."),
     ("key expansion", r"\.u_key_expand\."),
     ("GF(2^64) hash", r"\.u_hash\."),
-    ("engine control", r"^g_engine\["),
-    ("page table and lookup", r"^(u_page_table|req_|lk_)"),
-    ("key chain", r"^(u_key_chain|u_key_pending|u_key_store|kiw_|krw_|kie_|kre_)"),
-    ("drain", r"^(u_drain|u_line_buffer|wr_)"),
-    ("sequencer", r"^u_sequencer"),
-    ("AXI port", r"^(u_ctrl\.u_axi|s_axi_)"),
-    ("control registers", r"^u_ctrl\.u_regs"),
-    ("scan and reset", r"^(scan_|core_rst_n|axi_rst_n)"),
+    ("engine control", TOP + r"g_engine\["),
+    ("page table and lookup", TOP + r"(u_page_table|req_|lk_)"),
+    ("key chain", TOP + r"(u_key_chain|u_key_pending|u_key_store|kiw_|krw_|kie_|kre_)"),
+    ("drain", TOP + r"(u_drain|u_line_buffer|wr_)"),
+    ("sequencer", TOP + r"u_sequencer"),
+    ("AXI port", TOP + r"(u_ctrl\.u_axi|s_axi_)"),
+    ("control registers", TOP + r"u_ctrl\.u_regs"),
+    ("scan and reset", TOP + r"(scan_|core_rst_n|axi_rst_n)"),
 ]
 
 

@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow config.t
 set mode [setting VIEWS_MODE func]
 set corners [setting VIEWS_CORNERS {SS TT FF}]
 set views_dir [setting VIEWS_OUT $root_dir/build/views]
-set sdc_file $views_dir/[grade_name $grade]_$mode.sdc
+set sdc_file $views_dir/[view_sdc_name $grade]_$mode.sdc
 set work_dir $views_dir/sdc
 
 # ONE FILE
@@ -29,10 +29,10 @@ foreach corner $corners {
   }
 }
 puts "sdc_check: libraries read"
-read_verilog $views_dir/pzu.v
+read_verilog $views_dir/$top_module.v
 link_design $top_module
 foreach corner $corners {
-  read_spef -corner $corner $views_dir/pzu_$corner.spef
+  read_spef -corner $corner $views_dir/${top_module}_$corner.spef
 }
 
 # CONSTRAINTS
