@@ -24,7 +24,8 @@ foreach {tag vt} {L LVT R RVT SL SLVT} {
     lappend libs $lib_dir/asap7sc7p5t_[format $group $vt].lib
   }
 }
-foreach master {fakeram7_128x64 fakeram7_64x256 fakeram7_64x28} {
+set top $::env(EQUIV_TOP)
+foreach master $::env(EQUIV_MACROS) {
   lappend libs $platform_dir/lib/NLDM/$master.lib
 }
 
@@ -35,7 +36,7 @@ if {[info exists ::env(EQUIV_ENGINES)] && $::env(EQUIV_ENGINES) ne ""} {
   lappend parameters -G NUM_ENGINES=$::env(EQUIV_ENGINES)
 }
 set lib_words [concat {*}[lmap lib $libs { list --lib $lib }]]
-exec $::env(SYNTH_TOOL) ref --top pzu {*}$lib_words {*}$parameters --remove-port scan_out \
+exec $::env(SYNTH_TOOL) ref --top $top {*}$lib_words {*}$parameters --remove-port scan_out \
   --findings $inputs/ref.found -o $inputs/ref.v {*}$::env(EQUIV_RTL) 2>@stderr
 
 # NETLIST COPIES
@@ -82,8 +83,8 @@ set job [open $folder/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['$golden', 'in/ref.v.boxes'\]"
 puts $job {  - ['in/pzu.v', 'in/ref.v.boxes']}
-puts $job "verilog_design1_top: 'pzu'"
-puts $job "verilog_design2_top: 'pzu'"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: [quoted $libs]"
 puts $job "mode: replace"
 puts $job "golden_x: free"

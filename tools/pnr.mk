@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow$(OUTLINE_SUFFIX)
-FLOW_SYNTH ?= build/synth/pzu.v
+FLOW_SYNTH ?= $(SYNTH_NETLIST)
 FLOW_NETLIST ?= $(FLOW_OUT)/mapped.v
 FLOW_SDC ?= constraints/pzu_flow.sdc
 FLOW_THREADS ?= 4
@@ -62,7 +62,7 @@ $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.def &: flow/route.tcl $(FLOW_OUT)/8_
 # Parasitics of a routed DEF from OpenROAD's extraction, which sign-off also uses. The router's own extraction
 # read the worst setup path 19 ps slower at SS on the same layout, so the ECO round and the reports take these.
 $(FLOW_OUT)/%.spef: flow/parasitics.tcl flow/config.tcl $(FLOW_OUT)/%.def
-	FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_DEF=$(abspath $(FLOW_OUT))/$*.def \
+	OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) FLOW_DEF=$(abspath $(FLOW_OUT))/$*.def \
 	  FLOW_SPEF=$(abspath $@) openroad -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_OUT)/parasitics_$*.log flow/parasitics.tcl > /dev/null
 
@@ -118,7 +118,7 @@ $(addprefix timer-correlation-,$(GRADES)): timer-correlation-%: scripts/endpoint
 	  $(FLOW_ENV) GRADE=$* SLACK_CORNER=$$corner SLACK_OUT=$(abspath $(CORRELATION_OUT))/$*/flow_$$corner.tsv $(LAYPNR) \
 	    -threads $(FLOW_THREADS) -no_splash -exit -log $(CORRELATION_OUT)/$*/flow_$$corner.log scripts/endpoint_slacks.tcl \
 	    > /dev/null || exit 1; \
-	  FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) GRADE=$* SLACK_CORNER=$$corner \
+	  OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) GRADE=$* SLACK_CORNER=$$corner \
 	    SLACK_OUT=$(abspath $(CORRELATION_OUT))/$*/sta_$$corner.tsv openroad -no_splash -exit -threads $(FLOW_THREADS) \
 	    -log $(CORRELATION_OUT)/$*/sta_$$corner.log scripts/endpoint_slacks.tcl > /dev/null || exit 1; \
 	done
@@ -130,17 +130,17 @@ $(addprefix timer-correlation-,$(GRADES)): timer-correlation-%: scripts/endpoint
 
 # The picture comes from OpenROAD, which reads DEF but not this tool's databases.
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.def
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) \
+	QT_QPA_PLATFORM=offscreen OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) \
 	  openroad -no_splash -exit flow/picture.tcl
 
 $(FLOW_OUT)/final.png: flow/picture.tcl $(FLOW_OUT)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) \
+	QT_QPA_PLATFORM=offscreen OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) \
 	  FLOW_DEF=final.def FLOW_IMAGE=final.png openroad -no_splash -exit flow/picture.tcl
 
 # GDS merge in KLayout, from the DEF's folder, with the kit's cell layouts; the SRAMs have none.
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram7_64x28,$(ASAP7)/lef/$(macro).lef)
+  $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(FLOW_OUT)/final.gds: flow/merge_gds.py $(FLOW_OUT)/final.def
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(abspath $(FLOW_OUT))/final.def -rd gds_file=$(abspath $@) \

@@ -5,7 +5,9 @@ SIM_THREADS := 3
 SIM_TIME_LIMIT_S := 1200
 SIM_RUN = timeout $(SIM_TIME_LIMIT_S) $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
   --build-threads $(SIM_THREADS)
-SIM_MACRO_MODELS := rtl/sim/fakeram7_128x64.sv rtl/sim/fakeram7_64x256.sv rtl/sim/fakeram7_64x28.sv
+SIM_MACRO_MODELS := rtl/sim/fakeram7_128x64.sv rtl/sim/fakeram7_256x32.sv rtl/sim/fakeram7_64x256.sv rtl/sim/fakeram7_64x28.sv
+# The derivative's benches instantiate its top with 8-bit key IDs.
+SIM_PART_DEFINES := $(if $(filter k256,$(OUTLINE)),-D PZU_TOP=pzu_k256 -D PZU_KEY_ID_BITS=8)
 SIM_CELL_MODELS := rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/TIEHIx1_ASAP7_75t_L.sv rtl/sim/TIELOx1_ASAP7_75t_L.sv
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -51,7 +53,7 @@ $(SCAN_DIR)/chains.svh $(SCAN_DIR)/physical_cells.v &: scripts/scan_shift/bench.
 	@tclsh $< $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v $(SCAN_DIR) $(SCAN_POLARITY) > /dev/null
 
 scan-shift: $(SCAN_DIR)/chains.svh $(SCAN_DIR)/physical_cells.v tests/scan/scan_shift_tb.sv
-	@$(SIM_RUN) --top scan_shift_tb -nospecify -I $(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical_cells.v \
+	@$(SIM_RUN) --top scan_shift_tb -nospecify $(SIM_PART_DEFINES) -I $(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical_cells.v \
 	  $(SIM_MACRO_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv +seed=$(SCAN_SEED) > $(SCAN_DIR)/shift.log 2>&1; \
 	status=$$?; \
 	grep -h "^MISMATCH" $(SCAN_DIR)/shift.log | head -5; \
@@ -60,13 +62,13 @@ scan-shift: $(SCAN_DIR)/chains.svh $(SCAN_DIR)/physical_cells.v tests/scan/scan_
 
 # FOUR-STATE CHECK OF THE CONTROL OUTPUTS AFTER RESET
 # XCHECK_RTL can name a copy of the design files.
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := build/xcheck$(NETLIST_SUFFIX)
 XCHECK_SEED ?= 1
-XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(XCHECK_RTL) \
+	@$(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) $(SIM_PART_DEFINES) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(XCHECK_RTL) \
 	  tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	status=$$?; \
 	grep -h "^UNKNOWN\|^WRONG\|^TRAFFIC" $(XCHECK_DIR)/xcheck.log | head -5; \
@@ -76,7 +78,8 @@ xcheck:
 # CONTROL PORT UNIT BENCH
 # Each engine count runs once from unknown registers and then from random start states of the control port.
 # CTRL_RTL can name a copy of the design files.
-CTRL_DIR ?= build/ctrl
+CTRL_DIR ?= build/ctrl$(NETLIST_SUFFIX)
+CTRL_KEY_ID_BITS := $(if $(filter k256,$(OUTLINE)),8,7)
 CTRL_RTL ?= rtl/pzu_tie.sv rtl/pzu_reset_sync.sv rtl/pzu_axi_slave.sv rtl/pzu_regs.sv rtl/pzu_ctrl.sv
 CTRL_RUNS := 2:1:unknown 3:4:unknown 2:1:random 2:2:random 2:3:random 3:4:random
 
@@ -93,7 +96,7 @@ ctrl-bench:
 	  name=engines$${engines}_seed$${seed}_$$start; \
 	  state=""; \
 	  [ "$$start" = random ] && state="--two-state=random:$$seed --two-state-module pzu_ctrl"; \
-	  $(SIM_RUN) --top pzu_ctrl_tb -GENGINES=$$engines --seed $$seed $$state $(SIM_CELL_MODELS) $(CTRL_RTL) \
+	  $(SIM_RUN) --top pzu_ctrl_tb -GENGINES=$$engines -GKEY_ID_BITS=$(CTRL_KEY_ID_BITS) --seed $$seed $$state $(SIM_CELL_MODELS) $(CTRL_RTL) \
 	    tests/ctrl/pzu_ctrl_tb.sv > $(CTRL_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  grep -h "^FAIL at" $(CTRL_DIR)/$$name.log | head -3 | sed "s/^/$$name: /"; \

@@ -1,6 +1,7 @@
 set out_dir $::env(SYNTH_OUT)
 set lib_dir $::env(SYNTH_LIB_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set top $::env(SYNTH_TOP)
 file mkdir $out_dir
 
 set_thread_count $::env(SYNTH_THREADS)
@@ -12,7 +13,7 @@ foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_21
                SIMPLE_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123} {
   lappend cell_libs $lib_dir/asap7sc7p5t_$group.lib
 }
-set macro_masters {fakeram7_128x64 fakeram7_64x256 fakeram7_64x28}
+set macro_masters $::env(SYNTH_MACROS)
 set macro_libs [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
 read_liberty {*}$cell_libs {*}$macro_libs
 
@@ -40,7 +41,7 @@ if {[info exists ::env(SYNTH_ENGINES)] && $::env(SYNTH_ENGINES) ne ""} {
   set engines $::env(SYNTH_ENGINES)
   lappend parameters -parameter NUM_ENGINES=$engines
 }
-read_rtl -top pzu {*}$parameters {*}$::env(SYNTH_RTL)
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
@@ -60,12 +61,12 @@ set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ TIE*"]
 
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
-write_netlist $out_dir/pzu.v
+write_netlist $out_dir/$top.v
 
 # REPORTS
-report_results > $out_dir/pzu_results.txt
-report_estimate > $out_dir/pzu_estimate.txt
-report_cell_usage > $out_dir/pzu_cell_usage.txt
+report_results > $out_dir/${top}_results.txt
+report_estimate > $out_dir/${top}_estimate.txt
+report_cell_usage > $out_dir/${top}_cell_usage.txt
 
 # CELL COUNTS
 set counts [dict create standard_cells 0 flops 0 clock_gates 0 macros 0 slvt 0]
@@ -89,7 +90,7 @@ foreach cell [get_cells *] {
     dict incr counts slvt
   }
 }
-set summary [open $out_dir/pzu_cells.txt w]
+set summary [open $out_dir/${top}_cells.txt w]
 puts $summary "engines $engines"
 dict for {name value} $counts {
   puts $summary "$name $value"

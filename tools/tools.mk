@@ -5,16 +5,16 @@ SYNTH_THREADS := 8
 EQUIV_THREADS := 8
 EQUIV_WALL_S := 1800
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := build/synth$(NETLIST_SUFFIX)
 SYNTH_LIB_DIR := $(SYNTH_DIR)/lib
 SYNTH_SDC := constraints/pzu_flow.sdc
-SYNTH_NETLIST := $(SYNTH_DIR)/pzu.v
-EQUIV_DIR ?= build/eq
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR ?= build/eq$(NETLIST_SUFFIX)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_PLACED_NETLIST ?= $(FLOW_OUT)/placed.v
 SIZING_ENGINES := 1 2 3
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Slow-corner standard cells, unpacked at run time: LVT for synthesis, and every flavour for the
@@ -24,7 +24,11 @@ cell_libs = $(foreach group,AO_$(1)_SS_nldm_211120 INVBUF_$(1)_SS_nldm_220122 OA
 SYNTH_LIBS := $(call cell_libs,LVT)
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(call cell_libs,$(vt)))
 
-export SYNTH_TOOL SYNTH_THREADS SYNTH_LIB_DIR SYNTH_SDC EQUIV_THREADS EQUIV_WALL_S
+SYNTH_TOP := $(TOP)
+SYNTH_MACROS := $(MACROS)
+EQUIV_TOP := $(TOP)
+EQUIV_MACROS := $(MACROS)
+export SYNTH_TOOL SYNTH_THREADS SYNTH_LIB_DIR SYNTH_SDC SYNTH_TOP SYNTH_MACROS EQUIV_THREADS EQUIV_WALL_S EQUIV_TOP EQUIV_MACROS
 SYNTH_RTL = $(RTL_FILES)
 EQUIV_RTL = $(RTL_FILES)
 export SYNTH_RTL EQUIV_RTL
@@ -43,12 +47,12 @@ $(SYNTH_LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) design.json tools/synth.tcl $(SYNTH_LIBS)
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_FILE) tools/synth.tcl $(SYNTH_LIBS)
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_ENGINES= $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_DIR)/pzu_cells.txt
+	cat $(SYNTH_DIR)/$(TOP)_cells.txt
 
 # The engine count is a parameter of the top; this study overrides it here only, and the RTL default stands.
 synth-sizing: $(SYNTH_LIBS)
@@ -58,9 +62,9 @@ synth-sizing: $(SYNTH_LIBS)
 	    $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/engines_$$engines/synth.log 2>&1 || exit 1; \
 	done
 	{ awk '{ printf "%s ", $$1 } END { print "" }' \
-	    $(SYNTH_DIR)/engines_$(firstword $(SIZING_ENGINES))/pzu_cells.txt; \
+	    $(SYNTH_DIR)/engines_$(firstword $(SIZING_ENGINES))/$(TOP)_cells.txt; \
 	  for engines in $(SIZING_ENGINES); do \
-	    awk '{ printf "%s ", $$2 } END { print "" }' $(SYNTH_DIR)/engines_$$engines/pzu_cells.txt; \
+	    awk '{ printf "%s ", $$2 } END { print "" }' $(SYNTH_DIR)/engines_$$engines/$(TOP)_cells.txt; \
 	  done; } | column -t > $(SYNTH_DIR)/sizing.txt
 	cat $(SYNTH_DIR)/sizing.txt
 

@@ -19,10 +19,11 @@ VIEWS_THREADS ?= 1
 VIEWS_ENV = OUTLINE=$(OUTLINE) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(FLOW_OUT)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
   FLOW_THREADS=$(VIEWS_THREADS) VIEWS_CORNERS="$(VIEWS_CORNERS)" FLOW_HOOKS=$(abspath tools/pnr_hooks)
 VIEWS_CONSTRAINTS = $(wildcard constraints/*.sdc)
-VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).lib)
-VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pzu_$(corner).spef)
+VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib)
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef)
 # One SDC a speed grade and mode (GRADES and grade_name come from the Makefile).
-views_sdcs = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(call grade_name,$(1))_$(mode).sdc)
+view_sdc_name = $(if $(filter pzu,$(TOP)),$(call grade_name,$(1)),$(TOP))
+views_sdcs = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(call view_sdc_name,$(1))_$(mode).sdc)
 VIEWS_SDCS = $(foreach grade,$(OUTLINE_GRADES),$(call views_sdcs,$(grade)))
 
 # Limits of the arc check: the larger of the two, for every arc.
@@ -55,31 +56,31 @@ $(VIEWS_SPEFS) &: flow/views_parasitics.tcl flow/config.tcl $(VIEWS_LAYOUT)
 	  flow/views_parasitics.tcl > /dev/null
 
 # ABSTRACT
-$(VIEWS_OUT)/pzu.lef: flow/views_lef.tcl flow/config.tcl $(VIEWS_LAYOUT)
+$(VIEWS_OUT)/$(TOP).lef: flow/views_lef.tcl flow/config.tcl $(VIEWS_LAYOUT)
 	$(VIEWS_ENV) $(LAYPNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $(VIEWS_OUT)/lef.log \
 	  flow/views_lef.tcl > /dev/null
 
 # TIMING VIEWS
 # One corner a session: with several corners loaded, every view gets the slow corner's clock-to-output.
 # The views do not depend on the period, so both speed grades share them.
-$(VIEWS_OUT)/pzu_%.lib: flow/views_liberty.tcl tools/pnr_hooks/timer_options.tcl flow/config.tcl flow/grades.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/$(TOP)_%.lib: flow/views_liberty.tcl tools/pnr_hooks/timer_options.tcl flow/config.tcl flow/grades.tcl $(VIEWS_LAYOUT) $(VIEWS_OUT)/$(TOP)_%.spef $(VIEWS_CONSTRAINTS)
 	$(VIEWS_ENV) GRADE=$(GRADE) VIEWS_CORNER=$* $(LAYPNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $(VIEWS_OUT)/liberty_$*.log \
 	  flow/views_liberty.tcl > /dev/null
 	grep -h "worst slack" $(VIEWS_OUT)/liberty_$*.log | sed 's/^/$* /'
 
 # NETLIST AND LAYOUT
-$(VIEWS_OUT)/pzu.v: $(VIEWS_LAYOUT)
+$(VIEWS_OUT)/$(TOP).v: $(VIEWS_LAYOUT)
 	cp $(FLOW_OUT)/final.v $@
 
-$(VIEWS_OUT)/pzu.gds: $(VIEWS_LAYOUT)
+$(VIEWS_OUT)/$(TOP).gds: $(VIEWS_LAYOUT)
 	cp $(FLOW_OUT)/final.gds $@
 
 # CONSTRAINTS
 # One file a speed grade and mode, written from the committed constraints as sign-off reads them. The rules
 # of each grade come from one template.
 define grade_sdc_rules
-$(call views_sdcs,$(1)): $(VIEWS_OUT)/$(call grade_name,$(1))_%.sdc: flow/views_sdc.tcl flow/config.tcl flow/grades.tcl \
-                                                                   $(VIEWS_OUT)/pzu.v $(VIEWS_SPEFS) $(VIEWS_CONSTRAINTS)
+$(call views_sdcs,$(1)): $(VIEWS_OUT)/$(call view_sdc_name,$(1))_%.sdc: flow/views_sdc.tcl flow/config.tcl flow/grades.tcl \
+                                                                   $(VIEWS_OUT)/$(TOP).v $(VIEWS_SPEFS) $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(VIEWS_OUT)/sdc
 	$(VIEWS_ENV) GRADE=$(1) VIEWS_MODE=$$* $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  flow/views_sdc.tcl > $(VIEWS_OUT)/sdc/$(1)_$$*_write.log 2>&1 || { tail -5 $(VIEWS_OUT)/sdc/$(1)_$$*_write.log; exit 1; }
@@ -87,8 +88,8 @@ $(call views_sdcs,$(1)): $(VIEWS_OUT)/$(call grade_name,$(1))_%.sdc: flow/views_
 # SDC CHECK
 # Each delivered file read alone against the delivered netlist and every corner's SPEF. Any warning after the
 # kit's libraries fails, as do constraints other than those that the committed files give.
-$(VIEWS_OUT)/sdc/$(1)_%.pass: scripts/sdc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(call grade_name,$(1))_%.sdc \
-                             $(VIEWS_OUT)/pzu.v $(VIEWS_SPEFS)
+$(VIEWS_OUT)/sdc/$(1)_%.pass: scripts/sdc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(call view_sdc_name,$(1))_%.sdc \
+                             $(VIEWS_OUT)/$(TOP).v $(VIEWS_SPEFS)
 	@rm -f $$@
 	$(VIEWS_ENV) GRADE=$(1) VIEWS_MODE=$$* $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  scripts/sdc_check.tcl > $(VIEWS_OUT)/sdc/$(1)_$$*_check.log 2>&1 || { tail -5 $(VIEWS_OUT)/sdc/$(1)_$$*_check.log; exit 1; }
@@ -102,9 +103,9 @@ $(VIEWS_OUT)/sdc/$(1)_%.pass: scripts/sdc_check.tcl flow/config.tcl flow/grades.
 
 sdc-check-$(1): $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/sdc/$(1)_$(mode).pass)
 endef
-$(foreach grade,$(GRADES),$(eval $(call grade_sdc_rules,$(grade))))
+$(foreach grade,$(OUTLINE_GRADES),$(eval $(call grade_sdc_rules,$(grade))))
 
-views: $(VIEWS_OUT)/pzu.lef $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu.gds
+views: $(VIEWS_OUT)/$(TOP).lef $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).gds
 
 sdc-check: $(addprefix sdc-check-,$(OUTLINE_GRADES))
 
@@ -114,12 +115,12 @@ sdc-check: $(addprefix sdc-check-,$(OUTLINE_GRADES))
 # The tables are kept for a later comparison with other limits or another view.
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(foreach side,netlist model,$(VIEWS_OUT)/arcs/$(corner)_$(side).tsv))
 
-$(VIEWS_OUT)/arcs/%_netlist.tsv: scripts/arc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/arcs/%_netlist.tsv: scripts/arc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP)_%.spef $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) GRADE=$(GRADE) ARC_CORNER=$* ARC_SIDE=netlist $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  scripts/arc_check.tcl > $(VIEWS_OUT)/arcs/$*_netlist.log 2>&1 || { tail -5 $(VIEWS_OUT)/arcs/$*_netlist.log; exit 1; }
 
-$(VIEWS_OUT)/arcs/%_model.tsv: scripts/arc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v $(VIEWS_OUT)/pzu_%.lib $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/arcs/%_model.tsv: scripts/arc_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) GRADE=$(GRADE) ARC_CORNER=$* ARC_SIDE=model $(STA) -no_splash -threads $(VIEWS_THREADS) -exit \
 	  scripts/arc_check.tcl > $(VIEWS_OUT)/arcs/$*_model.log 2>&1 || { tail -5 $(VIEWS_OUT)/arcs/$*_model.log; exit 1; }
@@ -144,12 +145,12 @@ abut_run = @mkdir -p $(@D); rm -f $@; \
   if [ $$status -ne 0 ]; then tail -3 $(VIEWS_OUT)/abut/$(1)_$(2)_$*.log; exit 1; fi; touch $@
 
 define grade_abut_rules
-$(VIEWS_OUT)/abut/$(1)_model_%.pass: scripts/abut_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v \
-                                     $(VIEWS_OUT)/pzu_%.lib $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/abut/$(1)_model_%.pass: scripts/abut_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(TOP).v \
+                                     $(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_CONSTRAINTS)
 	$$(call abut_run,$(1),model)
 
-$(VIEWS_OUT)/abut/$(1)_netlist_%.pass: scripts/abut_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/pzu.v \
-                                       $(VIEWS_OUT)/pzu_%.spef $(VIEWS_CONSTRAINTS)
+$(VIEWS_OUT)/abut/$(1)_netlist_%.pass: scripts/abut_check.tcl flow/config.tcl flow/grades.tcl $(VIEWS_OUT)/$(TOP).v \
+                                       $(VIEWS_OUT)/$(TOP)_%.spef $(VIEWS_CONSTRAINTS)
 	$$(call abut_run,$(1),netlist)
 
 abut-check-$(1): $(foreach run,$(ABUT_RUNS),$(VIEWS_OUT)/abut/$(1)_$(run).pass)
