@@ -77,6 +77,67 @@ def records():
     return result
 
 
+# 256-KEY RECORDS
+# Keys k and k + 128 hold different values. Two pairs differ in every word, and each of the others in one
+# word only, so that a key ID that loses bit 7 at any one key word changes a line or its MAC.
+
+K256_KEY_ID_BITS = 8
+K256_SEED = 0x505A0113
+K256_FIELDS = "KEY_ID[63:0] " + FIELDS
+ONE_WORD_PAIRS = range(16, 21)
+
+
+def k256_words(rng):
+    words = {}
+    for low in (0, 127):
+        words[low] = [rng.getrandbits(64) for _ in range(pzu_model.KEY_WORDS)]
+        words[low + 128] = [rng.getrandbits(64) for _ in range(pzu_model.KEY_WORDS)]
+    for word, low in enumerate(ONE_WORD_PAIRS):
+        words[low] = [rng.getrandbits(64) for _ in range(pzu_model.KEY_WORDS)]
+        words[low + 128] = list(words[low])
+        words[low + 128][word] ^= rng.getrandbits(64) | 1
+    return words
+
+
+def k256_cases(rng):
+    ends = (0, 1, 62, 63)
+    first_last = (0, 63)
+    plan = [
+        (0, 0xFF_FFFF_FFFF, ends),
+        (127, rng.getrandbits(40), ends),
+    ]
+    for low in ONE_WORD_PAIRS:
+        plan.append((low, rng.getrandbits(40), first_last))
+    for low, page, indexes in plan:
+        for key_id in (low, low + 128):
+            for index in indexes:
+                yield key_id, page, index
+
+
+def k256_records():
+    rng = random.Random(K256_SEED)
+    store = pzu_model.KeyStore(K256_KEY_ID_BITS)
+    for key_id, words in k256_words(rng).items():
+        for word, data in enumerate(words):
+            store.install(key_id, word, data)
+    result = []
+    for key_id, page, index in k256_cases(rng):
+        k1, k2, h = store.keys(key_id)
+        data, mac = pzu_model.line(k1, k2, h, page, index)
+        result.append({
+            "key_id": key_id,
+            "page": page,
+            "index": index,
+            "k1": k1,
+            "k2": k2,
+            "h": h,
+            "address": pzu_model.line_address(page, index),
+            "mac": mac,
+            "data": data,
+        })
+    return result
+
+
 # FILE FORMATS
 
 def pack(record):
@@ -95,16 +156,20 @@ def memh_text(items):
     return "\n".join(lines) + "\n"
 
 
-def listing_text(items):
+def listing_text(items, source="lines.memh"):
     lines = [
         f"# {HEADER}",
-        f"# {len(items)} records, same order as lines.memh",
+        f"# {len(items)} records, same order as {source}",
         "# keys and blocks are vectors, byte 0 in the last two digits",
         "",
     ]
     for number, record in enumerate(items):
+        if "key_id" in record:
+            keys = f"key ID 0x{record['key_id']:02x}"
+        else:
+            keys = f"keys {record['key_name']}"
         lines.append(
-            f"record {number:2d}  keys {record['key_name']}  page 0x{record['page']:010x}"
+            f"record {number:2d}  {keys}  page 0x{record['page']:010x}"
             f"  line {record['index']}  L 0x{record['address']:012x}"
         )
         lines.append(f"  K1   {record['k1']:032x}")
@@ -118,11 +183,29 @@ def listing_text(items):
     return "\n".join(lines)
 
 
+def k256_pack(record):
+    return f"{record['key_id']:016x}{pack(record)}"
+
+
+def k256_memh_text(items):
+    lines = [f"// {HEADER}", f"// one record a line: {K256_FIELDS}"]
+    lines.extend(k256_pack(record) for record in items)
+    return "\n".join(lines) + "\n"
+
+
 def write(directory):
     items = records()
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "lines.memh").write_text(memh_text(items))
     (directory / "lines.txt").write_text(listing_text(items))
+    return len(items)
+
+
+def write_k256(directory):
+    items = k256_records()
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "lines_k256.memh").write_text(k256_memh_text(items))
+    (directory / "lines_k256.txt").write_text(listing_text(items, "lines_k256.memh"))
     return len(items)
 
 
@@ -132,6 +215,8 @@ def main():
     arguments = parser.parse_args()
     count = write(arguments.out)
     print(f"wrote {count} records to {arguments.out}")
+    count = write_k256(arguments.out)
+    print(f"wrote {count} records for 256 keys to {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -281,3 +281,141 @@ def keys_from_words(words):
     k1 = (words[1] << 64) | words[0]
     k2 = (words[3] << 64) | words[2]
     return k1, k2, words[4]
+
+
+# KEYS AND PAGES BY KEY ID
+
+KEY_ID_BITS = 7
+KEY_WORDS = 5
+INSTALLED_WORD = 4
+
+ID_PREFIX = 0x505A
+ID_VERSION = 0x01
+
+ERROR_INSTALL_PENDING = 1 << 0
+ERROR_BAD_WORD = 1 << 1
+ERROR_NOT_INSTALLED = 1 << 2
+
+
+def key_count(key_id_bits=KEY_ID_BITS):
+    if key_id_bits not in (7, 8):
+        raise ValueError("key IDs are 7 or 8 bits")
+    return 1 << key_id_bits
+
+
+def id_register(key_id_bits=KEY_ID_BITS, engines=3):
+    """ID register: prefix, version, key ID width less 7, engines."""
+    key_count(key_id_bits)
+    if not 1 <= engines <= 3:
+        raise ValueError("1 to 3 engines")
+    return (ID_PREFIX << 16) | (ID_VERSION << 8) | ((key_id_bits - 7) << 4) | engines
+
+
+class KeyStore:
+    """Install words and installed bits of every key ID."""
+
+    def __init__(self, key_id_bits=KEY_ID_BITS):
+        self.key_id_bits = key_id_bits
+        self.count = key_count(key_id_bits)
+        self.words = [[0] * KEY_WORDS for _ in range(self.count)]
+        self.installed_bits = [False] * self.count
+
+    def check_key_id(self, key_id):
+        if not 0 <= key_id < self.count:
+            raise ValueError(f"key ID {key_id} is outside 0..{self.count - 1}")
+
+    def install(self, key_id, word, data):
+        """Returns False for word indexes 5 to 7, which are not written."""
+        self.check_key_id(key_id)
+        if not 0 <= word < 8:
+            raise ValueError("word index is 3 bits")
+        if word >= KEY_WORDS:
+            return False
+        self.words[key_id][word] = data & MASK_64
+        if word == INSTALLED_WORD:
+            self.installed_bits[key_id] = True
+        return True
+
+    def install_keys(self, key_id, k1, k2, h):
+        for word, data in enumerate(install_words(k1, k2, h)):
+            self.install(key_id, word, data)
+
+    def keys(self, key_id):
+        self.check_key_id(key_id)
+        return keys_from_words(self.words[key_id])
+
+    def installed(self, key_id):
+        self.check_key_id(key_id)
+        return self.installed_bits[key_id]
+
+    # a core reset clears the installed bits, and the key words stay
+    def reset(self):
+        self.installed_bits = [False] * self.count
+
+
+def install_words(k1, k2, h):
+    return [k1 & MASK_64, k1 >> 64, k2 & MASK_64, k2 >> 64, h]
+
+
+class PageTable:
+    """Pages in the table in request order, with the busy answer of retire queries."""
+
+    def __init__(self, key_id_bits=KEY_ID_BITS):
+        self.count = key_count(key_id_bits)
+        self.pages = []
+
+    def request(self, page, key_id):
+        if not 0 <= key_id < self.count:
+            raise ValueError(f"key ID {key_id} is outside 0..{self.count - 1}")
+        line_address(page, 0)
+        self.pages.append((page, key_id))
+
+    def finish(self):
+        """The oldest page's last line is written."""
+        return self.pages.pop(0)
+
+    def busy(self, key_id):
+        return any(key == key_id for _, key in self.pages)
+
+    def reset(self):
+        self.pages = []
+
+
+class Unit:
+    """Key store, page table and ERROR bits, one transfer at a time."""
+
+    def __init__(self, key_id_bits=KEY_ID_BITS):
+        self.store = KeyStore(key_id_bits)
+        self.table = PageTable(key_id_bits)
+        self.error = 0
+
+    def install(self, key_id, word, data):
+        if word >= KEY_WORDS:
+            self.error |= ERROR_BAD_WORD
+        elif self.table.busy(key_id):
+            self.error |= ERROR_INSTALL_PENDING
+        self.store.install(key_id, word, data)
+
+    def request(self, page, key_id):
+        if not self.store.installed(key_id):
+            self.error |= ERROR_NOT_INSTALLED
+        self.table.request(page, key_id)
+
+    def finish(self):
+        return self.table.finish()
+
+    def line(self, page, key_id, index):
+        """Data and MAC of one line, from the words that the key store holds now."""
+        k1, k2, h = self.store.keys(key_id)
+        return line(k1, k2, h, page, index)
+
+    def retire_query(self, key_id, busy_in=False):
+        return busy_in or self.table.busy(key_id)
+
+    def clear_error(self, bits):
+        self.error &= ~bits
+
+    def reset(self):
+        self.store.reset()
+        self.table.reset()
+        self.error = 0

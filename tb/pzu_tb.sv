@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// key ID width and top, set by the design description
+`ifndef PZU_KEY_ID_BITS
+`define PZU_KEY_ID_BITS 7
+`endif
+`ifndef PZU_TOP
+`define PZU_TOP pzu
+`endif
+
 module pzu_tb;
   import pzu_ref_pkg::*;
   import pzu_tb_pkg::*;
@@ -7,6 +15,10 @@ module pzu_tb;
   localparam int MaxPages = 1024;
   localparam int History = 1024;
   localparam int Never = 1 << 30;
+
+  localparam int KeyIdBits = `PZU_KEY_ID_BITS;
+  localparam int KeyCount = 1 << KeyIdBits;
+  typedef logic [KeyIdBits-1:0] key_id_t;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrCtrl = 12'h004;
@@ -61,7 +73,7 @@ module pzu_tb;
   logic         req_valid = 1'b0;
   logic         req_ready;
   logic [39:0]  req_page = '0;
-  logic [6:0]   req_key_id = '0;
+  key_id_t      req_key_id = '0;
   logic         lk_valid = 1'b0;
   logic [45:0]  lk_line = '0;
   logic         lk_resp_valid;
@@ -72,18 +84,18 @@ module pzu_tb;
   logic [511:0] wr_data;
   logic [55:0]  wr_mac;
   logic         kiw_valid = 1'b0;
-  logic [6:0]   kiw_key_id = '0;
+  key_id_t      kiw_key_id = '0;
   logic [2:0]   kiw_word = '0;
   logic [63:0]  kiw_data = '0;
   logic         kie_valid;
-  logic [6:0]   kie_key_id;
+  key_id_t      kie_key_id;
   logic [2:0]   kie_word;
   logic [63:0]  kie_data;
   logic         krw_valid = 1'b0;
-  logic [6:0]   krw_key_id = '0;
+  key_id_t      krw_key_id = '0;
   logic         krw_busy = 1'b0;
   logic         kre_valid;
-  logic [6:0]   kre_key_id;
+  key_id_t      kre_key_id;
   logic         kre_busy;
   logic         s_axi_awvalid = 1'b0;
   logic         s_axi_awready;
@@ -106,7 +118,7 @@ module pzu_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  pzu dut (.*);
+  `PZU_TOP dut (.*);
 
   // RUN CONTROL
 
@@ -198,16 +210,16 @@ module pzu_tb;
 
   // KEY MODEL
 
-  logic [63:0] key_word [128][5];
-  bit          key_known [128][5];
-  int          key_installed [128];      // 0 no, 1 yes, 2 unknown
-  int          key_installed_cycle [128];
-  int          key_last_install [128];
+  logic [63:0] key_word [KeyCount][5];
+  bit          key_known [KeyCount][5];
+  int          key_installed [KeyCount];      // 0 no, 1 yes, 2 unknown
+  int          key_installed_cycle [KeyCount];
+  int          key_last_install [KeyCount];
 
   // PAGE MODEL
 
   logic [39:0]  page_number [MaxPages];
-  logic [6:0]   page_key [MaxPages];
+  key_id_t      page_key [MaxPages];
   int           page_accept [MaxPages];
   bit           page_checked [MaxPages];
   logic [127:0] page_k1 [MaxPages];
@@ -236,7 +248,7 @@ module pzu_tb;
     return 0;
   endfunction
 
-  function automatic int retire_class(logic [6:0] key, int t);
+  function automatic int retire_class(key_id_t key, int t);
     int result;
     result = Miss;
     for (int s = first_live; s < page_count; s++) begin
@@ -251,7 +263,7 @@ module pzu_tb;
     return result;
   endfunction
 
-  function automatic bit key_has_page(logic [6:0] key);
+  function automatic bit key_has_page(key_id_t key);
     foreach (table_q[i]) if (page_key[table_q[i]] == key) return 1;
     return 0;
   endfunction
@@ -360,7 +372,7 @@ module pzu_tb;
     end
   endfunction
 
-  function automatic void judge_install(logic [6:0] key, int t);
+  function automatic void judge_install(key_id_t key, int t);
     bit must;
     bit may;
     must = 0;
@@ -373,7 +385,7 @@ module pzu_tb;
     if (must || may) error_event(ErrInstallPending, t, must);
   endfunction
 
-  function automatic void judge_request(logic [6:0] key, int a);
+  function automatic void judge_request(key_id_t key, int a);
     if (key_installed[key] == 1 && key_installed_cycle[key] <= a - 3) return;
     if (key_installed[key] == 2 || (key_installed[key] == 1 && key_installed_cycle[key] <= a + 2))
       error_event(ErrNotInstalled, a, 0);
@@ -409,11 +421,11 @@ module pzu_tb;
   bit           pipe_lk_valid [8];
   int           pipe_lk_class [8];
   bit           pipe_ki_valid [8];
-  logic [6:0]   pipe_ki_key [8];
+  key_id_t      pipe_ki_key [8];
   logic [2:0]   pipe_ki_word [8];
   logic [63:0]  pipe_ki_data [8];
   bit           pipe_kr_valid [8];
-  logic [6:0]   pipe_kr_key [8];
+  key_id_t      pipe_kr_key [8];
   int           pipe_kr_class [8];     // Miss means kre_busy equals krw_busy
   logic         pipe_kr_busy [8];
 
@@ -531,8 +543,8 @@ module pzu_tb;
 
     // deferred judgements
     while (deferred_cycle.size() > 0 && deferred_cycle[0] + 4 <= c) begin
-      if (deferred_kind[0] == 0) judge_install(7'(deferred_key[0]), deferred_cycle[0]);
-      else judge_request(7'(deferred_key[0]), deferred_cycle[0]);
+      if (deferred_kind[0] == 0) judge_install(key_id_t'(deferred_key[0]), deferred_cycle[0]);
+      else judge_request(key_id_t'(deferred_key[0]), deferred_cycle[0]);
       void'(deferred_kind.pop_front());
       void'(deferred_cycle.pop_front());
       void'(deferred_key.pop_front());
@@ -552,7 +564,7 @@ module pzu_tb;
       error_event_bit.delete();
       error_event_cycle.delete();
       error_event_sure.delete();
-      for (int k = 0; k < 128; k++) if (key_installed[k] == 1) key_installed[k] = 0;
+      for (int k = 0; k < KeyCount; k++) if (key_installed[k] == 1) key_installed[k] = 0;
       ctrl_value = 1;
       ctrl_unsure = 0;
       ctrl_stable_from = c;
@@ -656,7 +668,7 @@ module pzu_tb;
 
   function automatic void accept_page(int c);
     int s;
-    logic [6:0] key;
+    key_id_t key;
     if (page_count >= MaxPages) begin
       fail("too many pages for the bench");
       return;
@@ -685,6 +697,10 @@ module pzu_tb;
     deferred_key.push_back(int'(key));
   endfunction
 
+  // lines of the 256-key vectors, by page serial and line index
+  logic [567:0] vector_lines [int];
+  int           vectors_checked = 0;
+
   function automatic void accept_line(int c);
     int s;
     int n;
@@ -706,6 +722,12 @@ module pzu_tb;
       if (wr_mac !== mac) fail($sformatf("line %h mac %h, expected %h", line, wr_mac, mac));
       lines_checked++;
     end
+    if (wr_line === line && vector_lines.exists(s * 64 + n)) begin
+      if ({wr_mac, wr_data} !== vector_lines[s * 64 + n])
+        fail($sformatf("line %h of key %0d differs from its record\n  got      %h %h\n  expected %h", line, page_key[s],
+                       wr_mac, wr_data, vector_lines[s * 64 + n]));
+      vectors_checked++;
+    end
     page_written[s][n] = c;
     page_next[s] = n + 1;
     count_event(CountLines, c);
@@ -719,7 +741,7 @@ module pzu_tb;
   endfunction
 
   function automatic void accept_install(int c);
-    logic [6:0] key;
+    key_id_t key;
     int w;
     key = kiw_key_id;
     w = int'(kiw_word);
@@ -888,6 +910,10 @@ module pzu_tb;
     return $sformatf(" (core reset sampled low from cycle %0d, high again in cycle %0d)", reset_low[i], reset_high[i]);
   endfunction
 
+  function automatic logic [31:0] id_value(int engines);
+    return {16'h505a, 8'h01, 4'(KeyIdBits - 7), 4'(engines)};
+  endfunction
+
   function automatic bit register_mapped(logic [11:0] addr);
     return addr[11:5] == 7'h00;
   endfunction
@@ -992,8 +1018,8 @@ module pzu_tb;
     end
     okay_accesses++;
     if (read_addr[4:2] == 3'd0) begin
-      if (data[31:8] !== 24'h505a01 || data[7:0] < 1 || data[7:0] > 3) fail($sformatf("ID reads %h", data));
-      else num_engines = int'(data[7:0]);
+      if (data[31:4] !== id_value(0) >> 4 || data[3:0] < 1 || data[3:0] > 3) fail($sformatf("ID reads %h", data));
+      else num_engines = int'(data[3:0]);
       return;
     end
     if (c - h > History / 2) begin
@@ -1086,10 +1112,10 @@ module pzu_tb;
 
   // REQUESTS AND CHAINS
 
-  bit key_locked [128];
-  bit key_wanted [128];
+  bit key_locked [KeyCount];
+  bit key_wanted [KeyCount];
 
-  task automatic request_page(logic [39:0] page, logic [6:0] key, int limit = 20000);
+  task automatic request_page(logic [39:0] page, key_id_t key, int limit = 20000);
     int waited = 0;
     key_wanted[key] = 1;
     req_valid = 1'b1;
@@ -1108,7 +1134,7 @@ module pzu_tb;
     key_wanted[key] = 0;
   endtask
 
-  task automatic install_word(logic [6:0] key, logic [2:0] word, logic [63:0] data);
+  task automatic install_word(key_id_t key, logic [2:0] word, logic [63:0] data);
     kiw_valid = 1'b1;
     kiw_key_id = key;
     kiw_word = word;
@@ -1118,7 +1144,7 @@ module pzu_tb;
   endtask
 
   // five words on consecutive cycles
-  task automatic install_key(logic [6:0] key, int stream = StreamMain);
+  task automatic install_key(key_id_t key, int stream = StreamMain);
     for (int w = 0; w < 5; w++) begin
       kiw_valid = 1'b1;
       kiw_key_id = key;
@@ -1129,7 +1155,7 @@ module pzu_tb;
     kiw_valid = 1'b0;
   endtask
 
-  task automatic retire_query(logic [6:0] key, logic busy = 1'b0);
+  task automatic retire_query(key_id_t key, logic busy = 1'b0);
     krw_valid = 1'b1;
     krw_key_id = key;
     krw_busy = busy;
@@ -1224,7 +1250,7 @@ module pzu_tb;
     if (queries_on) begin
       if (random_below(StreamQuery, 100) < 40 && query_keys.size() > 0) begin
         krw_valid = 1'b1;
-        krw_key_id = 7'(query_keys[random_below(StreamQuery, query_keys.size())]);
+        krw_key_id = key_id_t'(query_keys[random_below(StreamQuery, query_keys.size())]);
         krw_busy = random_below(StreamQuery, 100) < 10;
       end else begin
         krw_valid = 1'b0;
@@ -1442,7 +1468,7 @@ module pzu_tb;
 
   task automatic start_run(int core_length = 10, int axi_length = 5);
     logic [31:0] data;
-    for (int k = 0; k < 128; k++) begin
+    for (int k = 0; k < KeyCount; k++) begin
       key_installed[k] = 0;
       key_installed_cycle[k] = -Never;
       key_last_install[k] = -Never;
@@ -1509,6 +1535,37 @@ module pzu_tb;
     $display("reference matches %0d records of %s", count, path);
   endtask
 
+  // Records of the 256-key vectors carry their key ID above the line record.
+  logic [1023:0] k256_records [64];
+  int            k256_count = 0;
+
+  task automatic check_reference_k256();
+    string path = "tests/cases/lines_k256.memh";
+    int fd;
+    logic [511:0] data;
+    logic [55:0] mac;
+    void'($value$plusargs("lines_k256=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s is missing", path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < 64; i++) k256_records[i] = '1;
+    $readmemh(path, k256_records);
+    while (k256_count < 64 && k256_records[k256_count] !== '1) begin
+      logic [1023:0] r;
+      r = k256_records[k256_count];
+      if (r[1023:960] >= 64'(KeyCount) || r[639:622] !== '0 || r[575:568] !== '0)
+        fail($sformatf("record %0d of %s is malformed", k256_count, path));
+      line_model::line_ref(r[959:832], r[831:704], r[703:640], r[621:576], data, mac);
+      if (data !== r[511:0] || mac !== r[567:512]) fail($sformatf("reference disagrees with record %0d of %s", k256_count, path));
+      k256_count++;
+    end
+    if (k256_count == 0) fail($sformatf("%s holds no records", path));
+    $display("reference matches %0d records of %s", k256_count, path);
+  endtask
+
   // TESTS
 
   `include "pzu_tb_tests.svh"
@@ -1537,6 +1594,7 @@ module pzu_tb;
     void'($value$plusargs("trace=%d", trace_from));
     random_streams::seed(seed);
     check_reference();
+    if (KeyCount > 128) check_reference_k256();
     if (test_name inside {"workload", "keys", "stalls", "chain", "core_reset", "axi_reset", "reset_min", "regs", "counters", "reset_access", "page_end"}) begin
       test_start = 1;
       wait (test_done);

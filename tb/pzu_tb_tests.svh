@@ -1,7 +1,7 @@
   // SHARED STEPS
 
   // requests on consecutive cycles, each held until accepted
-  task automatic request_burst(logic [39:0] pages [$], logic [6:0] keys [$]);
+  task automatic request_burst(logic [39:0] pages [$], key_id_t keys [$]);
     foreach (pages[i]) request_page(pages[i], keys[i]);
   endtask
 
@@ -11,9 +11,9 @@
 
   // retire queries for every key, one a cycle
   task automatic query_all_keys();
-    for (int k = 0; k < 128; k++) begin
+    for (int k = 0; k < KeyCount; k++) begin
       krw_valid = 1'b1;
-      krw_key_id = 7'(k);
+      krw_key_id = key_id_t'(k);
       krw_busy = 1'b0;
       core_step();
     end
@@ -44,9 +44,9 @@
   // WORKLOAD
 
   task automatic test_workload();
-    logic [6:0]  keys [$];
+    key_id_t     keys [$];
     logic [39:0] pages [$];
-    logic [6:0]  page_keys [$];
+    key_id_t     page_keys [$];
     int          first_serial;
     int          start;
     int          lookup_latency;
@@ -58,7 +58,10 @@
     int          rounds;
     int          span;
 
-    keys = '{7'd3, 7'd17, 7'd64, 7'd127};
+    // With 256 keys the pages take keys over the whole range, and the queries also ask for two idle keys whose
+    // partners k + 128 have pages.
+    if (KeyCount > 128) keys = '{key_id_t'(0), key_id_t'(128), key_id_t'(42), key_id_t'(127), key_id_t'(213), key_id_t'(255)};
+    else keys = '{7'd3, 7'd17, 7'd64, 7'd127};
     start_run();
     foreach (keys[i]) install_key(keys[i]);
     core_step(8);
@@ -87,9 +90,13 @@
     lookups_on = 1;
     queries_on = 1;
     foreach (keys[i]) query_keys.push_back(int'(keys[i]));
+    if (KeyCount > 128) begin
+      query_keys.push_back(170);
+      query_keys.push_back(85);
+    end
     for (int i = 0; i < 17; i++) begin
       pages.push_back(random_page());
-      page_keys.push_back(keys[i % 4]);
+      page_keys.push_back(keys[i % keys.size()]);
     end
     first_serial = page_count;
     request_burst(pages, page_keys);
@@ -114,21 +121,21 @@
     $display("first line after %0d cycles, %0d lines in %0d cycles", page_written[first_serial][0] - page_accept[first_serial],
              16 * 64, last_write - page_accept[first_serial]);
     if (lines_checked != 17 * 64) fail($sformatf("%0d lines checked against the reference, 1088 expected", lines_checked));
-    expect_counts(17, 17 * 64, 21, 3'b000);
+    expect_counts(17, 17 * 64, 5 * keys.size() + 1, 3'b000);
     if (count_low[CountStalls] != 0) fail("write stalls with wr_ready held high");
   endtask
 
   // KEYS
 
   task automatic test_keys();
-    logic [6:0]  key_a;
-    logic [6:0]  key_b;
-    logic [6:0]  key_c;
-    logic [6:0]  key_d;
+    key_id_t     key_a;
+    key_id_t     key_b;
+    key_id_t     key_c;
+    key_id_t     key_d;
     logic [39:0] base [$];
     logic [39:0] extra;
     logic [39:0] pages [$];
-    logic [6:0]  page_keys [$];
+    key_id_t     page_keys [$];
     int          first_serial;
     int          changes;
 
@@ -174,20 +181,21 @@
     if (changes < 10) fail("too few key changes at page boundaries were checked");
     if (lines_checked != 16 * 64) fail($sformatf("%0d lines checked against the reference, 1024 expected", lines_checked));
     expect_counts(16, 16 * 64, 20, 3'b000);
+    if (KeyCount > 128) vector_pairs(16, 20);
   endtask
 
   // STALLS
 
   task automatic test_stalls();
-    logic [6:0] keys [$];
+    key_id_t    keys [$];
     bit         stop_axi;
     bit         requests_done;
     int         page_total;
 
     start_run();
     while (keys.size() < 6) begin
-      logic [6:0] k;
-      k = 7'(random_below(StreamMain, 128));
+      key_id_t k;
+      k = key_id_t'(random_below(StreamMain, KeyCount));
       foreach (keys[i]) if (keys[i] == k) k = 7'd0;
       if (k != 7'd0) keys.push_back(k);
     end
@@ -209,7 +217,7 @@
           int gap;
           int choice;
           logic [39:0] page;
-          logic [6:0] key;
+          key_id_t key;
           choice = random_below(StreamMain, 100);
           gap = choice < 55 ? 0 : choice < 85 ? random_below(StreamMain, 20) : 50 + random_below(StreamMain, 400);
           core_step(gap);
@@ -228,7 +236,7 @@
       end
       // reinstalls of idle keys between pages
       while (!requests_done) begin
-        logic [6:0] k;
+        key_id_t k;
         core_step(300 + random_below(StreamInstall, 900));
         k = keys[random_below(StreamInstall, 6)];
         if (!key_has_page(k) && !key_wanted[k] && !requests_done) begin
@@ -272,7 +280,7 @@
     fork
       for (int k = 20; k < 24; k++) install_key(7'(k));
       for (int i = 0; i < 20; i++) begin
-        logic [6:0] key;
+        key_id_t key;
         key = 7'(20 + random_below(StreamRetire, 8));
         retire_query(key, random_below(StreamRetire, 2));
       end
@@ -375,16 +383,17 @@
     ready_mode = 1;
     wait_drained();
     expect_counts(21, 21 * 64, installs, 3'b000);
+    if (KeyCount > 128) chain_key_range(21, installs);
   endtask
 
   // CORE RESET
 
   task automatic test_core_reset();
-    logic [6:0]  key_a;
-    logic [6:0]  key_b;
-    logic [6:0]  key_c;
+    key_id_t     key_a;
+    key_id_t     key_b;
+    key_id_t     key_c;
     logic [39:0] pages [$];
-    logic [6:0]  page_keys [$];
+    key_id_t     page_keys [$];
     logic [31:0] data;
     logic [1:0]  resp;
     int          base;
@@ -543,7 +552,7 @@
             join
             // the first cycle after the AXI domain leaves reset
             axi_step(1);
-            expect_read(AddrId, 32'h505a0100 | 32'(num_engines));
+            expect_read(AddrId, id_value(num_engines));
             if (last_ar_axi_cycle != axi_reset_high[(axi_reset_count - 1) % 64] + 2)
               fail("read in the first cycle after AXI reset not accepted in that cycle");
             axi_write(AddrCtrl, 32'h1, 4'hf, resp);
@@ -626,7 +635,7 @@
           query_all_keys();
           if (table_q.size() != 0) fail("model table not empty after core reset");
         end
-        expect_read(AddrId, 32'h505a0100 | 32'(num_engines));
+        expect_read(AddrId, id_value(num_engines));
         wait_drained();
       end
     end
@@ -657,10 +666,11 @@
     logic [11:0] addresses [$];
 
     start_run();
-    id = 32'h505a0100 | 32'(num_engines);
+    id = id_value(num_engines);
 
     // reset values, and address bits 1:0 ignored
     expect_read(AddrId, id);
+    if (KeyCount > 128) expect_read(AddrId, 32'h505a0113);
     expect_read(AddrCtrl, 32'h1);
     expect_counts(0, 0, 0, 3'b000);
     expect_read(12'h001, id);
@@ -1153,4 +1163,248 @@
     ready_percent = 70;
     page_end_resets(0, 40);
     stop_background();
+  endtask
+
+  // KEY IDS ACROSS BIT 7
+  // With 256 keys the keys, chain and registers tests go on with these steps. Keys k and k + 128 are separate keys.
+
+  // a query with krw_busy low, against the busy bit that leaves 3 cycles later
+  task automatic expect_busy(key_id_t key, bit expected);
+    int start;
+    start = cycle;
+    retire_query(key);
+    while (cycle <= start + 3) core_step();
+    if (last_kre_cycle != start + 3 || last_kre_busy != int'(expected))
+      fail($sformatf("retire query for key %0d answered busy %0d in cycle %0d, expected %0d in cycle %0d", key, last_kre_busy,
+                     last_kre_cycle, expected, start + 3));
+  endtask
+
+  // The records' keys are installed, k and k + 128 one after the other, and every record's page is requested under
+  // its key, so that the pages of both keys of each pair are in the table together.
+  task automatic vector_pairs(int pages, int installs);
+    key_id_t     group_key [$];
+    logic [39:0] group_page [$];
+    int          lines_before;
+    key_id_t     key;
+
+    for (int i = 0; i < k256_count; i++) begin
+      logic [1023:0] r;
+      bit            known;
+      r = k256_records[i];
+      key = key_id_t'(r[1023:960]);
+      known = 0;
+      foreach (group_key[g]) if (group_key[g] == key) known = 1;
+      if (!known) begin
+        install_word(key, 3'd0, r[895:832]);
+        install_word(key, 3'd1, r[959:896]);
+        install_word(key, 3'd2, r[767:704]);
+        install_word(key, 3'd3, r[831:768]);
+        install_word(key, 3'd4, r[703:640]);
+        installs += 5;
+      end
+      known = 0;
+      foreach (group_key[g]) if (group_key[g] == key && group_page[g] == r[621:582]) known = 1;
+      if (!known) begin
+        group_key.push_back(key);
+        group_page.push_back(r[621:582]);
+      end
+    end
+    core_step(8);
+
+    // all pairs in flight under back-pressure, with queries for the pairs and for two idle keys
+    lines_before = lines_checked;
+    ready_mode = 2;
+    ready_percent = 40;
+    lookups_on = 1;
+    queries_on = 1;
+    query_keys = '{1, 129};
+    foreach (group_key[g]) query_keys.push_back(int'(group_key[g]));
+    foreach (group_key[g]) begin
+      int serial;
+      request_page(group_page[g], group_key[g]);
+      serial = last_accept_serial;
+      for (int i = 0; i < k256_count; i++) begin
+        logic [1023:0] r;
+        r = k256_records[i];
+        if (key_id_t'(r[1023:960]) == group_key[g] && r[621:582] == group_page[g])
+          vector_lines[serial * 64 + int'(r[581:576])] = r[567:0];
+      end
+    end
+    if (table_q.size() != group_key.size()) fail($sformatf("%0d of %0d pages of the pairs in the table together", table_q.size(),
+                                                           group_key.size()));
+    wait_drained();
+    stop_background();
+    pages += group_key.size();
+    $display("%0d pages of %0d keys, %0d lines checked against %0d records of the 256-key vectors", group_key.size(),
+             group_key.size(), vectors_checked, k256_count);
+    if (vectors_checked != k256_count) fail("not every record of the 256-key vectors was met on the write port");
+    if (lines_checked - lines_before != 64 * group_key.size()) fail("not every line of the pairs was checked");
+
+    // one key of a pair busy and the other idle, while the write port holds the pages
+    ready_mode = 0;
+    wr_ready = 1'b0;
+    request_page(random_page(), key_id_t'(128));
+    core_step(2);
+    expect_busy(key_id_t'(0), 0);
+    expect_busy(key_id_t'(128), 1);
+    expect_busy(key_id_t'(255), 0);
+    request_page(random_page(), key_id_t'(127));
+    core_step(2);
+    expect_busy(key_id_t'(127), 1);
+    expect_busy(key_id_t'(255), 0);
+    expect_busy(key_id_t'(0), 0);
+    expect_busy(key_id_t'(128), 1);
+
+    // installs to the idle partners set no INSTALL_PENDING and leave the busy keys' lines as they were
+    install_word(key_id_t'(0), 3'd2, random_64(StreamMain));
+    install_word(key_id_t'(255), 3'd4, random_64(StreamMain));
+    installs += 2;
+    core_step(8);
+    expect_read(AddrError, 32'h0);
+    install_word(key_id_t'(127), 3'd1, random_64(StreamMain));
+    installs += 1;
+    core_step(8);
+    expect_read(AddrError, 32'h1);
+    write_reg(AddrError, 32'h1);
+    ready_mode = 1;
+    wait_drained();
+    if (!page_checked[last_accept_serial - 1]) fail("page under key 128 not checked after installs to keys 0 and 255");
+    pages += 2;
+    expect_busy(key_id_t'(127), 0);
+    expect_busy(key_id_t'(128), 0);
+    expect_counts(pages, pages * 64, installs, 3'b000);
+  endtask
+
+  // Installs and queries at both ends of the range and across bit 7, installed bits and ERROR across it, and every
+  // key queried while pages of keys 0 and 255 are held.
+  task automatic chain_key_range(int pages, int installs);
+    key_id_t ends [$];
+
+    ends = '{key_id_t'(0), key_id_t'(127), key_id_t'(128), key_id_t'(255), key_id_t'(1), key_id_t'(129)};
+    fork
+      foreach (ends[i]) if (i < 4) install_key(ends[i]);
+      for (int i = 0; i < 24; i++) retire_query(ends[random_below(StreamRetire, 6)], random_below(StreamRetire, 2));
+    join
+    installs += 20;
+    install_word(key_id_t'(255), 3'd7, random_64(StreamMain));
+    install_word(key_id_t'(128), 3'd5, random_64(StreamMain));
+    core_step(8);
+    expect_read(AddrError, 32'h2);
+    write_reg(AddrError, 32'h2);
+
+    // installed bits: 230 and 50 installed, 102 and 178 not
+    install_key(key_id_t'(230));
+    install_key(key_id_t'(50));
+    installs += 10;
+    core_step(8);
+    request_page(random_page(), key_id_t'(230));
+    request_page(random_page(), key_id_t'(50));
+    core_step(8);
+    expect_read(AddrError, 32'h0);
+    request_page(random_page(), key_id_t'(102));
+    core_step(8);
+    expect_read(AddrError, 32'h4);
+    write_reg(AddrError, 32'h4);
+    request_page(random_page(), key_id_t'(178));
+    core_step(8);
+    expect_read(AddrError, 32'h4);
+    write_reg(AddrError, 32'h4);
+    pages += 4;
+    wait_drained();
+
+    // word 4 sets the installed bit of its own key only
+    install_word(key_id_t'(102), 3'd4, random_64(StreamMain));
+    installs += 1;
+    core_step(8);
+    request_page(random_page(), key_id_t'(102));
+    core_step(8);
+    expect_read(AddrError, 32'h0);
+    request_page(random_page(), key_id_t'(178));
+    core_step(8);
+    expect_read(AddrError, 32'h4);
+    write_reg(AddrError, 32'h4);
+    pages += 2;
+    wait_drained();
+
+    // a request accepted in the cycle of a query and an install for its partner, and one cycle before the next
+    ends = '{key_id_t'(128), key_id_t'(0), key_id_t'(127), key_id_t'(255)};
+    for (int pair = 0; pair < 2; pair++) begin
+      int start;
+      req_valid = 1'b1;
+      req_page = random_page();
+      req_key_id = ends[2 * pair];
+      start = cycle;
+      for (int i = 0; i < 2; i++) begin
+        krw_valid = 1'b1;
+        krw_key_id = ends[2 * pair + 1];
+        krw_busy = 1'b0;
+        kiw_valid = 1'b1;
+        kiw_key_id = ends[2 * pair + 1];
+        kiw_word = 3'(i);
+        kiw_data = random_64(StreamMain);
+        core_step();
+        req_valid = 1'b0;
+      end
+      krw_valid = 1'b0;
+      kiw_valid = 1'b0;
+      installs += 2;
+      if (req_fire_cycle != start) fail($sformatf("page for key %0d not accepted in the cycle of the query", ends[2 * pair]));
+      while (cycle <= start + 3) core_step();
+      if (last_kre_cycle != start + 3 || last_kre_busy != 0)
+        fail($sformatf("query for key %0d in the cycle of an acceptance for key %0d busy", ends[2 * pair + 1], ends[2 * pair]));
+      core_step();
+      if (last_kre_cycle != start + 4 || last_kre_busy != 0)
+        fail($sformatf("query for key %0d one cycle after an acceptance for key %0d busy", ends[2 * pair + 1], ends[2 * pair]));
+      core_step(4);
+      expect_read(AddrError, 32'h0);
+      wait_drained();
+      pages += 1;
+    end
+
+    // pages of keys 0 and 255 held on the write port
+    ready_mode = 0;
+    wr_ready = 1'b0;
+    request_page(random_page(), key_id_t'(0));
+    request_page(random_page(), key_id_t'(255));
+    core_step(4);
+    query_all_keys();
+    expect_busy(key_id_t'(128), 0);
+    expect_busy(key_id_t'(127), 0);
+    expect_busy(key_id_t'(0), 1);
+    expect_busy(key_id_t'(255), 1);
+    retire_query(key_id_t'(128), 1'b1);
+    install_word(key_id_t'(128), 3'd0, random_64(StreamMain));
+    install_word(key_id_t'(127), 3'd4, random_64(StreamMain));
+    installs += 2;
+    core_step(8);
+    expect_read(AddrError, 32'h0);
+    install_word(key_id_t'(255), 3'd3, random_64(StreamMain));
+    installs += 1;
+    core_step(8);
+    expect_read(AddrError, 32'h1);
+    write_reg(AddrError, 32'h1);
+    ready_mode = 1;
+    wait_drained();
+    if (!page_checked[last_accept_serial - 1]) fail("page under key 0 not checked after installs to keys 127 and 128");
+    pages += 2;
+    expect_busy(key_id_t'(0), 0);
+    expect_busy(key_id_t'(255), 0);
+    expect_counts(pages, pages * 64, installs, 3'b000);
+
+    // a core reset clears the installed bits of both halves, and the key words stay
+    pulse_core_reset(8);
+    wait_core_up();
+    request_page(random_page(), key_id_t'(255));
+    core_step(8);
+    expect_read(AddrError, 32'h4);
+    write_reg(AddrError, 32'h4);
+    wait_drained();
+    install_word(key_id_t'(255), 3'd4, random_64(StreamMain));
+    core_step(8);
+    request_page(random_page(), key_id_t'(255));
+    request_page(random_page(), key_id_t'(127));
+    wait_drained();
+    if (!page_checked[last_accept_serial - 1]) fail("page under key 255 not checked after a core reset");
+    expect_counts(3, 3 * 64, 1, 3'b100);
+    write_reg(AddrError, 32'h4);
   endtask
