@@ -107,6 +107,67 @@ detailed routing fills (7.6%), and no end under 0 ps at 1.25 GHz on the global r
 hold buffers and 2.29% SLVT cells (5.28% at 2.5:1), at 47.93 mW. On the shorter wires setup repair
 took fewer cells to SLVT.
 
+256-key derivative
+------------------
+
+The derivative is the same RTL with ``KEY_ID_BITS`` = 8 under its own top, ``pzu_k256``, which puts every
+cell under ``u_pzu``. Its key store holds each 64-bit key word in two ``fakeram7_256x32`` macros at one
+address (the key ID), low half first, each behind its own wrapper and clock gate. An install writes both
+halves in one cycle, and a prefetch reads both, so a word is never half written or half read. The key
+store chooses its macros by the bounds of two generate loops, so the 128-key netlist keeps every instance
+name and synthesis gives release 2.1's netlist byte for byte (run 059).
+
+The die, 257.634 x 103.140 um (255.474 x 100.980 um core, 52.93% starting utilization of the derivative's
+netlist after the polarity step), is derived in the specification and set in the outline table of
+``flow/config.tcl`` with its top, key SRAM, setup margin and first tap cell. The key store's columns come
+from an arrangement by SRAM type in the same file, and every position from the core and macro sizes:
+
+=========================  ====================  ===========  ========================  ============
+instance (256 keys)        macro                 orientation  x (um)                    y (um)
+=========================  ====================  ===========  ========================  ============
+line buffer data low       fakeram7_64x256       MY           120.528                   55.248
+line buffer data high      fakeram7_64x256       R0           175.344                   55.248
+line buffer MAC low        fakeram7_64x28        MY           139.152                   48.288
+line buffer MAC high       fakeram7_64x28        R0           175.344                   48.288
+K1 and K2 low halves       4 x fakeram7_256x32   MY           9.696, 41.520             60.048, 17.088
+K1 and K2 high halves      4 x fakeram7_256x32   R0           31.008, 62.880            60.048, 17.088
+H low and high halves      2 x fakeram7_256x32   MY           73.392                    60.048, 17.088
+=========================  ====================  ===========  ========================  ============
+
+Words 0 and 1 face each other across the first key channel (x = 18.1 to 31.0 um), words 2 and 3 across
+the second (49.9 to 62.9 um), and H's column faces east to the logic. The pins follow the 1.25 GHz
+part's rules, with widths taken from the netlist:
+
+=====  ===========================  =====  ====  =====================================
+edge   ports (256 keys)             layer  pins  position (um)
+=====  ===========================  =====  ====  =====================================
+west   ``kiw_*``, ``krw_*``         M6     86    y = 46.16 to 57.04
+east   ``kie_*``, ``kre_*``         M6     86    same y as the matching west pin
+north  ``req_*``, ``lk_*``          M5     99    x = 96.01 to 106.28
+north  ``wr_*``                     M5     616   x = 132.73 to 196.72, over the line buffer
+south  clocks and resets            M5     4     x = 1.12 to 1.69
+south  ``s_axi_*``                  M5     106   x = 28.62 to 45.04
+south  ``scan_*``                   M5     33    x = 8.99 to 248.65
+=====  ===========================  =====  ====  =====================================
+
+M9 takes 13 pitches of 19.818 um, and the spare clusters an 11 x 5 grid (55 clusters, 15.43 um of
+largest reach).
+
+Two settings of the derivative differ from the 128-key outlines, each from a failed build (run 059).
+With the key store reaching down to 17 um above the south edge, the engines fill only the core east of
+it, and the placer set the hashes of two engines 60 to 100 um from their rounds, so the worst paths lost
+89 ps from the placement estimate to the global routes (41 ps at 2.5:1) and missed by 69.8 ps. Setup
+repair at placement keeps a 50 ps margin instead of 10, and the global routes then held +21.0 ps with no
+failing end. The tree balanced to its north-west tap, whose registers lie in the key store's channels,
+at 344 ps, and a 27 ps delay buffer on two earlier taps took the tree to 350.2 ps at SS, over the limit.
+The derivative's taps start from BUFx16f instead of BUFx12f, which takes about 17 ps off every tap, and
+the tree ends at 330.8 ps with 39.4 ps of skew (42.9 ps with the SRAM pins).
+
+Routed, the derivative gives +37.8 ps of setup at SS and +0.76 ps of hold at FF, 576,320 um of wire (6%
+more than at 2.5:1), 402 hold buffers, 3.82% SLVT cells, 52,447 placed cells and 8,241.5 um2 of cells
+with the spares. Its power, 60.86 mW, misses the 55.5 mW goal because sign-off counts the ten key SRAMs
+at 2.222 mW each (run 059).
+
 Power grid
 ----------
 

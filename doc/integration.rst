@@ -44,30 +44,92 @@ Clocks and resets
 Parts
 -----
 
-One RTL and netlist make three parts. The 2.5:1 layout, with one set of Liberty, LEF and SPEF views,
-serves the 1.125 GHz and the 1.25 GHz parts, which differ only in their clocks. The 1.6:1 layout serves a
-die with a shorter slice pitch at 1.25 GHz and has views of its own. The chip picks the layout, views,
-constraints and power figure of the part it builds.
+One RTL makes four parts. The 128-key netlist in its 2.5:1 layout, with one set of Liberty, LEF and SPEF
+views, serves the 1.125 GHz and the 1.25 GHz parts, which differ only in their clocks. The same netlist in
+a 1.6:1 layout serves a die with a shorter slice pitch at 1.25 GHz and has views of its own. The 256-key
+derivative (top and cell ``pzu_k256``, 8-bit key IDs) has its own netlist, 2.5:1 layout and views, at
+1.25 GHz. The chip picks the layout, views, constraints and power figure of the part it builds.
 
-=========================  =========================  =========================  =========================
-item                       1.125 GHz, 2.5:1           1.25 GHz, 2.5:1            1.25 GHz, 1.6:1
-=========================  =========================  =========================  =========================
-die                        240.948 x 96.390 um        240.948 x 96.390 um        192.240 x 120.150 um
-views (``make handoff``)   ``build/views``            ``build/views``            ``build/views_narrow``
-``core_clk``, ``axi_clk``  888.889 ps, 1777.778 ps    800 ps, 1600 ps            800 ps, 1600 ps
-functional constraints     ``pzu_func.sdc``           ``pzu_1g25_func.sdc``      ``pzu_1g25_func.sdc``
-shift constraints          ``pzu_shift.sdc``          ``pzu_1g25_shift.sdc``     ``pzu_1g25_shift.sdc``
-sign-off configuration     ``signoff/pzu.toml``       ``signoff/pzu_1g25.toml``  ``signoff/pzu_narrow.toml``
-workload power at TT       43.91 mW (goal 50.0,       48.62 mW (goal 55.5,       47.93 mW (goal 55.5,
-                           run 051)                   run 051)                   run 055)
-SRAM power for IR          2.0, 3.5 and 0.8 mW        2.222, 3.889 and 0.889 mW  2.222, 3.889 and 0.889 mW
-=========================  =========================  =========================  =========================
+.. list-table::
+   :header-rows: 1
 
-The shift constraints are the same in every part (200 MHz), and the two 1.25 GHz parts read the same
+   * - item
+     - 1.125 GHz, 2.5:1
+     - 1.25 GHz, 2.5:1
+     - 1.25 GHz, 1.6:1
+     - 256 keys, 1.25 GHz
+   * - cell name
+     - ``pzu``
+     - ``pzu``
+     - ``pzu``
+     - ``pzu_k256``
+   * - key IDs
+     - 7 bits
+     - 7 bits
+     - 7 bits
+     - 8 bits
+   * - die
+     - 240.948 x 96.390 um
+     - 240.948 x 96.390 um
+     - 192.240 x 120.150 um
+     - 257.634 x 103.140 um
+   * - views (``make handoff``)
+     - ``build/views``
+     - ``build/views``
+     - ``build/views_narrow``
+     - ``build/views_k256``
+   * - ``core_clk``, ``axi_clk``
+     - 888.889, 1777.778 ps
+     - 800, 1600 ps
+     - 800, 1600 ps
+     - 800, 1600 ps
+   * - functional constraints
+     - ``pzu_func.sdc``
+     - ``pzu_1g25_func.sdc``
+     - ``pzu_1g25_func.sdc``
+     - ``pzu_1g25_func.sdc``
+   * - shift constraints
+     - ``pzu_shift.sdc``
+     - ``pzu_1g25_shift.sdc``
+     - ``pzu_1g25_shift.sdc``
+     - ``pzu_1g25_shift.sdc``
+   * - delivered SDC
+     - ``pzu_func.sdc``, ``pzu_shift.sdc``
+     - ``pzu_1g25_func.sdc``, ``pzu_1g25_shift.sdc``
+     - ``pzu_1g25_func.sdc``, ``pzu_1g25_shift.sdc``
+     - ``pzu_k256_func.sdc``, ``pzu_k256_shift.sdc``
+   * - sign-off configuration
+     - ``signoff/pzu.toml``
+     - ``signoff/pzu_1g25.toml``
+     - ``signoff/pzu_narrow.toml``
+     - ``signoff/pzu_k256.toml``
+   * - workload power at TT
+     - 43.91 mW (goal 50.0, run 051)
+     - 48.62 mW (goal 55.5, run 051)
+     - 47.93 mW (goal 55.5, run 055)
+     - 60.86 mW (goal 55.5 missed, run 059)
+   * - SRAM power for IR
+     - 2.0, 3.5, 0.8 mW (128x64, 64x256, 64x28)
+     - 2.222, 3.889, 0.889 mW
+     - 2.222, 3.889, 0.889 mW
+     - 2.222 (256x32), 3.889, 0.889 mW
+   * - ID register
+     - 0x505A0103
+     - 0x505A0103
+     - 0x505A0103
+     - 0x505A0113
+
+The shift constraints are the same in every part (200 MHz), and the three 1.25 GHz parts read the same
 constraint files, each against its own netlist and SPEF. The power figures are sign-off's, at TT with the
-testbench's sustained workload, and rest on the abstract SRAM models (estimates). An array draws about
-32 times its part's figure, and its chip grid must carry that current. Pins keep their edges, layers and
-order in both outlines, but not their positions.
+testbench's sustained workload, and rest on the abstract SRAM models (estimates); each counts every SRAM
+at its power for IR, one access per cycle, which for the derivative's ten key SRAMs is 22.2 mW of its
+60.86 mW. An array draws about 32 times its part's figure, and its chip grid must carry that current.
+Pins keep their edges, layers and order in every layout, but not their positions, and the derivative has
+one more pin on the north edge and two more on each chain edge (the eighth key ID bits).
+
+Software tells the parts apart by the ID register. Bits 7:4 hold ``KEY_ID_BITS`` less 7, so the key count
+is 128 shifted left by that field: 0 in the 128-key parts (128 keys) and 1 in the derivative (256 keys).
+Bits 3:0 hold the engine count and bits 15:8 the version. Every earlier release reads the field as 0.
 
 Pins and abutment
 -----------------
@@ -133,7 +195,32 @@ The 1.6:1 outline's grid keeps the widths and the M8 pitch, and its M9 pitch fol
      - y = 6.480 + 21.600 k, k = 0 to 5
      - y = 17.280 + 21.600 k, k = 0 to 4
 
-A die that arrays the 1.6:1 part must build its chip grid's M9 at 19.224 um, since no 1.6:1 width within
+The derivative's grid keeps the widths and the M8 pitch and heights, and its M9 pitch follows its die
+width, 13 pitches of 19.818 um, with the half pitch on the 1 nm grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer (256 keys)
+     - direction
+     - width (um)
+     - pitch (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M9
+     - vertical
+     - 1.600
+     - 19.818
+     - x = 6.480 + 19.818 k, k = 0 to 12
+     - x = 16.389 + 19.818 k, k = 0 to 12
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.600
+     - y = 6.480 + 21.600 k, k = 0 to 4
+     - y = 17.280 + 21.600 k, k = 0 to 3
+
+A die that arrays the derivative must build its chip grid's M9 at 19.818 um. A die that arrays the 1.6:1 part must build its chip grid's M9 at 19.224 um, since no 1.6:1 width within
 the area limit is a whole number of 20.079 um pitches (design review R30).
 
 The 2.5:1 die is 240.948 um wide, exactly 12 M9 pitches, so across the 32 abutted instances the M9 straps
@@ -152,7 +239,8 @@ tap 01 at the short rows beside the key store (27.9, 71.6 um). The specification
 the chip's grid and the block together, because their drops add, so the chip's own drop at the block's
 M9 straps must stay under 1.48% of the supply in the faster part and 1.58% in the slower one. The 1.6:1
 part drops 1.04% on VDD and 0.75% on VSS (run 055), worst at tap 01 (28.1, 89.4 um) beside the left key
-column, so its chip may drop 1.46% at the block.
+column, so its chip may drop 1.46% at the block. The derivative drops 0.75% on VDD and 0.60% on VSS with its ten key
+SRAMs at 2.222 mW (run 059), so its chip may drop 1.75% at the block.
 
 Scan
 ----

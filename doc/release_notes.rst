@@ -7,6 +7,22 @@ handoff``. The run records named below hold the sign-off lines, the own checks a
 the handed-over views. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
 specification's SRAM powers) and are estimates.
 
+Release 2.2 (in preparation)
+----------------------------
+
+Release 2.2 adds the 256-key derivative, ``pzu_k256``: the same RTL with 8-bit key IDs
+(``KEY_ID_BITS`` = 8), its key store in ten ``fakeram7_256x32`` SRAMs, in a 2.5:1 outline of 257.634 x
+103.140 um sized for its own netlist, at 1.25 GHz (``signoff/pzu_k256.toml``, limits in
+``signoff/pzu_k256.limits.toml``). The plan was reviewed before any RTL change (design review R36 to R48).
+The 128-key RTL synthesizes to release 2.1's netlist byte for byte, and the 2.5:1 and 1.6:1 layouts built
+from the 2.2 scripts are release 2.1's file for file (run 059).
+
+The derivative's first builds are run 059: every own check passes, and so do sign-off's logic, timing,
+layout, deck and function checks, run separately in the working tree. Its workload power, 60.86 mW,
+misses the 55.5 mW goal, because sign-off counts the ten key SRAMs at their IR figure; the row stands in
+``signoff/pending``. ``make signoff`` with the four parts and the release runs have not been run, so
+release 2.2 is not made and no commit is named for it.
+
 Release 2.1
 -----------
 

@@ -371,7 +371,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The 2.5:1 layout is signed off for two parts, and the narrow outline (Floorplan) is signed off as a
-third part at 1.25 GHz with the same constraints as the 1.25 GHz part (``signoff/pzu_narrow.toml``). The 1.25 GHz part serves the faster cache
+third part at 1.25 GHz with the same constraints as the 1.25 GHz part (``signoff/pzu_narrow.toml``). The
+256-key derivative (below) is a fourth part at 1.25 GHz with those constraints (``signoff/pzu_k256.toml``). The 1.25 GHz part serves the faster cache
 slices of the server processor, and the 1.125 GHz part is the grade of releases 1.0 to 1.2. Only the
 clock periods and the SRAM powers for IR analysis differ. Uncertainties, port budgets as shares of the
 period, the shift mode at 200 MHz, the clock insertion and skew limits, the SLVT cap, the outline, pins
@@ -905,7 +906,9 @@ starting utilization                    52.73%                 about 53.0%
 M9 pitch (straps across the die)        20.079 um (12)         19.818 um (13)
 ======================================  =====================  ==========================
 
-The final die is chosen by this rule from the frozen netlist and written into the flow's settings.
+The final die is chosen by this rule from the frozen netlist and written into the flow's settings. The
+netlist came to 6,854.7 um2 of cells after the polarity step, and the rule then gives the estimate's
+size, 257.634 x 103.140 um at 52.93% (run 059).
 
 ::
 

@@ -186,8 +186,9 @@ set setup_dont_use {*_ASAP7_75t_R}
 # the register data pins of the first layout at 0.8 ns (run 050). It was at most 0.35 ps of hold at FF, so
 # hold keeps 0.5 ps, and at most 0.88 ps of setup at SS, on an input port whose budget counts from another
 # register at the mean clock arrival, so setup keeps 1.5 ps (release 1.2's layouts gave 0.32 and 1.16 ps,
-# run 044). The narrow layout's first build gave 0.23 ps of hold and 0.31 ps of setup (run 055), so both
-# outlines keep these margins. The ECO trial's spare flop, one more sink on a leaf clock, took 1.05 ps from the worst setup
+# run 044). The narrow layout's first build gave 0.23 ps of hold and 0.31 ps of setup (run 055), and the
+# 256-key layout's 0.49 ps of hold and 0.30 ps of setup (run 059), so every layout keeps these margins.
+# The ECO trial's spare flop, one more sink on a leaf clock, took 1.05 ps from the worst setup
 # end of run 044.
 set hold_margin 2.0                 ;# ps kept in hand at every hold end, at both corners
 set eco_setup_margin [setting FLOW_ECO_SETUP_MARGIN 1.5]

@@ -54,3 +54,4 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 056,make-signoff-2.1,47930,signoff,52.0,0.0,0.73,0,0,13227,make signoff in a clean clone of d21032e (both outlines side by side then sign-off and own checks as two lanes; 95 min); 2.5:1 layout equal to run 051 and 1.6:1 equal to run 055; SIGNOFF PASS 27 at pzu_1g25 (setup +52.0) pzu (+100.9) and pzu_narrow (+52.0 / hold +1.15) with the lock item not applicable (no lock beside the clone; lock-only runs then 3/3); own checks 8 of 8 steps
 057,release-2.1,47930,release,52.0,0.0,0.73,0,0,13227,signoff run --release on d21032e over run 056's build: SIGNOFF PASS 30 at pzu_1g25 (2.5:1) pzu (2.5:1; setup +100.9) and pzu_narrow (1.6:1; setup +52.0 hold +1.15); lock 3/3 faults 9/9 and record 17/17 at each; make handoff with build/views and build/views_narrow; 2.5:1 views equal to release 2.0 but for written dates
 058,eco-trial-narrow,47930,eco,52.0,0.0,1.14,,0,13194,make narrow-eco ECO=trial on the narrow database (byte-equal to run 056) judged by signoff/pzu_narrow_eco.toml: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench 16/16 and gatesim 24/24; 12 nets routed again; not released
+059,k256-derivative-first,48348,final,37.8,0.0,0.76,0,0,15163,256-key derivative (top pzu_k256) in its 257.634 x 103.140 um die from the 2.2 scripts in the working tree: first build missed by 69.8 ps on global routes (engines split; 89 ps lost from placement); setup margin 50 gave +26.3 on global routes but a 350.2 ps tree at SS; BUFx16f taps gave 330.8 ps; routed +37.8/+0.76 ps; every own check and sign-off logic timing layout decks and function pass; power 60.86 mW against the 55.5 goal (pending); 128-key netlist and both released layouts equal run 056

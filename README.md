@@ -6,43 +6,50 @@ page's key, so that a confidential VM never fetches a page from DRAM only to cle
 placed beside each of the 32 cache slices, holds three AES-128 line engines, a 16-entry in-flight page
 table, a key store of five SRAMs and a one-page line buffer of four SRAMs. One 2.5:1 layout of it serves
 a 1.25 GHz and a 1.125 GHz part, and a 1.6:1 layout of the same netlist serves a 1.25 GHz part for a die
-with a shorter slice pitch.
+with a shorter slice pitch. A 256-key derivative (`pzu_k256`, 8-bit key IDs, its key store in ten 256x32
+SRAMs) is built from the same RTL and scripts in a 2.5:1 outline of its own, at 1.25 GHz.
 
 ![Routed layouts, run 056 (release 2.1): 2.5:1 on the left, 1.6:1 on the right, at one scale](doc/layout.png)
 
 ## Targets and results
 
-Release 2.1 gives **SIGNOFF PASS** at all three parts on commit d21032e, from one `make signoff` in a
+Release 2.1 gives **SIGNOFF PASS** at the three 128-key parts on commit d21032e, from one `make signoff` in a
 clean checkout with every own check passing (run 056; the clone held no lock for its lock item, which
 passed on its own run afterwards), and the release runs pass on the same build (run 057). The 2.5:1 layout is release 2.0's file for file. Figures marked (est.) rest on the abstract SRAM
 models (typical-only timing, the specification's SRAM powers).
 
-| target | 1.25 GHz, 2.5:1 (run 056) | 1.125 GHz, 2.5:1 (run 056) | 1.25 GHz, 1.6:1 (run 056) |
-|---|---|---|---|
-| Setup slack at SS 0.63 V 100 C, `core_clk` and `axi_clk` of the part, >= 0 | +52.0 ps at 0.8 and 1.6 ns (est.) | +100.9 ps at 0.889 and 1.78 ns (est.) | +52.0 ps at 0.8 and 1.6 ns (est.) |
-| Hold slack at FF, both modes, >= 0 | +0.73 ps (est.) | +0.73 ps (est.) | +1.15 ps (est.) |
-| Scan shift at 200 MHz, slack >= 0 | setup +2.58 ns at SS, hold +0.73 ps at FF | setup +2.58 ns at SS, hold +0.73 ps at FF | setup +2.60 ns at SS, hold +1.15 ps at FF |
-| Clock insertion, every corner, <= 350 ps (own check) | 315.3 ps at SS (est.) | 315.3 ps at SS (est.) | 306.9 ps at SS (est.) |
-| Clock skew, every corner, flops with the gated SRAM pins, <= 80 ps (own check) | 35.8 ps at SS (est.) | 35.8 ps at SS (est.) | 52.1 ps at SS (est.) |
-| Register clock slew, <= 60 ps (sign-off) | 51.4 ps at TT (est.) | 51.4 ps at TT (est.) | 46.9 ps at TT (est.) |
-| SLVT share of placed cells, <= 28% (own count) | 5.28% of 51,467 cells, 5.16% of their area | 5.28% of 51,467 cells, 5.16% of their area | 2.29% of 51,229 cells, 2.60% of their area |
-| Starting utilization 53%, fixed at RTL freeze | 52.73% (after the polarity step, spares aside) | 52.73% | 52.90% |
-| Outline, long axis east-west, 2.5:1 (1.6:1 for the narrow part), die area <= 23,230 um2 | die 240.948 x 96.390 um (23,225 um2) | die 240.948 x 96.390 um (23,225 um2) | die 192.240 x 120.150 um (23,098 um2) |
-| Static IR drop per rail, block alone, <= 2.5% | 1.02% (VDD), 0.63% (VSS) (est.) | 0.92% (VDD), 0.57% (VSS) (est.) | 1.04% (VDD), 0.75% (VSS) (est.) |
-| Throughput, one line every 64/N = 21.3 cycles | 20 cycles a line | 20 cycles a line | 20 cycles a line |
-| Lookup latency, pin to pin, <= 3 cycles | 3 | 3 | 3 |
-| Chain latency, pin to pin, <= 3 cycles | 3 | 3 | 3 |
-| Power, workload at TT, <= 55.5 mW at 1.25 GHz and <= 50.0 mW at 1.125 GHz (goals of the part) | 48.62 mW, spares in (est.) | 43.91 mW (est.) | 47.93 mW, spares in (est.) |
-| Standard-cell area, spares in, <= 8,300 um2 (goal) | 8,035.72 um2, 148.48 of it spares | 8,035.72 um2 | 8,001.7 um2, 148.48 of it spares |
-| Placed cells, <= 53,000 (own count) | 51,467, and 968 spares beside | 51,467, and 968 spares beside | 51,229, and 968 spares beside |
-| Every cell within 20 um of a complete spare cluster (own check) | 16.99 um | 16.99 um | 16.81 um |
-| DRC, LVS, routing clean | 0 markers beyond a stock block's, LVS and routing pass | 0 markers beyond a stock block's, LVS and routing pass | 0 markers beyond a stock block's, LVS and routing pass |
-| Liberty arcs against the extracted netlist, 10 ps or 3% (own check) | 1.14 ps at SS, 0.60 at TT, 0.56 at FF (est.) | the same views | 3.39 ps at SS, 3.78 at TT, 3.34 at FF (est.) |
-| Two abutted instances through the chains, setup at SS and hold at FF >= 0 (own check) | +230.3 ps, +141.6 ps from the views, +210.7, +129.2 ps flat (est.) | +319.2, +141.6 ps from the views, +299.6, +129.2 ps flat (est.) | +240.1, +149.2 ps from the views, +221.3, +136.8 ps flat (est.) |
-| Hand-off SDC check, no warning, constraints as committed (own check) | pass, both modes | pass, both modes | pass, both modes |
-| Flow timer against OpenSTA at every register pin, within the ECO margins of 1.5 ps setup and 0.5 ps hold (own check) | at most +0.88 ps setup, +0.35 ps hold optimistic | at most +0.88 ps setup, +0.35 ps hold optimistic | at most +0.31 ps setup, +0.23 ps hold optimistic |
-| Coverage, 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants, 26 of 30 and 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+The 256-key derivative is **not signed off**. Its column comes from the working tree of commit cefdc9a
+onwards (run 059): its layout's own checks, and sign-off's logic, timing, layout and deck checks and its
+function checks, run separately. Its power misses the 55.5 mW goal, which stands in `signoff/pending`
+(below), and `make signoff` and the release runs of release 2.2 have not been run. The 128-key layouts
+built from the same scripts equal run 056's file for file (run 059).
+
+| target | 1.25 GHz, 2.5:1 (run 056) | 1.125 GHz, 2.5:1 (run 056) | 1.25 GHz, 1.6:1 (run 056) | 256 keys, 1.25 GHz, 2.5:1 (run 059) |
+|---|---|---|---|---|
+| Setup slack at SS 0.63 V 100 C, `core_clk` and `axi_clk` of the part, >= 0 | +52.0 ps at 0.8 and 1.6 ns (est.) | +100.9 ps at 0.889 and 1.78 ns (est.) | +52.0 ps at 0.8 and 1.6 ns (est.) | +37.8 ps at 0.8 and 1.6 ns (est.) |
+| Hold slack at FF, both modes, >= 0 | +0.73 ps (est.) | +0.73 ps (est.) | +1.15 ps (est.) | +0.76 ps (est.) |
+| Scan shift at 200 MHz, slack >= 0 | setup +2.58 ns at SS, hold +0.73 ps at FF | setup +2.58 ns at SS, hold +0.73 ps at FF | setup +2.60 ns at SS, hold +1.15 ps at FF | passes (sign-off slack check) |
+| Clock insertion, every corner, <= 350 ps (own check) | 315.3 ps at SS (est.) | 315.3 ps at SS (est.) | 306.9 ps at SS (est.) | 330.8 ps at SS (est.) |
+| Clock skew, every corner, flops with the gated SRAM pins, <= 80 ps (own check) | 35.8 ps at SS (est.) | 35.8 ps at SS (est.) | 52.1 ps at SS (est.) | 42.9 ps at SS (est.) |
+| Register clock slew, <= 60 ps (sign-off) | 51.4 ps at TT (est.) | 51.4 ps at TT (est.) | 46.9 ps at TT (est.) | passes (sign-off) |
+| SLVT share of placed cells, <= 28% (own count) | 5.28% of 51,467 cells, 5.16% of their area | 5.28% of 51,467 cells, 5.16% of their area | 2.29% of 51,229 cells, 2.60% of their area | 3.82% of 52,447 cells, 3.70% of their area |
+| Starting utilization 53%, fixed at RTL freeze | 52.73% (after the polarity step, spares aside) | 52.73% | 52.90% | 52.93% |
+| Outline, long axis east-west, 2.5:1 (1.6:1 for the narrow part), die area <= 23,230 um2 | die 240.948 x 96.390 um (23,225 um2) | die 240.948 x 96.390 um (23,225 um2) | die 192.240 x 120.150 um (23,098 um2) | die 257.634 x 103.140 um (26,572 um2, limit 27,000 um2) |
+| Static IR drop per rail, block alone, <= 2.5% | 1.02% (VDD), 0.63% (VSS) (est.) | 0.92% (VDD), 0.57% (VSS) (est.) | 1.04% (VDD), 0.75% (VSS) (est.) | 0.75% (VDD), 0.60% (VSS) (est.) |
+| Throughput, one line every 64/N = 21.3 cycles | 20 cycles a line | 20 cycles a line | 20 cycles a line | 20 cycles a line |
+| Lookup latency, pin to pin, <= 3 cycles | 3 | 3 | 3 | 3 |
+| Chain latency, pin to pin, <= 3 cycles | 3 | 3 | 3 | 3 |
+| Power, workload at TT, <= 55.5 mW at 1.25 GHz and <= 50.0 mW at 1.125 GHz (goals of the part) | 48.62 mW, spares in (est.) | 43.91 mW (est.) | 47.93 mW, spares in (est.) | **60.86 mW, goal 55.5 missed** (est.; 31.78 mW of it the SRAMs' IR figures) |
+| Standard-cell area, spares in, <= 8,300 um2 (goal) | 8,035.72 um2, 148.48 of it spares | 8,035.72 um2 | 8,001.7 um2, 148.48 of it spares | 8,241.5 um2, 204.03 of it spares |
+| Placed cells, <= 53,000 (own count) | 51,467, and 968 spares beside | 51,467, and 968 spares beside | 51,229, and 968 spares beside | 52,447, and 1,328 spares beside |
+| Every cell within 20 um of a complete spare cluster (own check) | 16.99 um | 16.99 um | 16.81 um | 15.43 um |
+| DRC, LVS, routing clean | 0 markers beyond a stock block's, LVS and routing pass | 0 markers beyond a stock block's, LVS and routing pass | 0 markers beyond a stock block's, LVS and routing pass | 0 markers beyond a stock block's, LVS and routing pass |
+| Liberty arcs against the extracted netlist, 10 ps or 3% (own check) | 1.14 ps at SS, 0.60 at TT, 0.56 at FF (est.) | the same views | 3.39 ps at SS, 3.78 at TT, 3.34 at FF (est.) | 1.11 ps at SS, 0.66 at TT, 0.63 at FF (est.) |
+| Two abutted instances through the chains, setup at SS and hold at FF >= 0 (own check) | +230.3 ps, +141.6 ps from the views, +210.7, +129.2 ps flat (est.) | +319.2, +141.6 ps from the views, +299.6, +129.2 ps flat (est.) | +240.1, +149.2 ps from the views, +221.3, +136.8 ps flat (est.) | +212.1, +139.0 ps from the views, +192.5, +127.2 ps flat (est.) |
+| Hand-off SDC check, no warning, constraints as committed (own check) | pass, both modes | pass, both modes | pass, both modes | pass, both modes |
+| Flow timer against OpenSTA at every register pin, within the ECO margins of 1.5 ps setup and 0.5 ps hold (own check) | at most +0.88 ps setup, +0.35 ps hold optimistic | at most +0.88 ps setup, +0.35 ps hold optimistic | at most +0.31 ps setup, +0.23 ps hold optimistic | at most +0.30 ps setup, +0.49 ps hold optimistic |
+| Coverage, 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.8% |
+| Mutants, 26 of 30 and 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 17 of 20 |
 
 ## Closed and open
 
@@ -62,10 +69,33 @@ Closed, with the run that shows it:
 - The metal-only ECO stage passes on the narrow part's database, judged with the narrow limits (run 058,
   not released), as it did on release 2.0's (run 053).
 
+For the 256-key derivative (release 2.2, in preparation):
+
+- The derivative was planned in the specification and reviewed before any RTL change (design review R36
+  to R48). The key ID width is a parameter of the one RTL, and synthesis of the 128-key part gives
+  release 2.1's netlist byte for byte; both released layouts built from the 2.2 scripts equal run 056's
+  file for file (run 059).
+- The testbench passes at 128 and 256 keys (12 runs each), with coverage and mutants over the bars at
+  both key counts; the four-state check, the control port bench, the scan shift and the equivalence chain
+  run for the derivative too, in CI.
+- The derivative's layout passes every own check and sign-off's logic, timing, layout and deck checks at
+  1.25 GHz (run 059).
+
 What the earlier releases closed is listed in the release notes.
 
 Open or weak:
 
+- The 256-key derivative's power, 60.86 mW at TT with the workload, misses the 55.5 mW goal
+  (`signoff/pending`). Sign-off adds each SRAM's power for IR analysis at one access per cycle, and the ten
+  256x32 key SRAMs count 22.22 mW against 11.11 mW for the five 128x64, so the goal that the 1.25 GHz
+  part met with 20.67 mW of SRAMs leaves the same logic 18% less than it draws (run 059).
+- Release 2.2 is not made: `make signoff` from a clean checkout with four parts and the four release runs
+  have not been run, so the derivative's figures come from runs in the working tree (run 059).
+- The derivative repairs setup at placement with a 50 ps margin (10 ps for the 128-key outlines) and starts
+  its clock taps at BUFx16f (BUFx12f), each after a failed build (run 059); its placement splits two
+  engines' hashes from their rounds, which the margin pays for.
+- At 256 keys three control mutants in the engine's stall freeze survive (the freeze is never needed,
+  as the coverage exclusion says); the bars are met. No ECO trial was run on the derivative.
 - The narrow part's arc check is 3.4 to 3.8 ps on one arc (hold of `wr_ready` falling) at every corner,
   against about 1 ps at 2.5:1, inside the 10 ps limit; the cause was not traced. Its SRAM clocks arrive
   earlier than its registers, so skew with the SRAM pins is 52.1 ps at SS (35.8 ps at 2.5:1).
@@ -111,24 +141,26 @@ Open or weak:
 The project needs the installed tools named in [tools/README.rst](tools/README.rst) and the installed
 `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. A part is picked
 with make variables where one is needed. `GRADE=1g25` (1.25 GHz, the default) or `GRADE=1g125` (1.125
-GHz) selects the speed grade, and `OUTLINE=wide` (2.5:1, the default) or `OUTLINE=narrow` (1.6:1) the
-outline. `make narrow-TARGET` runs a target on the narrow layout.
+GHz) selects the speed grade, and `OUTLINE=wide` (2.5:1, the default), `OUTLINE=narrow` (1.6:1) or
+`OUTLINE=k256` (the 256-key derivative, its own netlist and top) the layout. `make narrow-TARGET` and
+`make k256-TARGET` run a target on those layouts.
 
 | part | make variables | sign-off configuration | layout build |
 |---|---|---|---|
 | 1.25 GHz, 2.5:1 | `GRADE=1g25 OUTLINE=wide` | `signoff/pzu_1g25.toml` | `build/flow` |
 | 1.125 GHz, 2.5:1 | `GRADE=1g125 OUTLINE=wide` | `signoff/pzu.toml` | `build/flow` |
 | 1.25 GHz, 1.6:1 | `GRADE=1g25 OUTLINE=narrow` | `signoff/pzu_narrow.toml` | `build/flow_narrow` |
+| 256 keys, 1.25 GHz, 2.5:1 | `OUTLINE=k256` | `signoff/pzu_k256.toml` | `build/flow_k256` |
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | landing checks: the design descriptions of both grades agree, model tests, sign-off's lock, design, bench, coverage and mutant checks at 1.25 GHz, the four-state check, the control port's unit bench, synthesis, both outlines placed side by side, equivalence from the RTL to synthesis, to the polarity step's netlist and to each outline's placed netlist, and for each outline early sign-off, floorplan and scan targets, spare reach on the placed layout and scan shift |
-| `make signoff` | everything from a clean checkout to GDS through the ECO round for both outlines side by side, then two lanes side by side: for each part the whole sign-off run with `--record` and its power report, one run at a time; and the own checks (for each part the timing reports, the hand-off SDC check and the abutted pair, on each outline the period-free checks, and the flow's timer against OpenSTA for each part) |
-| `make handoff` | the layouts if missing, then for each outline GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, one SDC a mode for each of its parts and the spare-cell listing, under `build/views/` (2.5:1) and `build/views_narrow/` (1.6:1), with the SDC checks |
+| `bash .ci/run` (`make ci`) | landing checks: the design descriptions agree with `design.json`, model tests, sign-off's lock, design, bench, coverage and mutant checks at 1.25 GHz and the bench at 256 keys, the four-state check and the control port's unit bench for both key counts, synthesis of both tops, the three layouts placed side by side, equivalence from the RTL to synthesis, to the polarity step's netlist and to each layout's placed netlist, and for each layout early sign-off, floorplan and scan targets, spare reach on the placed layout and scan shift |
+| `make signoff` | everything from a clean checkout to GDS through the ECO round for the three layouts side by side, then two lanes side by side: for each of the four parts the whole sign-off run with `--record` and its power report, one run at a time; and the own checks (for each part the timing reports, the hand-off SDC check and the abutted pair, on each layout the period-free checks, and the flow's timer against OpenSTA for each part) |
+| `make handoff` | the layouts if missing, then for each layout GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, one SDC a mode for each of its parts and the spare-cell listing, under `build/views/` (2.5:1), `build/views_narrow/` (1.6:1) and `build/views_k256/` (the derivative, files named `pzu_k256`), with the SDC checks |
 | `make eco ECO=NAME`, `make narrow-eco ECO=NAME` | the metal-only ECO in `eco/NAME` on an outline's routed database, with its own sign-off and bench, in `build/eco/NAME` or `build/eco/narrow_NAME` |
 | `make spare-reach`, `make timer-correlation` | the spare clusters' reach on the routed layout, and the flow's slack against OpenSTA's at every register pin |
-| `make power-report-1g25`, `make power-report-1g125`, `make power-report-narrow`, `make cell-report` | power by group from a part's last sign-off run, and cells by group, threshold voltage and hold load |
-| `make ctrl-bench` | the control port's unit bench |
+| `make power-report-1g25`, `make power-report-1g125`, `make power-report-narrow`, `make power-report-k256`, `make cell-report` | power by group from a part's last sign-off run, and cells by group, threshold voltage and hold load |
+| `make ctrl-bench`, `make k256-ctrl-bench` | the control port's unit bench, at 128 and 256 keys |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make mutant-proofs` | the proofs for the surviving mutants (outside CI) |
 
