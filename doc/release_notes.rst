@@ -20,7 +20,7 @@ from the 2.2 scripts are release 2.1's file for file (run 059).
 The derivative's first builds are run 059: every own check passes, and so do sign-off's logic, timing,
 layout, deck and function checks, run separately in the working tree. Its workload power, 60.86 mW,
 misses the 55.5 mW goal, because sign-off counts the ten key SRAMs at their IR figure; the row stands in
-``signoff/pending``. ``make signoff`` with the four parts and the release runs have not been run, so
+``tb/pending``. ``make signoff`` with the four parts and the release runs have not been run, so
 release 2.2 is not made and no commit is named for it.
 
 Release 2.1

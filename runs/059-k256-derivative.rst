@@ -147,7 +147,7 @@ cover this layout's timer differences, the hold one by 0.01 ps.
 Power
 -----
 
-The power goal is missed and stands in ``signoff/pending``. Sign-off adds each SRAM's power for IR
+The power goal is missed and stands in ``tb/pending``. Sign-off adds each SRAM's power for IR
 analysis (one access per cycle) to the cells' power with the workload. The limits give the 256x32 the
 128x64's 2.222 mW, so ten key SRAMs count 22.22 mW against 11.11 mW for five, and the SRAMs come to
 31.78 mW against 20.67 mW. The cells draw 29.08 mW with the workload, 1.13 mW more than the 1.25 GHz

@@ -20,7 +20,7 @@ models (typical-only timing, the specification's SRAM powers).
 
 The 256-key derivative is **not signed off**. Its column comes from the working tree of commit cefdc9a
 onwards (run 059): its layout's own checks, and sign-off's logic, timing, layout and deck checks and its
-function checks, run separately. Its power misses the 55.5 mW goal, which stands in `signoff/pending`
+function checks, run separately. Its power misses the 55.5 mW goal, which stands in `tb/pending`
 (below), and `make signoff` and the release runs of release 2.2 have not been run. The 128-key layouts
 built from the same scripts equal run 056's file for file (run 059).
 
@@ -58,7 +58,7 @@ Closed, with the run that shows it:
 - Release 2.1 is signed off at all three parts. `signoff run --release` gives SIGNOFF PASS for
   `signoff/pzu_1g25.toml`, `signoff/pzu.toml` and `signoff/pzu_narrow.toml` with 9 of 9 planted faults
   caught at each (run 057, commit d21032e), after `make signoff` from a clean checkout (run 056). The
-  pending list is empty.
+  pending list was empty.
 - The outline is a parameter of the flow, and the 2.5:1 layout from the 2.1 scripts is release 2.0's file
   for file (runs 055 and 056). The narrow floorplan was planned in the specification and reviewed
   (design review R28 to R35), judged at placement and global route, and closed on its first build with
@@ -86,7 +86,7 @@ What the earlier releases closed is listed in the release notes.
 Open or weak:
 
 - The 256-key derivative's power, 60.86 mW at TT with the workload, misses the 55.5 mW goal
-  (`signoff/pending`). Sign-off adds each SRAM's power for IR analysis at one access per cycle, and the ten
+  (`tb/pending`). Sign-off adds each SRAM's power for IR analysis at one access per cycle, and the ten
   256x32 key SRAMs count 22.22 mW against 11.11 mW for the five 128x64, so the goal that the 1.25 GHz
   part met with 20.67 mW of SRAMs leaves the same logic 18% less than it draws (run 059).
 - Release 2.2 is not made: `make signoff` from a clean checkout with four parts and the four release runs
