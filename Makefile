@@ -46,7 +46,7 @@ include formal/model.mk
 include tools/views.mk
 
 .DEFAULT_GOAL := place
-.PHONY: vectors test-model function bench mutants place early floorplan-check ci signoff own-checks handoff scan-shift-final \
+.PHONY: vectors test-model function bench mutants place early early-layouts floorplan-check ci signoff own-checks handoff scan-shift-final \
         layouts layouts-placed $(addprefix signoff-run-,$(PARTS)) $(addprefix grade-checks-,$(PARTS))
 
 # The same target on the narrow layout or the derivative's, in their own folders.
@@ -91,6 +91,10 @@ place: flow-place
 early: $(FLOW_OUT)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out build/signoff/early$(OUTLINE_SUFFIX)
 
+# The three layouts' early runs side by side, each in its own folder; CI waits about a third as long.
+early-layouts:
+	$(MAKE) --no-print-directory -j 3 early narrow-early k256-early
+
 # The three layouts side by side, each on its own pinned threads: both 128-key outlines from one synthesis,
 # and the derivative from its own.
 layouts-placed: $(SYNTH_NETLIST)
@@ -104,7 +108,7 @@ floorplan-check: flow-check
 # LANDING CHECKS
 CI_STEPS := design-check test-model function k256-bench xcheck k256-xcheck ctrl-bench k256-ctrl-bench synth k256-synth layouts-placed \
   equiv equiv-mapped equiv-placed narrow-equiv-placed k256-equiv k256-equiv-mapped k256-equiv-placed \
-  early narrow-early k256-early floorplan-check narrow-floorplan-check k256-floorplan-check \
+  early-layouts floorplan-check narrow-floorplan-check k256-floorplan-check \
   spare-reach-placed narrow-spare-reach-placed k256-spare-reach-placed scan-shift narrow-scan-shift k256-scan-shift
 
 ci:
