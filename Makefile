@@ -262,7 +262,7 @@ eco-signoff:
 eco-bench:
 	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only bench,gatesim --out build/signoff/$(if $(filter narrow,$(OUTLINE)),pzu-narrow-eco,pzu-eco)-$(ECO)-bench -j $(SIGNOFF_JOBS)
 
-# The README's picture: both routed outlines side by side at one scale, from the flow's own pictures.
-doc/layout.png: build/flow/final.png build/flow_narrow/final.png
-	convert build/flow/final.png \( -size 80x1 xc:white \) build/flow_narrow/final.png -background white \
-	  -gravity south +append +repage -resize 960x -colors 16 -depth 8 $@
+# The README's picture: the three routed layouts side by side at one scale, from the flow's own pictures.
+doc/layout.png: build/flow/final.png build/flow_narrow/final.png build/flow_k256/final.png
+	convert build/flow/final.png \( -size 80x1 xc:white \) build/flow_narrow/final.png \( -size 80x1 xc:white \) \
+	  build/flow_k256/final.png -background white -gravity south +append +repage -resize 1200x -colors 16 -depth 8 $@

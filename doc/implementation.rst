@@ -430,6 +430,12 @@ release 2.0's. The Murphi models (``make model``), the mutant proofs (``make mut
 equivalence jobs (``make equiv``, ``make equiv-mapped``, ``make equiv-placed`` for each outline, which CI
 runs) run outside ``make signoff``.
 
+Run 061 ran ``make signoff`` from a clean checkout of 3685613 with the derivative as a fourth part: its
+own synthesis and layout beside the two 128-key outlines, its sign-off run and power report in the first
+lane, and its own checks (timing reports, hand-off SDC, abutted pair, four-state check, floorplan and scan
+targets, clocks, scan shift, arcs, placed cells, spare reach, timer correlation) in the second. The
+release runs of release 2.2 were not run.
+
 Not run: timing of the real SRAMs (the kit has only abstract views), any power or IR figure from
 activity other than the sustained workload, flat timing of more than two instances, a chip-level check
 of a metal-only ECO across the array, and an abutted pair of one 2.5:1 and one 1.6:1 instance, which no

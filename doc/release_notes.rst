@@ -17,11 +17,12 @@ Release 2.2 adds the 256-key derivative, ``pzu_k256``: the same RTL with 8-bit k
 The 128-key RTL synthesizes to release 2.1's netlist byte for byte, and the 2.5:1 and 1.6:1 layouts built
 from the 2.2 scripts are release 2.1's file for file (run 059).
 
-The derivative's first builds are run 059: every own check passes, and so do sign-off's logic, timing,
-layout, deck and function checks, run separately in the working tree. Its workload power, 60.86 mW,
-misses the 55.5 mW goal, because sign-off counts the ten key SRAMs at their IR figure; the row stands in
-``tb/pending``. ``make signoff`` with the four parts and the release runs have not been run, so
-release 2.2 is not made and no commit is named for it.
+The derivative's first builds are run 059. Run 061 is ``make signoff`` in a clean clone of 3685613 with
+four parts: SIGNOFF PASS at the three 128-key parts with release 2.1's figures and layouts, and SIGNOFF OPEN
+at the derivative, whose workload power, 60.86 mW, misses the 55.5 mW goal because sign-off counts the ten
+key SRAMs at their IR figure (the row stands in ``tb/pending``); every own check passes at all four parts.
+The release runs and ``make handoff`` have not been run, so release 2.2 is not made and no commit is named
+for it.
 
 Release 2.1
 -----------
@@ -231,13 +232,15 @@ Lock check on older commits
 ---------------------------
 
 The locked limits now include the 1.25 GHz part's file (``signoff/pzu_1g25.limits.toml``), which the
-commits of releases 1.0 to 1.2 lack, and the narrow part's (``signoff/pzu_narrow.limits.toml``), which
-the commits of releases 1.0 to 2.0 lack. The lock check of a rebuilt release passes only once the missing
-files are copied in from main:
+commits of releases 1.0 to 1.2 lack, the narrow part's (``signoff/pzu_narrow.limits.toml``), which the
+commits of releases 1.0 to 2.0 lack, and the derivative's (``signoff/pzu_k256.limits.toml``), which every
+commit up to release 2.1 lacks. The lock check of a rebuilt release passes only once the missing files are
+copied in from main:
 
 .. code-block:: sh
 
    git show main:signoff/pzu_1g25.limits.toml > signoff/pzu_1g25.limits.toml
    git show main:signoff/pzu_narrow.limits.toml > signoff/pzu_narrow.limits.toml
+   git show main:signoff/pzu_k256.limits.toml > signoff/pzu_k256.limits.toml
 
-The first copy was tried on 9b5dd62. The second was not tried on an older commit.
+The first copy was tried on 9b5dd62. The other two were not tried on an older commit.

@@ -126,7 +126,7 @@ insertion at SS, skew, with SRAM pins       315.3, 35.8 ps         330.8, 39.4, 
 insertion and skew at FF                    --                     211.8, 26.7 ps
 static IR, VDD and VSS                      1.02%, 0.63%           0.75%, 0.60%
 power at TT with the workload (sign-off)    48.62 mW               60.86 mW (goal 55.5)
-of it cells, SRAMs (one access a cycle)     27.95, 20.67 mW        29.08, 31.78 mW
+of it Liberty, SRAMs (one access a cycle)   27.95, 20.67 mW        29.08, 31.78 mW
 standard-cell area with spares              8,035.72 um2           8,241.5 um2 (goal 8,300)
 placed cells, spares beside                 51,467 + 968           52,447 + 1,328
 SLVT, of cells and of area                  5.28%, 5.16%           3.82%, 3.70%
@@ -150,10 +150,11 @@ Power
 The power goal is missed and stands in ``tb/pending``. Sign-off adds each SRAM's power for IR
 analysis (one access per cycle) to the cells' power with the workload. The limits give the 256x32 the
 128x64's 2.222 mW, so ten key SRAMs count 22.22 mW against 11.11 mW for five, and the SRAMs come to
-31.78 mW against 20.67 mW. The cells draw 29.08 mW with the workload, 1.13 mW more than the 1.25 GHz
-part's (the clock leaves 0.34 mW and the key store 0.68 mW of it). The 55.5 mW goal is the 1.25 GHz part's,
-which allowed 34.8 mW for cells beside 20.67 mW of SRAMs; beside 31.78 mW it leaves the same logic 23.7
-mW, 18% less than it draws. No change to the flow reaches that, and the SRAM figure is the specification's.
+31.78 mW against 20.67 mW. The Liberty views give 29.08 mW with the workload, 1.13 mW more than the 1.25
+GHz part's (the clock leaves 0.34 mW and the key store 0.68 mW of it); 25.8 mW of it is cells and 3.2 mW
+the SRAM views' own power (25.4 and 2.6 mW in the 1.25 GHz part, run 061's power reports). The 55.5 mW
+goal is the 1.25 GHz part's, which allowed 34.8 mW beside 20.67 mW of fixed SRAM power; beside 31.78 mW
+it leaves 23.7 mW, 18% less than the same logic and SRAM views draw. No change to the flow reaches that, and the SRAM figure is the specification's.
 
 What was not run
 ----------------

@@ -29,6 +29,21 @@ pzu_1g25,setup_slack_ns,0.052037
 pzu_1g25,synth_cells,47930
 pzu_1g25,timed_endpoints,40232
 pzu_1g25,wire_length_um,544653
+pzu_k256,bench_chain_latency_cycles,3
+pzu_k256,bench_cycles_per_line,20
+pzu_k256,bench_lookup_latency_cycles,3
+pzu_k256,cell_area_um2,8241.49
+pzu_k256,core_area_um2,25797.8
+pzu_k256,die_area_um2,26572.4
+pzu_k256,excepted_endpoints,0
+pzu_k256,exceptions,2
+pzu_k256,hold_slack_ns,0.000763
+pzu_k256,period_ns,0.8
+pzu_k256,power_mw,60.8599
+pzu_k256,setup_slack_ns,0.037836
+pzu_k256,synth_cells,48348
+pzu_k256,timed_endpoints,41196
+pzu_k256,wire_length_um,576322
 pzu_narrow,bench_chain_latency_cycles,3
 pzu_narrow,bench_cycles_per_line,20
 pzu_narrow,bench_lookup_latency_cycles,3

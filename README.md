@@ -9,7 +9,7 @@ a 1.25 GHz and a 1.125 GHz part, and a 1.6:1 layout of the same netlist serves a
 with a shorter slice pitch. A 256-key derivative (`pzu_k256`, 8-bit key IDs, its key store in ten 256x32
 SRAMs) is built from the same RTL and scripts in a 2.5:1 outline of its own, at 1.25 GHz.
 
-![Routed layouts, run 056 (release 2.1): 2.5:1 on the left, 1.6:1 on the right, at one scale](doc/layout.png)
+![Routed layouts from make signoff in a clean clone of 3685613 (run 061): the 128-key 2.5:1 and 1.6:1 layouts (equal to release 2.1's) and the 256-key derivative, left to right, at one scale](doc/layout.png)
 
 ## Targets and results
 
@@ -18,13 +18,13 @@ clean checkout with every own check passing (run 056; the clone held no lock for
 passed on its own run afterwards), and the release runs pass on the same build (run 057). The 2.5:1 layout is release 2.0's file for file. Figures marked (est.) rest on the abstract SRAM
 models (typical-only timing, the specification's SRAM powers).
 
-The 256-key derivative is **not signed off**. Its column comes from the working tree of commit cefdc9a
-onwards (run 059): its layout's own checks, and sign-off's logic, timing, layout and deck checks and its
-function checks, run separately. Its power misses the 55.5 mW goal, which stands in `tb/pending`
-(below), and `make signoff` and the release runs of release 2.2 have not been run. The 128-key layouts
-built from the same scripts equal run 056's file for file (run 059).
+The 256-key derivative is **not signed off**: `make signoff` in a clean clone of commit 3685613 (run 061)
+gives SIGNOFF PASS again at the three 128-key parts, whose layouts equal run 056's file for file, and
+SIGNOFF OPEN at the derivative, whose only open item is its power goal (`tb/pending`, below); every own
+check passes at all four parts. Its column comes from run 061, with the layout of run 059. The release
+runs of release 2.2 have not been run.
 
-| target | 1.25 GHz, 2.5:1 (run 056) | 1.125 GHz, 2.5:1 (run 056) | 1.25 GHz, 1.6:1 (run 056) | 256 keys, 1.25 GHz, 2.5:1 (run 059) |
+| target | 1.25 GHz, 2.5:1 (run 056) | 1.125 GHz, 2.5:1 (run 056) | 1.25 GHz, 1.6:1 (run 056) | 256 keys, 1.25 GHz, 2.5:1 (run 061) |
 |---|---|---|---|---|
 | Setup slack at SS 0.63 V 100 C, `core_clk` and `axi_clk` of the part, >= 0 | +52.0 ps at 0.8 and 1.6 ns (est.) | +100.9 ps at 0.889 and 1.78 ns (est.) | +52.0 ps at 0.8 and 1.6 ns (est.) | +37.8 ps at 0.8 and 1.6 ns (est.) |
 | Hold slack at FF, both modes, >= 0 | +0.73 ps (est.) | +0.73 ps (est.) | +1.15 ps (est.) | +0.76 ps (est.) |
@@ -78,8 +78,9 @@ For the 256-key derivative (release 2.2, in preparation):
 - The testbench passes at 128 and 256 keys (12 runs each), with coverage and mutants over the bars at
   both key counts; the four-state check, the control port bench, the scan shift and the equivalence chain
   run for the derivative too, in CI.
-- The derivative's layout passes every own check and sign-off's logic, timing, layout and deck checks at
-  1.25 GHz (run 059).
+- The derivative's layout passes every own check and every sign-off check but its power goal at 1.25 GHz
+  (runs 059 and 061), and `make signoff` builds and checks the four parts from a clean checkout in 121
+  minutes (run 061).
 
 What the earlier releases closed is listed in the release notes.
 
@@ -88,9 +89,10 @@ Open or weak:
 - The 256-key derivative's power, 60.86 mW at TT with the workload, misses the 55.5 mW goal
   (`tb/pending`). Sign-off adds each SRAM's power for IR analysis at one access per cycle, and the ten
   256x32 key SRAMs count 22.22 mW against 11.11 mW for the five 128x64, so the goal that the 1.25 GHz
-  part met with 20.67 mW of SRAMs leaves the same logic 18% less than it draws (run 059).
-- Release 2.2 is not made: `make signoff` from a clean checkout with four parts and the four release runs
-  have not been run, so the derivative's figures come from runs in the working tree (run 059).
+  part met with 20.67 mW of SRAMs leaves the logic and the SRAM views 18% less than they draw (runs 059 and 061).
+- Release 2.2 is not made: the four release runs (`signoff run --release`) and `make handoff` have not
+  been run after `make signoff` (run 061), and the derivative's release run cannot pass while its power
+  goal is open.
 - The derivative repairs setup at placement with a 50 ps margin (10 ps for the 128-key outlines) and starts
   its clock taps at BUFx16f (BUFx12f), each after a failed build (run 059); its placement splits two
   engines' hashes from their rounds, which the margin pays for.
