@@ -64,9 +64,24 @@ The power report splits the 60.86 mW as sign-off does: the 128-key 2.5:1 part's 
 of fixed SRAM power, 2.6 mW from the SRAM views and 25.4 mW of cells, so the derivative's cells draw
 0.4 mW more and its SRAMs 11.7 mW more.
 
+The derivative's release bars
+-----------------------------
+
+``signoff run signoff/pzu_k256.toml --release -j 8`` on the same build (2,184 s) planted the nine faults
+of the project's own checks on the derivative's layout and views, and each own check failed on its own;
+the record matched run 061's rows, and the lock passed. The release fails only on the power goal, which a
+release does not accept as open:
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed
+   PASS  record       17 of 17 items passed
+   FAIL  goals        5 of 6 items passed
+        fail power_mw: 60.86 (at most 55.5) [open: ...]
+   SIGNOFF FAIL pzu_k256 (not signed off): 29 passed; failed: goals
+
 What was not run
 ----------------
 
-The release runs (``signoff run --release`` for the four configurations) and ``make handoff`` were not
-run, so release 2.2 is not made. The derivative's release run cannot pass while its power goal stands
-open.
+The release runs of the three 128-key configurations and ``make handoff`` were not run, so release 2.2
+is not made.

@@ -90,9 +90,9 @@ Open or weak:
   (`tb/pending`). Sign-off adds each SRAM's power for IR analysis at one access per cycle, and the ten
   256x32 key SRAMs count 22.22 mW against 11.11 mW for the five 128x64, so the goal that the 1.25 GHz
   part met with 20.67 mW of SRAMs leaves the logic and the SRAM views 18% less than they draw (runs 059 and 061).
-- Release 2.2 is not made: the four release runs (`signoff run --release`) and `make handoff` have not
-  been run after `make signoff` (run 061), and the derivative's release run cannot pass while its power
-  goal is open.
+- Release 2.2 is not made: the release runs of the three 128-key parts and `make handoff` have not been
+  run after `make signoff` (run 061). The derivative's release run catches all 9 planted faults of the own
+  checks and matches its record, and fails only on its open power goal (run 061).
 - The derivative repairs setup at placement with a 50 ps margin (10 ps for the 128-key outlines) and starts
   its clock taps at BUFx16f (BUFx12f), each after a failed build (run 059); its placement splits two
   engines' hashes from their rounds, which the margin pays for.
