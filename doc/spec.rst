@@ -886,6 +886,31 @@ The placed-cell estimate adds about 670 new cells and about 60 hold buffers at t
 that the first floorplan counts. Both stay under the goals of 53,000 cells and 8,300 um2, with about
 800 cells to spare.
 
+Power goal
+~~~~~~~~~~
+
+The derivative's workload power at TT is at most **66.6 mW**. Sign-off measures the workload's power as
+the Liberty views give it with the workload's activity, cells and SRAM views together, and adds each
+SRAM's figure for IR analysis at one access per cycle. The 1.25 GHz part's 55.5 mW goal was set beside
+20.67 mW of those fixed figures (five 128x64 at 2.222 mW, two 64x256 at 3.889 mW and two 64x28 at
+0.889 mW), so it allows 34.8 mW for the cells and the SRAM views. The derivative runs the same logic at
+the same clock and workload with 170 more flops and a larger key store, and its fixed figures are its
+own: ten 256x32 at 2.222 mW, two 64x256 at 3.889 mW and two 64x28 at 0.889 mW, 31.78 mW. Its goal is
+the 34.8 mW beside its own 31.78 mW:
+
+=================================================  ===============  ===============
+item                                               1.25 GHz part    derivative
+=================================================  ===============  ===============
+fixed SRAM figures at one access per cycle         20.67 mW         31.78 mW
+cells and SRAM views with the workload (allowed)   34.8 mW          34.8 mW
+workload power goal                                55.5 mW          66.6 mW
+=================================================  ===============  ===============
+
+A goal of 55.5 mW, the 1.25 GHz part's, would leave the derivative's cells and SRAM views 23.7 mW,
+less than the same logic draws in the 1.25 GHz part. The standard-cell area goal (8,300 um2 with the
+spares) and the placed-cell limit (53,000) are the 1.25 GHz part's, and the limits that the derivative
+is held to do not change.
+
 Floorplan
 ~~~~~~~~~
 

@@ -7,13 +7,16 @@ def = "build/flow_k256/final.def"
 gds = "build/flow_k256/final.gds"
 
 # TARGETS
-# The 256-key derivative at 1.25 GHz, with the 1.25 GHz part's goals: the workload's power at TT, and the
-# standard-cell area with the spare cells in. Placed cells are at most 53,000, spares counted beside them
+# The 256-key derivative at 1.25 GHz. The workload's power at TT may reach 66.6 mW: the 1.25 GHz part's
+# 34.8 mW for the cells and the SRAM views (its 55.5 mW goal less its 20.67 mW of fixed SRAM figures) beside
+# the derivative's own 31.78 mW of fixed SRAM figures, which sign-off adds at one access per cycle (the
+# specification, section "256-key derivative", "Power goal"). The standard-cell area goal, with the spare
+# cells in, is the 1.25 GHz part's. Placed cells are at most 53,000, spares counted beside them
 # (make k256-cell-report).
 
 [[goal]]
 figure = "power_mw"
-max = 55.5
+max = 66.6
 
 [[goal]]
 figure = "cell_area_um2"
