@@ -201,12 +201,14 @@ handoff:
 # METAL-ONLY ECO
 # eco/NAME holds a change after release: the RTL patch, the bench's patched expectations and the gate-level
 # edit. A patched copy of the sources, its netlist and the changed layout go to build/eco/NAME (narrow_NAME on
-# the narrow layout); the release's sources and layout stay as they are. The edit starts from the routed
-# database in ECO_START. The copy's design description is the 1.25 GHz part's, the grade at which the ECO is
-# judged on either outline.
+# the narrow layout, k256_NAME on the derivative's); the release's sources and layout stay as they are. The
+# edit starts from the routed database in ECO_START. The copy's design description is the 1.25 GHz part's,
+# the grade at which every ECO is judged, and on the derivative's layout the derivative's own.
 ECO ?= trial
-ECO_DIR := build/eco/$(if $(filter narrow,$(OUTLINE)),narrow_)$(ECO)
+ECO_DIR := build/eco/$(if $(filter wide,$(OUTLINE)),,$(OUTLINE)_)$(ECO)
 ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(if $(filter k256,$(OUTLINE)),design_k256.json,design_1g25.json)
+ECO_SIGNOFF_OUT := build/signoff/pzu$(subst _,-,$(OUTLINE_SUFFIX))-eco-$(ECO)
 ECO_START ?= $(FLOW_OUT)/final.odb
 ECO_CONFIG := signoff/pzu$(OUTLINE_SUFFIX)_eco.toml
 ECO_CHECKS ?= frozen,equiv,rtl,structure,routing,drc,lvs,slack,clocks
@@ -220,17 +222,19 @@ eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests $(ECO_SRC)/
-	cp design_1g25.json $(ECO_SRC)/design.json
+	cp $(ECO_DESIGN) $(ECO_SRC)/design.json
 	patch -s -p1 -d $(ECO_SRC) < eco/$(ECO)/rtl.patch
 	if [ -f eco/$(ECO)/bench.patch ]; then patch -s -p1 -d $(ECO_SRC) < eco/$(ECO)/bench.patch; fi
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $(ECO_SRC)/design.json.new
 	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
 
 # The patched RTL's netlist, with the flops that the release stores complemented turned the same way, is
-# the ECO's synthesis netlist for sign-off (flow/eco_polarity.tcl, in OpenROAD).
+# the ECO's synthesis netlist for sign-off (flow/eco_polarity.tcl, in OpenROAD). That step takes the top
+# from the outline's settings, so the outline goes into its environment.
+eco-synth: export OUTLINE := $(OUTLINE)
 eco-synth:
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
-	FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(ECO_DIR)) ECO_SYNTH=$(abspath $(ECO_DIR))/synth/pzu.v \
+	FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(abspath $(ECO_DIR)) ECO_SYNTH=$(abspath $(ECO_DIR))/synth/$(TOP).v \
 	  ECO_POLARITY=$(abspath $(FLOW_OUT))/polarity.txt ECO_NETLIST=$(abspath $(ECO_DIR))/mapped.v \
 	  openroad -no_splash -exit -threads 4 -log $(ECO_DIR)/eco_polarity.log flow/eco_polarity.tcl > /dev/null
 	grep "^ECO polarity" $(ECO_DIR)/eco_polarity.log
@@ -248,19 +252,19 @@ eco-finish:
 # The patched RTL against its netlist, that netlist against the one after the polarity step, and that
 # against the changed layout's netlist.
 eco-equiv:
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/synth/pzu.v EQUIV_DIR=$(ECO_DIR)/eq/synth \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_DIR=$(ECO_DIR)/eq/synth \
 	  RTL_FILES="$(ECO_RTL)"
-	EQUIV_GOLDEN=$(ECO_DIR)/synth/pzu.v $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/mapped.v \
+	EQUIV_GOLDEN=$(ECO_DIR)/synth/$(TOP).v $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/mapped.v \
 	  EQUIV_DIR=$(ECO_DIR)/eq/mapped
 	EQUIV_GOLDEN=$(ECO_DIR)/mapped.v $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/final.v \
 	  EQUIV_DIR=$(ECO_DIR)/eq/final
 
 eco-signoff:
-	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/$(if $(filter narrow,$(OUTLINE)),pzu-narrow-eco,pzu-eco)-$(ECO) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only $(ECO_CHECKS) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
 # The bench of the patched copy, on its RTL and on the changed layout's netlist.
 eco-bench:
-	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only bench,gatesim --out build/signoff/$(if $(filter narrow,$(OUTLINE)),pzu-narrow-eco,pzu-eco)-$(ECO)-bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) --only bench,gatesim --out $(ECO_SIGNOFF_OUT)-bench -j $(SIGNOFF_JOBS)
 
 # The README's picture: the three routed layouts side by side at one scale, from the flow's own pictures.
 doc/layout.png: build/flow/final.png build/flow_narrow/final.png build/flow_k256/final.png

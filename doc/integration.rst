@@ -309,11 +309,12 @@ A metal-only ECO is ordered as follows.
 2. ``make eco ECO=NAME`` applies the patches to a copy of the sources, synthesises it, runs the edit on
    the routed database of the release, routes again only the nets that the edit touched, and writes a
    new database, GDS, SPEF, Liberty views and reports into ``build/eco/NAME``. No cell is added,
-   removed, moved or resized.
-3. The ECO's own sign-off configuration (``signoff/pzu_eco.toml``, with the locked limits) holds the
-   new layout to the release's base layers, pins, pin order and outline, and checks equivalence with
-   the patched RTL, routing, DRC, LVS, slack in both modes and the clocks. The patched bench runs on the
-   patched RTL and on the new netlist.
+   removed, moved or resized. ``make narrow-eco`` and ``make k256-eco`` do the same on the narrow and
+   the derivative's layouts, into ``build/eco/narrow_NAME`` and ``build/eco/k256_NAME``.
+3. The ECO's own sign-off configuration (``signoff/pzu_eco.toml``, ``signoff/pzu_narrow_eco.toml`` or
+   ``signoff/pzu_k256_eco.toml``, with the locked limits) holds the new layout to the release's base
+   layers, pins, pin order and outline, and checks equivalence with the patched RTL, routing, DRC, LVS,
+   slack in both modes and the clocks. The patched bench runs on the patched RTL and on the new netlist.
 4. The chip replaces the macro's layout and views with the new ones. Only the metal and via layers of
    the macro differ (M2 to M7 and their vias; M1 only inside cells), so the chip's base masks stay.
 

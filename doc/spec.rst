@@ -607,6 +607,11 @@ distance on the layout.
 - Placed cells are counted without the spares (at most 53,000 since release 2.0), and the spares are
   reported beside them. The power and area goals hold with the spares in.
 
+An edit takes its spares from the clusters nearest the cell that it changes, ranked by distance on
+the layout rather than by number, because the grid puts each number in another place on each outline.
+In the ECO trial the strobe register has clusters 0 and 1 nearest on both 128-key layouts, but on the
+derivative's layout cluster 12 lies 5.0 um from it and cluster 0 lies 20.3 um away (run 064).
+
 An ECO that uses a spare flop connects its clock pin to the nearest leaf net of the right clock (a
 leaf buffer or a clock gate's output). The leaf net keeps its wire and gains one branch, so the
 flop is clocked at that leaf's arrival, and the leaf's other sinks arrive later from the added load:

@@ -120,6 +120,55 @@ proc eco_move_loads {from_name to_name} {
   }
 }
 
+# A design cell by its name under the design's own top, also where a wrapper holds the design as one
+# instance (u_pzu in the 256-key top), so that an edit names cells as the 128-key netlist does.
+proc eco_find {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    return $name
+  }
+  set found {}
+  foreach inst [$::block getInsts] {
+    set full [$inst getName]
+    if {[string range $full end-[string length $name] end] eq ".$name"} {
+      lappend found $full
+    }
+  }
+  if {[llength $found] != 1} {
+    error "edit: [llength $found] cells named $name under a wrapper"
+  }
+  return [lindex $found 0]
+}
+
+# Spare clusters by distance from a cell, nearest first, each as the prefix of its cells' names. A
+# cluster's place is the mean of its cells' centres.
+proc eco_clusters_near {inst_name} {
+  set box [[$::block findInst $inst_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set centres [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp "^${::spare_prefix}c\[0-9\]+_" [$inst getName] prefix]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2.0}]
+    set cell_y [expr {([$cell yMin] + [$cell yMax]) / 2.0}]
+    dict lappend centres $prefix $cell_x $cell_y
+  }
+  set ranked {}
+  dict for {prefix points} $centres {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {cell_x cell_y} $points {
+      set sum_x [expr {$sum_x + $cell_x}]
+      set sum_y [expr {$sum_y + $cell_y}]
+    }
+    set count [expr {[llength $points] / 2}]
+    lappend ranked [list $prefix [expr {hypot($sum_x / $count - $x, $sum_y / $count - $y)}]]
+  }
+  return [lmap entry [lsort -real -index 1 $ranked] { lindex $entry 0 }]
+}
+
 # The cell that drives a net.
 proc eco_driver {net_name} {
   foreach iterm [[$::block findNet $net_name] getITerms] {

@@ -159,7 +159,7 @@ GHz) selects the speed grade, and `OUTLINE=wide` (2.5:1, the default), `OUTLINE=
 | `bash .ci/run` (`make ci`) | landing checks: the design descriptions agree with `design.json`, model tests, sign-off's lock, design, bench, coverage and mutant checks at 1.25 GHz and the bench at 256 keys, the four-state check and the control port's unit bench for both key counts, synthesis of both tops, the three layouts placed side by side, equivalence from the RTL to synthesis, to the polarity step's netlist and to each layout's placed netlist, and for each layout early sign-off, floorplan and scan targets, spare reach on the placed layout and scan shift |
 | `make signoff` | everything from a clean checkout to GDS through the ECO round for the three layouts side by side, then two lanes side by side: for each of the four parts the whole sign-off run with `--record` and its power report, one run at a time; and the own checks (for each part the timing reports, the hand-off SDC check and the abutted pair, on each layout the period-free checks, and the flow's timer against OpenSTA for each part) |
 | `make handoff` | the layouts if missing, then for each layout GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, one SDC a mode for each of its parts and the spare-cell listing, under `build/views/` (2.5:1), `build/views_narrow/` (1.6:1) and `build/views_k256/` (the derivative, files named `pzu_k256`), with the SDC checks |
-| `make eco ECO=NAME`, `make narrow-eco ECO=NAME` | the metal-only ECO in `eco/NAME` on an outline's routed database, with its own sign-off and bench, in `build/eco/NAME` or `build/eco/narrow_NAME` |
+| `make eco ECO=NAME`, `make narrow-eco ECO=NAME`, `make k256-eco ECO=NAME` | the metal-only ECO in `eco/NAME` on a layout's routed database, with its own sign-off and bench, in `build/eco/NAME`, `build/eco/narrow_NAME` or `build/eco/k256_NAME` |
 | `make spare-reach`, `make timer-correlation` | the spare clusters' reach on the routed layout, and the flow's slack against OpenSTA's at every register pin |
 | `make power-report-1g25`, `make power-report-1g125`, `make power-report-narrow`, `make power-report-k256`, `make cell-report` | power by group from a part's last sign-off run, and cells by group, threshold voltage and hold load |
 | `make ctrl-bench`, `make k256-ctrl-bench` | the control port's unit bench, at 128 and 256 keys |
