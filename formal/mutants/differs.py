@@ -16,6 +16,8 @@ for line in open(sys.argv[1]):
         name = ".".join(scope[scope.index("u_miter") + 1:] + [words[4]])
         if name.startswith("cmp_"):
             codes[words[3]] = name[4:].replace("<", "[").replace(">", "]")
+        elif name == "gold_site":
+            codes[words[3]] = "site"
     elif words[0][0] == "b" and len(words) == 2 and words[1] in codes:
         values[words[1]] = words[0][1:]
     elif words[0][0] in "01" and words[0][1:] in codes:

@@ -96,8 +96,10 @@ Open or weak:
 - The derivative repairs setup at placement with a 50 ps margin (10 ps for the 128-key outlines) and starts
   its clock taps at BUFx16f (BUFx12f), each after a failed build (run 059); its placement splits two
   engines' hashes from their rounds, which the margin pays for.
-- At 256 keys three control mutants in the engine's stall freeze survive (the freeze is never needed,
-  as the coverage exclusion says); the bars are met. No ECO trial was run on the derivative.
+- At 256 keys three control mutants in the engine's stall freeze survive the mutant check, whose own
+  proof gives up on them. `make mutant-proofs` proves all three invisible at the pins, and the freeze
+  is never needed in any engine, as the coverage exclusion says (run 065). The bars are met. No ECO
+  trial was run on the derivative.
 - The narrow part's arc check is 3.4 to 3.8 ps on one arc (hold of `wr_ready` falling) at every corner,
   against about 1 ps at 2.5:1, inside the 10 ps limit; the cause was not traced. Its SRAM clocks arrive
   earlier than its registers, so skew with the SRAM pins is 52.1 ps at SS (35.8 ps at 2.5:1).
