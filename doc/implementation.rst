@@ -165,8 +165,38 @@ the tree ends at 330.8 ps with 39.4 ps of skew (42.9 ps with the SRAM pins).
 
 Routed, the derivative gives +37.8 ps of setup at SS and +0.76 ps of hold at FF, 576,320 um of wire (6%
 more than at 2.5:1), 402 hold buffers, 3.82% SLVT cells, 52,447 placed cells and 8,241.5 um2 of cells
-with the spares. Its power, 60.86 mW, misses the 55.5 mW goal because sign-off counts the ten key SRAMs
-at 2.222 mW each (run 059).
+with the spares, at 60.86 mW against its 66.6 mW goal (run 061). The goal counts the derivative's own
+SRAM figures, as the specification derives it.
+
+The 50 ps margin is kept for release 2.2. Its cost, read from the placement logs of run 061 against the
+1.25 GHz part's layout, is modest:
+
+=============================================  ====================  ====================
+setup repair at placement (run 061)            2.5:1, 10 ps margin   derivative, 50 ps
+=============================================  ====================  ====================
+worst setup before repair (flow SDC)           -247.9 ps             -370.4 ps
+buffers removed, inserted                      332, 988              704, 1,718
+cells resized (up in size, threshold swaps)    7,916 (3,842, 3,082)  15,551 (5,742, 7,506)
+area added                                     0.5% of 13,016 um2    0.7% of 14,945 um2
+=============================================  ====================  ====================
+
+The repair adds about 40 um2 and 360 buffers more than the 1.25 GHz part's, and twice the resizes. Half
+of those are threshold swaps, yet the routed derivative has fewer SLVT cells (3.82% against 5.28%),
+since repair after the tree gives slack beyond its target back. Combinational logic draws 12.5 mW
+against 12.7 mW in the 1.25 GHz part, so the margin's power cost is within the reports' 0.1 mW
+resolution. Its real cost is that it pays for a placement fault instead of removing it.
+
+A later layout of the derivative would work at the cause, the split of engines 0 and 1 from their
+hashes. Two changes would be tried at placement, one at a time, and judged on the global routes with the
+10 ps margin restored:
+
+- Each engine's round, key expansion and hash kept together, as a group in a region of its own east of
+  the key store (the placement groups and regions that OpenROAD takes from the database), so that the
+  placer cannot pull a hash west towards the key store's fifth column.
+- The key store's columns arranged so that the engines are not split, for example as two rows of
+  columns along the west edge, which leaves the engines a block of core as deep as the 1.25 GHz part's.
+
+Either would be a new floorplan and needs the specification's floorplan review before it is built.
 
 Power grid
 ----------

@@ -104,10 +104,10 @@ derivative (top and cell ``pzu_k256``, 8-bit key IDs) has its own netlist, 2.5:1
      - ``signoff/pzu_narrow.toml``
      - ``signoff/pzu_k256.toml``
    * - workload power at TT
-     - 43.91 mW (goal 50.0, run 051)
-     - 48.62 mW (goal 55.5, run 051)
-     - 47.93 mW (goal 55.5, run 055)
-     - 60.86 mW (goal 55.5 missed, run 059)
+     - 43.91 mW (goal 50.0, run 063)
+     - 48.62 mW (goal 55.5, run 063)
+     - 47.93 mW (goal 55.5, run 063)
+     - 60.86 mW (goal 66.6, run 063)
    * - SRAM power for IR
      - 2.0, 3.5, 0.8 mW (128x64, 64x256, 64x28)
      - 2.222, 3.889, 0.889 mW
@@ -120,12 +120,59 @@ derivative (top and cell ``pzu_k256``, 8-bit key IDs) has its own netlist, 2.5:1
      - 0x505A0113
 
 The shift constraints are the same in every part (200 MHz), and the three 1.25 GHz parts read the same
-constraint files, each against its own netlist and SPEF. The power figures are sign-off's, at TT with the
-testbench's sustained workload, and rest on the abstract SRAM models (estimates); each counts every SRAM
-at its power for IR, one access per cycle, which for the derivative's ten key SRAMs is 22.2 mW of its
-60.86 mW. An array draws about 32 times its part's figure, and its chip grid must carry that current.
-Pins keep their edges, layers and order in every layout, but not their positions, and the derivative has
-one more pin on the north edge and two more on each chain edge (the eighth key ID bits).
+constraint files, each against its own netlist and SPEF. The derivative's hand-off SDC carries its own
+name because its views do, and holds the 1.25 GHz constraints. Pins keep their edges, layers and order
+in every layout, but not their positions, and the derivative has one more pin on the north edge and two
+more on each chain edge (the eighth key ID bits).
+
+Power budget
+~~~~~~~~~~~~
+
+The power figures are sign-off's, at TT with the testbench's sustained workload, and rest on the abstract
+SRAM models, so they are estimates. Each is the Liberty views' power with the workload's activity (cells
+and SRAM views) plus every SRAM's fixed figure for IR analysis at one access per cycle. The fixed share is
+taken from the specification's SRAM figures, and the chip's budget replaces it once the real macros'
+figures are known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (run 063)
+     - workload power
+     - of it fixed SRAM figures
+     - cells and SRAM views
+     - goal
+     - 32 instances
+   * - 1.125 GHz, 2.5:1
+     - 43.91 mW
+     - 18.60 mW (42%)
+     - 25.31 mW
+     - 50.0 mW
+     - 1.405 W
+   * - 1.25 GHz, 2.5:1
+     - 48.62 mW
+     - 20.67 mW (43%)
+     - 27.95 mW
+     - 55.5 mW
+     - 1.556 W
+   * - 1.25 GHz, 1.6:1
+     - 47.93 mW
+     - 20.67 mW (43%)
+     - 27.26 mW
+     - 55.5 mW
+     - 1.534 W
+   * - 256 keys, 1.25 GHz
+     - 60.86 mW
+     - 31.78 mW (52%)
+     - 29.08 mW
+     - 66.6 mW
+     - 1.948 W
+
+The fixed figures are five 128x64 (ten 256x32 in the derivative), two 64x256 and two 64x28 macros at 2.0,
+3.5 and 0.8 mW each in the 1.125 GHz part and at 2.222, 3.889 and 0.889 mW in the 1.25 GHz parts (2.222
+mW for the 256x32). The derivative's goal counts its own fixed figures beside the 1.25 GHz part's 34.8 mW
+for cells and SRAM views, as the specification derives it. The chip grid must carry the 32 instances'
+current, and each instance's static drop inside the block comes on top of the chip's.
 
 Software tells the parts apart by the ID register. Bits 7:4 hold ``KEY_ID_BITS`` less 7, so the key count
 is 128 shifted left by that field: 0 in the 128-key parts (128 keys) and 1 in the derivative (256 keys).

@@ -57,4 +57,6 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 059,k256-derivative-first,48348,final,37.8,0.0,0.76,0,0,15163,256-key derivative (top pzu_k256) in its 257.634 x 103.140 um die from the 2.2 scripts in the working tree: first build missed by 69.8 ps on global routes (engines split; 89 ps lost from placement); setup margin 50 gave +26.3 on global routes but a 350.2 ps tree at SS; BUFx16f taps gave 330.8 ps; routed +37.8/+0.76 ps; every own check and sign-off logic timing layout decks and function pass; power 60.86 mW against the 55.5 goal (pending); 128-key netlist and both released layouts equal run 056
 061,make-signoff-2.2,48348,signoff,37.8,0.0,0.76,0,0,15163,make signoff in a clean clone of 3685613 with four parts (121 min): SIGNOFF PASS 28 at pzu_1g25 pzu and pzu_narrow with release 2.1 figures and layouts equal to run 056; SIGNOFF OPEN 27 at pzu_k256 (power goal 60.86 mW against 55.5 pending); k256 layout equal to run 059; own checks 11 of 11 steps
 062,release-bars-k256,48348,release,37.8,0.0,0.76,0,0,15163,signoff run --release for signoff/pzu_k256.toml on run 061 build (3685613): faults 9 of 9 and record 17 of 17 and lock pass; SIGNOFF FAIL on the power goal only (60.86 mW against 55.5); recorded in run 061
+063,make-signoff-2.2,48348,signoff,37.8,0.0,0.76,0,0,15163,make signoff in a clean clone of 23f6443 with four parts (128 min): SIGNOFF PASS 28 at pzu_1g25 pzu pzu_narrow and pzu_k256 (power 60.86 mW against the restated 66.6 goal); layouts equal to runs 056 and 059; own checks 11 of 11 steps with reports byte-equal to run 061
+064,eco-trial-k256,48348,eco,37.8,0.0,0.76,,0,15163,make k256-eco ECO=trial on the derivative database (byte-equal to runs 059 and 061) judged by signoff/pzu_k256_eco.toml: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench 16/16 and gatesim 24/24; three equivalence proofs; spares from the clusters nearest the strobe (12 and 1); 12 nets routed again; not released
 065,mutant-proofs-k256,,,,,,,,,mutants 104 105 108 of the 256-key part proved invisible at the pins (site and step checks at 256 and 128 keys); make mutant-proofs repaired and extended with 26 of 26 in 852 s
