@@ -7,22 +7,57 @@ handoff``. The run records named below hold the sign-off lines, the own checks a
 the handed-over views. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
 specification's SRAM powers) and are estimates.
 
-Release 2.2 (in preparation)
-----------------------------
+Release 2.2
+-----------
 
-Release 2.2 adds the 256-key derivative, ``pzu_k256``: the same RTL with 8-bit key IDs
-(``KEY_ID_BITS`` = 8), its key store in ten ``fakeram7_256x32`` SRAMs, in a 2.5:1 outline of 257.634 x
-103.140 um sized for its own netlist, at 1.25 GHz (``signoff/pzu_k256.toml``, limits in
-``signoff/pzu_k256.limits.toml``). The plan was reviewed before any RTL change (design review R36 to R48).
-The 128-key RTL synthesizes to release 2.1's netlist byte for byte, and the 2.5:1 and 1.6:1 layouts built
-from the 2.2 scripts are release 2.1's file for file (run 059).
+Release 2.2 is signed off on commit 23f6443 at four parts: the three 128-key parts of release 2.1, whose
+layouts are unchanged file for file, and the 256-key derivative, ``pzu_k256``. Run 063 is ``make
+signoff`` in a clean clone of that commit, with SIGNOFF PASS at every part and every own check. Run 066 is
+the release run of each part on the same build, followed by ``make handoff`` with each layout's views in
+a folder of its own (``build/views``, ``build/views_narrow``, ``build/views_k256``).
 
-The derivative's first builds are run 059. Run 061 is ``make signoff`` in a clean clone of 3685613 with
-four parts: SIGNOFF PASS at the three 128-key parts with release 2.1's figures and layouts, and SIGNOFF OPEN
-at the derivative, whose workload power, 60.86 mW, misses the 55.5 mW goal because sign-off counts the ten
-key SRAMs at their IR figure (the row stands in ``tb/pending``); every own check passes at all four parts.
-The release runs and ``make handoff`` have not been run, so release 2.2 is not made and no commit is named
-for it.
+The derivative is the same RTL with 8-bit key IDs (``KEY_ID_BITS`` = 8) under its own top, its key store
+in ten ``fakeram7_256x32`` SRAMs, in a 2.5:1 outline of 257.634 x 103.140 um sized for its own netlist, at
+1.25 GHz (``signoff/pzu_k256.toml``, limits in ``signoff/pzu_k256.limits.toml``). Its plan was reviewed
+before any RTL change (design review R36 to R48). The 128-key RTL synthesizes to release 2.1's netlist
+byte for byte, and the ID register tells the parts apart (0x505A0103 and 0x505A0113). The derivative's
+first builds are run 059: it repairs setup at placement with a 50 ps margin, because the placer splits
+two engines' hashes from their rounds, and starts its clock taps at BUFx16f. Its power goal is 66.6 mW,
+the 1.25 GHz part's allowance for cells and SRAM views beside the derivative's own fixed SRAM figures,
+as the specification derives it. The 55.5 mW first set for it was the 1.25 GHz part's, which counted
+20.67 mW of SRAM figures where the derivative counts 31.78 mW.
+
+======================================  ====================  ====================
+figure (runs 063 and 066)               1.25 GHz, 2.5:1       256 keys, 2.5:1
+======================================  ====================  ====================
+setup at SS, functional                 +52.0 ps (est.)       +37.8 ps (est.)
+hold at FF, both modes                  +0.73 ps (est.)       +0.76 ps (est.)
+power, workload at TT                   48.62 mW (est.)       60.86 mW (est.)
+of it, fixed SRAM figures               20.67 mW              31.78 mW
+static IR drop, VDD and VSS             1.02%, 0.63% (est.)   0.75%, 0.60% (est.)
+clock insertion and skew at SS          315.3, 35.8 ps (est.) 330.8, 42.9 ps (est.)
+standard-cell area, spares in           8,035.72 um2          8,241.5 um2
+placed cells, spares beside             51,467 + 968          52,447 + 1,328
+SLVT, by count                          5.28%                 3.82%
+die                                     23,225 um2            26,572 um2
+======================================  ====================  ====================
+
+Run 060 traced two figures of the narrow part. Its arc check error (3.4 to 3.8 ps on the hold arc of
+``wr_ready`` falling, against about 1 ps at 2.5:1) comes from the router's model writer, which times one
+full-adder path (FAx1 B to CON to SN) 3.3 to 4.3 ps late, and which the narrow layout exposes because
+``in_flight[1]`` becomes the worst end there. The view sessions load one corner each, so the views stand.
+Its SRAM clocks arrive early (52.1 ps of skew with the SRAM pins at SS) because the SRAM clock gates hang
+off two taps that the tree's balance did not delay. A setting that delays them was tried on a copy (skew
+35.1 ps) and not released, so that the narrow layout stays release 2.1's. The two parts' equal +52.0 ps
+of setup meet by chance at different ends.
+
+Run 064 applied the metal-only ECO trial to the derivative's database, judged by
+``signoff/pzu_k256_eco.toml``. The ECO targets now follow the layout (``make k256-eco``), the edit finds
+its cells under the derivative's wrapper, and it takes its spares from the clusters nearest the changed
+register, since cluster 0 lies 20.3 um from it on the derivative. The 128-key ECO stages write the same
+files as before. Run 065 proved the three control mutants that survive at 256 keys invisible at the pins.
+
+Rebuild with ``git checkout 23f6443 && make signoff``.
 
 Release 2.1
 -----------

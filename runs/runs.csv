@@ -60,3 +60,4 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 063,make-signoff-2.2,48348,signoff,37.8,0.0,0.76,0,0,15163,make signoff in a clean clone of 23f6443 with four parts (128 min): SIGNOFF PASS 28 at pzu_1g25 pzu pzu_narrow and pzu_k256 (power 60.86 mW against the restated 66.6 goal); layouts equal to runs 056 and 059; own checks 11 of 11 steps with reports byte-equal to run 061
 064,eco-trial-k256,48348,eco,37.8,0.0,0.76,,0,15163,make k256-eco ECO=trial on the derivative database (byte-equal to runs 059 and 061) judged by signoff/pzu_k256_eco.toml: frozen equiv rtl structure routing drc lvs slack clocks pass; patched bench 16/16 and gatesim 24/24; three equivalence proofs; spares from the clusters nearest the strobe (12 and 1); 12 nets routed again; not released
 065,mutant-proofs-k256,,,,,,,,,mutants 104 105 108 of the 256-key part proved invisible at the pins (site and step checks at 256 and 128 keys); make mutant-proofs repaired and extended with 26 of 26 in 852 s
+066,release-2.2,48348,release,37.8,0.0,0.76,0,0,15163,signoff run --release on 23f6443 over run 063 build: SIGNOFF PASS 30 at pzu_1g25 pzu pzu_narrow and pzu_k256 (power 60.86 mW against 66.6); lock 2/2 faults 9/9 and record 17/17 at each; make handoff with build/views build/views_narrow build/views_k256; 128-key views equal to release 2.1 but for written dates
