@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27. Release 2.1 adds the 1.6:1 outline. Its plan was reviewed from the requirements and the plan alone, working pin counts, channel widths, the clock from the corner, the strap pitch and the spare reach; R28 to R35 are that review's findings. The flow's first narrow build ran beside the review to check that the scripts accept the outline, and the plan was corrected after it from the review's findings. Release 2.2 adds the 256-key derivative. Its plan was reviewed from the requirements and the plan alone, before any RTL change and any derivative layout, working keys k and k + 128, retire queries and installs against the aliased key, the install split over two macros, pin counts, insertion from the corner, utilization and IR with ten key macros; R36 to R48 are that review's findings, and the plan was fixed from them before the RTL was changed. The derivative's first layout ran after that.
+Before any design work the plan was reviewed against the requirements by working concrete cases through it: pin and area counts, timing budgets across corners, the clock and power plans, and the design's own hazards. Each of the findings R1 to R8 comes with a case that fails on the plan as it stood, and the plan was fixed before the RTL was started. A second reading of the plan, made while the ordering protocol was modelled, added R9. Later runs of the testbench and of the top-level smoke test found R10 to R13 in the RTL and the specification, each with its failing case. A second reading of the specification and the interface specification against the requirements, with the three-engine RTL, found R14 to R16. Release 1.1 gated the SRAM clocks, for the power case of R17. Its changes (the SRAM clock gates, the flops' polarity step, the chain order after the clock tree and the hold margins) were then reviewed separately, from the requirements, the plan and the changes alone. R18 to R22 are that review's findings. The arc check of run 040 gave R23. Release 1.2 added spare cells and a metal-programmable version for metal-only ECOs (R25); its first layouts and the review of release 1.1 gave R24 and R26. Release 2.0 closes the same RTL at 1.25 GHz and changes no RTL; its review of the control port's unit bench gave R27. Release 2.1 adds the 1.6:1 outline. Its plan was reviewed from the requirements and the plan alone, working pin counts, channel widths, the clock from the corner, the strap pitch and the spare reach; R28 to R35 are that review's findings. The flow's first narrow build ran beside the review to check that the scripts accept the outline, and the plan was corrected after it from the review's findings. Release 2.2 adds the 256-key derivative. Its plan was reviewed from the requirements and the plan alone, before any RTL change and any derivative layout, working keys k and k + 128, retire queries and installs against the aliased key, the install split over two macros, pin counts, insertion from the corner, utilization and IR with ten key macros; R36 to R48 are that review's findings, and the plan was fixed from them before the RTL was changed. The derivative's first layout ran after that. Release 2.3 lays the derivative out on a floorplan that follows its data flow. That plan was reviewed from the requirements and the plan alone, before any layout of it, working the distances on the critical and the lengthened paths, the tap loads and insertion, the key channels' tracks and pin access, the fill of the regions, the spare reach and the IR estimate; R49 to R62 are that review's findings, and the plan was fixed from them before the first build. The region script's mechanics (members kept inside, others kept out) were tried once on run 059's database before the plan was written.
 
 The ``+test=`` runs are those of ``tb/run.sh``: workload, keys, stalls with seeds 1 and 2, chain, core_reset, axi_reset, reset_min, regs, counters, reset_access and page_end. All of them pass in the sign-off command's bench and gate-level checks of run 035 (commit 91976d8) and of runs 040 (commit 734f648) and 043 (commit c9849b5, release 1.1). Layout figures name their run in ``runs/`` and rest on the abstract SRAM models, so they are estimates.
 
@@ -258,6 +258,76 @@ Findings
      - low
      - Row reworded to a key word; the range is 7 or 8.
      - The control port bench's ID read for both key counts.
+   * - R49
+     - The plan estimated the engine taps at 335 to 345 ps with BUFx12f by adding a flat 17 ps, the gap between two different taps of run 059. The slow Liberty puts BUFx12f behind BUFx16f by 1 ps at 46 fF, 15 at 184 and 33 at 369 fF, and run 059's north-west tap moved 26 ps; at that step the 327.2 ps engine tap reads 353 ps, over 350 ps and over release 2.2's 330.8 ps.
+     - high
+     - The estimate counts the step by load; the tree is judged at the tree stage of every placement (every tap at most 340 ps at SS before balance), with a 4 x 4 tap grid as the next attempt at the cause and BUFx16f, listed, as the fallback. As built, with no register in the key channels and compact engines, BUFx12f taps read 298 to 320 ps before balance; the 4 x 4 grid was tried once and not kept.
+     - Tree stage of each attempt (run 067); clock check on the routed layout (run 068).
+   * - R50
+     - The tap load table did not follow the regions: tap 31 gets about 1,300 registers (engine 2's north half and the east chain), not 800 to 1,000; the north-west tap about 250 with the west strip and gates; tap 20 about 1,500; the pending check was given to tap 11 though it moves under the key store.
+     - medium
+     - Loads derived from each engine's registers spread over its region and the other units' registers where run 059 placed them.
+     - Sinks counted per tap at the tree stage (run 067).
+   * - R51
+     - Engine 1's region was an L, its 12.8 x 54.9 um arm beside the east data SRAM holding a fifth of its area up to 151 um from the band; the band alone would be 63 to 70% full, so a hash could settle in the arm and repeat run 059's split.
+     - medium
+     - The band is cut into equal parts west to east, and only the east engine takes the core east of the line buffer.
+     - Each engine's hash against its round and key expansion at placement (run 067).
+   * - R52
+     - Engine 2 sits behind the east data SRAM, whose pins face the channel: from the first region its nearest data pin was 47.1 um away and 87 to 121 um from its centroid, against the plan's 10 to 80 um, and its 568 write bits must cross the SRAM on M5 to M7.
+     - medium
+     - With R51's cut engine 2 starts 34.3 um from the high SRAM's pins; the pin distances and the route are given per engine.
+     - SRAM pin paths per engine with make k256-flow-paths, and overflow over the east SRAM and in the channel on the global routes (run 067).
+   * - R53
+     - The east chain pins lay inside engine 2's full-height region, which keeps other cells out, so the east chain's registers could stand no nearer than 49 um from their pins, against the rule that an output register stands near its pin; the region type was not stated, and the middle stage was placed "east of" the key store, inside engine 0's region.
+     - medium
+     - Regions keep other cells out while they stand. A pocket cut from engine 2's region failed, since the placer holds a region to its bounding box (run 067), so every region is one rectangle and a strip 7.56 um deep along the whole east edge stays outside them; the middle stage sits under the key store.
+     - Count of other cells inside each region after global placement; floorplan and scan target check (runs 067 and 068).
+   * - R54
+     - With the channels blocked the install data run from under the key store up the channels to five macros a bit, about 300 um a net and up to 110 um to the farthest write pin (about 45 ps), and the only margin quoted was release 1.2's +44.8 ps on a smaller key store.
+     - medium
+     - The wire lengths are given, and a region under the key store for the installed vector and the pending copy replaces the blockage if those paths fail.
+     - Key SRAM write, address and enable paths and read data to the key buffers at placement (run 067).
+   * - R55
+     - Each region starts 53% full against 42% over the free rows, with no rule for an engine that does not fit and no check that engine cells stayed in their regions.
+     - medium
+     - Global placement stops if an engine cell ends outside its region and prints the other cells inside each; the regions are removed before legalization, after which an incremental pass without them evens the density to the core's. A planted case (engine cells left where the database had them) stops it, as did a region of four boxes that the placer held to its bounding box.
+     - Region report of global placement (run 067).
+   * - R56
+     - The plan gave two IR estimates, 1.3% from the key store section and run 059's 0.75%, and did not say whether run 059's analysis counted the ten key macros' 2.222 mW.
+     - low
+     - Run 059's analysis lists 14 SRAM sources, 35.0 mW of 60.86 mW; the estimate is between the two, under 1.3%.
+     - Sign-off IR check on the routed layout.
+   * - R57
+     - The key path to engine 2 reaches 275 um corner to corner, not 170, and the issue path carries the sequencer's issue logic to a clock gate enable, more than one or two cells.
+     - low
+     - Distances and the issue path's depth given per engine.
+     - Issue and key paths per engine at placement (run 067).
+   * - R58
+     - Key channel tracks: about 216 nets a channel against 359 M3, 270 M5 and 202 M7 tracks across 12.95 um.
+     - no fault
+     - Track counts stated in the plan.
+     - Overflow in the key channels on the global routes (run 067).
+   * - R59
+     - Spare reach: the worst distance stays 15.3 um with eight clusters in the key channels; had the blockage come before the spares were placed, it would be 33 um.
+     - no fault
+     - The plan states that the spares are placed at the floorplan, before the blockage exists.
+     - Spare reach on the placed and routed layouts.
+   * - R60
+     - West strip: 643 um2 holds the chain's input registers by the west pins.
+     - no fault
+     - None.
+     - Floorplan and scan target check.
+   * - R61
+     - The key select and the hash's word select fit in a region 34 um wide; the regions recompute to 3,395 to 3,439 um2 each.
+     - no fault
+     - None.
+     - make k256-flow-paths at placement and on the global routes (run 067).
+   * - R62
+     - The two halves of every key word share one tap, and the balance must absorb an early north-west tap.
+     - no fault
+     - None.
+     - Clock check on the routed layout.
 
 Protocol model checking
 -----------------------

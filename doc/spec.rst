@@ -594,7 +594,10 @@ pitch), 148.1 um2 in all, and the version's eight spare ties (below) bring the s
 of release 1.1's standard-cell area (7,884 um2). A grid point is at most 16.8 um from any point of
 its cell, and a cluster whose grid point falls on a macro moves to the nearest free rows, so every
 placed cell of the design lies within 20 um of a complete cluster. ``make spare-reach`` measures that
-distance on the layout.
+distance on the layout. It counts a cluster as complete only while every cell of it is free, with no
+output reaching another cell or a port and every input still on the cluster's tie net. The 20 um reach
+holds for the delivered layout; a metal-only ECO takes spares, and the check then gives the reach left
+(25.07 um after the ECO trial on the derivative, run 064's database).
 
 - Every spare instance is named ``spare_``: ``spare_cNN_KIND_K`` in cluster NN and ``spare_version_B``
   beside version bit B. The ECO stage and the frozen check find them by that prefix.
@@ -968,12 +971,13 @@ size, 257.634 x 103.140 um at 52.93% (run 059).
   core top, to y = 17.1 um.
 - The chain pins at the middle of the west edge (y = 46.1 to 57.1 um) lie beside the lower macro of the
   first column (y = 17.1 to 59.1 um). The chain input registers sit in the 7.5 um strip west of the key
-  store, and the middle stage, the pending copy and the AXI block in the 15 um under it and east of it.
-  The chain's install data reach the key store's channels from below.
+  store, and the middle stage, the pending copy, the installed vector and the AXI block in the 15 um
+  under it. The chain's install data reach the key store's channels from below.
 - Between the key store (x = 81.8 um) and the line buffer (x = 120.6 um) the page table and sequencer
   have a 38.8 um column under the request and lookup pins.
-- The engines fill the south band under the line buffer and east of the key store, 47 um tall under
-  the line buffer, with their write side facing north.
+- The engines fill the south band under the line buffer and east of the key store, 46 um tall under
+  the line buffer, and the core east of the line buffer, each in a region of its own (below), with
+  their write side facing north.
 
 One arrangement table in the flow's settings gives each part's key columns (their macros and
 orientation); the placement script computes every position from the core, the macro sizes, the halo
@@ -1003,6 +1007,152 @@ VSS strap), so the straps of two abutted derivative instances stand at one pitch
 edge. The chip grid of a die with the derivative must use that pitch, which the integration notes give
 from the final die. The key store's ten macros get the macro grid on M5 over their M4 supply pins, as
 the other macros do.
+
+Placement by data flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's layout (run 059) left the placer free, and it split two engines: the hashes of engines 0
+and 1 sat at x = 111 to 175 um, 60 to 100 um west of their rounds and key expansions at x = 215 to
+251 um, and engine 2 lay under the key store. Each engine's command key registers (``k1_q``, ``k2_q``,
+256 flops) were spread from x = 53 to 214 um, between the sequencer's key buffers and the key
+expansion, and the key buffers themselves from x = 24 to 198 um. The two paths that lost most from
+placement to the global routes cross those gaps: the key select (``pair_kind``, through the 128-bit
+``k1_q``/``k2_q`` multiplexer into the key expansion's S-boxes, 15 cells deep) and the hash's word select
+(``word_index`` over the 512 ciphertext bits, 12 cells deep, fan-out 64). Both are deep paths inside one
+engine; the short paths between units (key buffer to command registers, ciphertext registers to the line
+buffer) were kept short instead. The north-west clock tap served 847 registers in the key store's two
+channels (the installed vector and the pending copy's key IDs among them), and set the tree's latest
+arrival, 344 ps with BUFx12f taps.
+
+The derivative's floorplan therefore follows its data flow: key store (west) to the sequencer's key
+buffers (the column east of the key store), to each engine's command registers, key expansion, rounds,
+ciphertext registers and hash (south and east), to the line buffer (north, centre). The macros, pins,
+die, grid and spare clusters stay as above. Two things change, both set by the outline table and both
+for global placement only; the 128-key outlines have neither (``flow/regions.tcl``).
+
+- Engine regions. Each engine's cells are held in a region of its own during global placement, and no
+  other cell enters a region while it stands. A region is one rectangle, since the placer holds a region
+  to its bounding box: a first region of four boxes let 15 of engine 2's cells settle in engine 1's part
+  of it (run 067). The east engine's rectangle spans the core's full height east of the line buffer's
+  halo; the other two share the band under the line buffer, from the key store's halo (x = 82.8 um) and
+  from the core's south edge to the MAC SRAMs' halo (y = 1.1 to 47.2 um), cut north to south by free area
+  (the channel mouth's soft blockage counted out). The middle region lies under the channel mouth, which
+  every engine's write data cross into the line buffer: with three equal regions it drew 2,501 of the
+  placement's 4,610 crowded-area violations, against 313 and 292 in the others (run 067), so it takes a
+  fifth more room (weights 1 : 1.2 : 1, west to east). Engine 0 then stands at x = 82.8 to 143.7 um
+  (2,785 um2 free), under the low data SRAM; engine 1 at x = 143.7 to 221.5 um (3,337 um2), under the
+  channel mouth and the high data SRAM; engine 2 at x = 221.5 to 248.9 um (2,770 um2), the core's full
+  height. A strip 7.56 um deep along the east edge, as deep as the west strip, stays outside the regions
+  for the east chain's registers and port buffers beside their pins. An engine's cells are its registers
+  and clock gates (by name, under ``g_engine[i]``) and every combinational cell whose outputs reach only
+  that engine's registers: 12,665 to 12,713 cells and 1,807 to 1,812 um2 an engine, so the regions start
+  54 to 65% full, against 44% over all the free rows (7,520 um2 of cells at global placement). Cells
+  shared between engines, the sequencer's key buffers and all other units stay outside. Global
+  placement stops if an engine cell ends outside its region, and prints how many other cells lie inside
+  each (the cells that overlap a region's edge). The regions are then removed, and a second, incremental
+  global placement from those places, with the key channels still blocked, evens the density to the
+  core's target: with the regions alone, every engine kept its hash beside its round but the middle
+  engine's paths missed by 78 ps on the global routes, and the incremental pass took that to a few
+  picoseconds while the hashes stayed within 28 to 51 um of their rounds (118, 90 and 70 um in run 059).
+  Port buffers, repair, the tree and hold buffers then legalize freely.
+- Key channels kept for wires. Both key channels (x = 18.1 to 31.0 um and 49.9 to 62.9 um, from the key
+  store's bottom at y = 17.1 um to the core top) take a soft placement blockage for global placement, so
+  that no register settles between the key macros. Each channel carries the pins of four macros (75
+  signal pins each, on M4 at the macros' facing edges: read data 0.05 to 16.4 um above each macro's base,
+  write data 17.7 to 34.1 um, address and enables 35.4 to 41.4 um), about 216 nets against 359 M3, 270
+  M5 and 202 M7 tracks across the 12.95 um. The installed vector, the pending copy's key IDs and the key
+  store's control then settle under the key store (x = 1.1 to 82.8 um, y = 1.1 to 16.0 um, 1,217 um2 of
+  free rows, shared with the AXI block and the chain's middle stage) and in the column beside the fifth
+  key column (2,015 um2); the west strip (643 um2) keeps the chain's input registers by the west pins.
+  Outside the regions, about 5,100 um2 of free rows hold about 1,720 um2 of other cells. The spare
+  clusters are placed at the floorplan, before the blockage exists, so the eight that stand in the key
+  channels stay there. The key macros' clock gates are placed by the tree stage beside their clock pins,
+  as before.
+
+Paths that the floorplan shortens and lengthens, against run 059 (estimates from the regions and the
+macros' pins, judged at placement by ``make k256-flow-paths``):
+
+==================================================  ===============  ====================================
+path                                                run 059          data-flow floorplan
+==================================================  ===============  ====================================
+command key registers to key expansion (15 cells)   up to 160 um     inside one region, under 60 um
+hash word select over the ciphertext (12 cells)     60 um wide hash  inside one region, under 60 um
+key buffers to command key registers (2 cells)      20 to 140 um     20 to 275 um (engine 2, corner
+                                                                     to corner; 162 um centroid to
+                                                                     centroid)
+sequencer issue to an engine's command gate         20 to 150 um     20 to 230 um (engine 2)
+enable (issue logic: spacing count, credits, key
+buffer state, then the gate enable)
+ciphertext registers to data SRAM pins (one mux)    30 to 70 um      engine 0 about 10 to 70 um to the
+                                                                     low SRAM's pins (x = 153.8 um);
+                                                                     engine 1 under the mouth; engine 2
+                                                                     34 to 80 um to the high SRAM's pins
+                                                                     (x = 175.4 um), over that SRAM on
+                                                                     M5 to M7
+install data to the key SRAMs' write pins            up to 70 um     up to 110 um (five macros a bit,
+                                                                     about 300 um a net)
+key SRAM read data to the key buffers                up to 100 um    52 to 105 um, over the key macros on
+                                                                     M6
+==================================================  ===============  ====================================
+
+The key path and the install data are register to register through one or two cells; at about
+0.4 ps/um of buffered wire, 275 um takes about 110 ps of an 800 ps cycle. The issue path ends at a clock
+gate's enable, whose clock arrives early, so it is read per engine at the first placement. The SRAM
+input paths had +44.8 ps at 0.8 ns in release 1.2 (run 048) with shorter wires, and are read again at
+the first placement. If the key SRAMs' write pins then fail, the channel blockage gives way to a region
+under the key store that holds only the installed vector and the pending copy.
+
+The clock taps keep their 4 x 2 grid. Loads expected from the regions before the first build (each
+engine's 1,781 registers spread over its region, the installed vector and the pending copy under the key
+store, the other units' registers where run 059 placed them; 9,241 clock pins with the gates), and as
+built (run 067):
+
+============  ==================================================  ========  ==========  ========
+tap           registers                                           run 059   expected    built
+============  ==================================================  ========  ==========  ========
+south-west    control registers, key buffers, middle stage        790       about 720   744
+north-west    chain input registers, key macro gates              847       about 250   184
+tap 10        engine 0, key buffers' east rows                    1,122     about 1,380 1,355
+tap 11        page table, installed vector, pending copy          1,310     about 1,360 1,392
+tap 20        engine 0 (east part), engine 1 (west part)          2,031     about 1,510 1,763
+tap 21        line buffer, drain                                  1,048     about 1,000 1,006
+tap 30        engine 1 (east part), engine 2 (south half)         1,429     about 1,660 1,526
+tap 31        engine 2 (north half), east chain                   512       about 1,370 1,119
+============  ==================================================  ========  ==========  ========
+
+With no register in the key channels the north-west tap becomes an early one, and the latest taps are
+the engine taps. The step from BUFx16f to BUFx12f grows with a tap's load (the slow Liberty gives 1 ps
+at 46 fF, 5 at 92, 15 at 184 and 33 at 369 fF), and run 059's north-west tap went from 317.8 to 344 ps
+with it. Run 059's heaviest engine tap read 327.2 ps with BUFx16f (tap 30, 1,429 registers); with
+BUFx12f and more registers the engine taps were expected at 345 to 355 ps at SS before balance, at or
+over the 350 ps limit, and the tree is judged on each placement before routing: every tap at most
+340 ps at SS before balance. If the engine taps were over, the next attempt would halve each tap's
+load with the derivative's tap grid at 4 x 4 (each quadrant's node driving four taps over regions of
+63.9 x 25.2 um, about 580 registers each), and if no attempt came under, the taps would keep BUFx16f.
+As built, the engines' compact leaf clusters keep every BUFx12f tap between 298 and 320 ps before
+balance and 328 ps after it (the tree stage's estimate, run 067), so the 4 x 4 grid, tried once, is not
+used.
+
+The spare grid does not change (11 x 5 clusters placed at the floorplan, 15.4 um of largest reach
+against 20 um). The power grid does not change. Run 059's static drop, 0.75% on VDD and 0.60% on VSS,
+came from sign-off's analysis with all 14 SRAMs as sources (35.0 mW of the 60.86 mW: the fixed 31.78 mW
+and the views' own); the key store section's estimate before any layout was 1.3%. The engines now draw
+from their regions at 53% fill against 49% in run 059's band, so the drop is expected between the two,
+under 1.3% against the 2.5% limit.
+
+Every attempt is judged at placement and on the global routes with the 128-key outlines' settings (a
+10 ps setup margin at placement, BUFx12f first taps): no overflow and no failing end at 1.25 GHz on the
+global routes, the engines' paths against run 059's, each engine's hash against its round, the SRAM pin
+and issue paths per engine, the tree under 350 ps at SS before balance with room to balance. Only then is
+it routed. The plan was reviewed before it was built (design review R49 to R62).
+
+The BUFx12f taps hold. The 10 ps margin does not: in six placements with it (run 067) the middle engine's
+key select or hash word select missed by 1.8 to 78 ps on the global routes, while the other two engines
+held +4 to +25 ps, and the best of them (the weighted regions) failed two ends by 1.8 ps. Setup repair at
+placement therefore keeps 20 ps for the derivative (50 ps in release 2.2, 10 ps at 128 keys), with
+which the global routes hold +3.4 ps at 1.25 GHz and no failing end. What limits the 10 ps margin is the
+middle engine's place under the channel mouth, whose write traffic it shares with the line buffer's
+input logic.
 
 Clock tree
 ~~~~~~~~~~
