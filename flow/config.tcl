@@ -47,12 +47,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICGx*DC_ASAP7
 # FLOORPLAN
 # Each outline at 53% starting utilization of its netlist on the row and site grid: the 128-key netlist at
 # 2.5:1 as fixed at RTL freeze and at 1.6:1 for the narrow slot, and the 256-key netlist (top pzu_k256) at
-# 2.5:1. The chip grid's M9 pitch divides each die width.
+# 2.5:1. The chip grid's M9 pitch divides each die width. The derivative's key store reaches 17 um from the
+# south edge, and left free its placer split engines from their hashes and filled the key channels with
+# registers (run 059), so its engines keep to regions and its key channels stay free during global
+# placement (flow/regions.tcl). The middle engine's region lies under the channel mouth, which every
+# engine's write data cross: held to equal areas, it drew 2,501 of the placement's 4,610 crowded-area
+# violations against about 300 in each other region, so it takes a fifth more room (engine_weights, west
+# to east; run 067).
 set outlines {
-  wide   {die_width 240.948 die_height 96.390 outline_aspect 2.5 chip_straps 12 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L}
-  narrow {die_width 192.240 die_height 120.150 outline_aspect 1.6 chip_straps 10 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L}
-  k256   {die_width 257.634 die_height 103.140 outline_aspect 2.5 chip_straps 13 top_module pzu_k256 key_master fakeram7_256x32 setup_margin 50.0 tap_cell BUFx16f_ASAP7_75t_L}
+  wide   {die_width 240.948 die_height 96.390 outline_aspect 2.5 chip_straps 12 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 0 clear_key_channels 0}
+  narrow {die_width 192.240 die_height 120.150 outline_aspect 1.6 chip_straps 10 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 0 clear_key_channels 0}
+  k256   {die_width 257.634 die_height 103.140 outline_aspect 2.5 chip_straps 13 top_module pzu_k256 key_master fakeram7_256x32 setup_margin 20.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 1 clear_key_channels 1 engine_weights {1.0 1.2 1.0}}
 }
+set engine_weights {}
 if {![dict exists $outlines $outline]} {
   error "unknown outline '$outline': [join [dict keys $outlines] { or }]"
 }
@@ -154,9 +161,7 @@ set trunk_step 90.0                 ;# um between trunk buffers
 set trunk_layers M6-M7
 set trunk_cell BUFx16f_ASAP7_75t_L
 set root_cell BUFx24_ASAP7_75t_L     ;# drives the whole H
-# Taps start at the outline's tap cell and weaken from there to balance. The derivative's taps drive leaves
-# through the key store's channels on a 7% longer die: with BUFx12f taps its latest tap was 344 ps and the
-# balanced tree 350.2 ps at SS, over the 350 ps limit (run 059), so it starts from BUFx16f.
+# Taps start at the outline's tap cell and weaken from there to balance.
 set tap_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tap_cells [lrange $tap_cells [lsearch -exact $tap_cells $tap_cell] end]   ;# strongest first
 set leaf_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -175,10 +180,10 @@ set clock_max_slew 60                 ;# ps at SS, at register clock pins
 # TIMING REPAIR
 # Setup repair chooses between LVT and SLVT, and RVT serves hold alone. With RVT open to it, the first
 # placement at 0.8 ns gave its slack beyond the target to 44,000 RVT cells, which missed by 65 ps on the
-# global routes. The margin covers part of the step from placement to global routes, which each outline
-# sets: the 256-key layout's worst paths lost 89 ps from placement to global routes where the 2.5:1 part's
-# lost 41 ps, with the hashes of two engines placed 60 to 100 um from their rounds (run 059), so it keeps
-# 40 ps more.
+# global routes. The margin covers part of the step from placement to global routes. On the derivative's
+# regions, at 10 ps the middle engine's key select and hash word select missed by 1.8 to 78 ps on the global
+# routes in six placements while the other engines held +4 to +25 ps, and at 20 ps no end failed (run 067),
+# so it keeps 20 ps.
 set setup_dont_use {*_ASAP7_75t_R}
 
 # Before routing, 2 ps of hold covers the routed hold slack falling below the placement estimate (5th
