@@ -32,7 +32,7 @@ $(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl fl
 $(FLOW_OUT)/2_pdn.odb: flow/pdn.tcl $(FLOW_OUT)/1_floorplan.odb
 	$(LAYPNR_RUN) flow/pdn.tcl
 
-$(FLOW_OUT)/3_global.odb: flow/global.tcl $(FLOW_OUT)/2_pdn.odb $(FLOW_CONSTRAINTS)
+$(FLOW_OUT)/3_global.odb: flow/global.tcl flow/regions.tcl $(FLOW_OUT)/2_pdn.odb $(FLOW_CONSTRAINTS)
 	$(LAYPNR_RUN) flow/global.tcl
 
 $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/chains.txt &: flow/scan_stitch.tcl $(FLOW_OUT)/3_global.odb
