@@ -6,17 +6,32 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 set track_grid {M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
 
 # Pins go on tracks of their layer that no strap of the grid covers, so that their wires leave straight.
-# A strap's offset places its centre line.
-proc free_slots {layer length core_low} {
+# A strap's offset from the core edge places its centre line, and the other net's strap follows at width plus
+# spacing; the grid keeps every strap whose centre line falls inside the core.
+proc strap_bands {layer length core_low} {
   lassign [dict get $::track_grid $layer] offset pitch
-  set blocked {}
-  foreach {strap_layer width strap_pitch strap_offset} $::strap_plan {
+  set core_high [expr {$length - $core_low}]
+  set bands {}
+  foreach {strap_layer width strap_pitch strap_offset spacing} $::strap_plan {
     if {$strap_layer ne $layer} {
       continue
     }
-    for {set s [expr {$core_low + $strap_offset}]} {$s < $length} {set s [expr {$s + $strap_pitch / 2}]} {
-      lappend blocked [list [expr {$s - $width / 2 - $pitch}] [expr {$s + $width / 2 + $pitch}]]
+    for {set s [expr {$core_low + $strap_offset}]} {$s < $core_high} {set s [expr {$s + $strap_pitch}]} {
+      foreach centre [list $s [expr {$s + $width + $spacing}]] {
+        if {$centre < $core_high} {
+          lappend bands [list [expr {$centre - $width / 2 - $pitch}] [expr {$centre + $width / 2 + $pitch}]]
+        }
+      }
     }
+  }
+  return $bands
+}
+
+proc free_slots {layer length core_low {avoid_straps 1}} {
+  lassign [dict get $::track_grid $layer] offset pitch
+  set blocked {}
+  if {$avoid_straps} {
+    set blocked [strap_bands $layer $length $core_low]
   }
   set slots {}
   for {set t $offset} {$t < $length - $pitch} {set t [expr {$t + $pitch}]} {
@@ -37,11 +52,11 @@ proc free_slots {layer length core_low} {
 set used_slots [dict create]
 
 # Finds the run of free slots nearest to centre, step slots apart, and marks it used.
-proc take_run {side layer count step centre} {
+proc take_run {side layer count step centre {avoid_straps 1}} {
   if {$side in {north south}} {
-    set slots [free_slots $layer $::die_width $::core_left]
+    set slots [free_slots $layer $::die_width $::core_left $avoid_straps]
   } else {
-    set slots [free_slots $layer $::die_height $::core_bottom]
+    set slots [free_slots $layer $::die_height $::core_bottom $avoid_straps]
   }
   set key $side/$layer
   set used [expr {[dict exists $::used_slots $key] ? [dict get $::used_slots $key] : {}}]
@@ -130,11 +145,24 @@ set chain_west [concat [port_bits kiw_valid] [port_bits kiw_key_id] [port_bits k
                        [port_bits krw_valid] [port_bits krw_key_id] [port_bits krw_busy]]
 set chain_east [concat [port_bits kie_valid] [port_bits kie_key_id] [port_bits kie_word] [port_bits kie_data] \
                        [port_bits kre_valid] [port_bits kre_key_id] [port_bits kre_busy]]
-set chain_heights [take_run west $chain_layer [llength $chain_west] $chain_pitch_tracks [expr {$die_height / 2}]]
+# The chain heights are part of the array's interface and stay where the released layouts have them, on
+# the chain layer's tracks without regard to its straps. A pin in line with a strap is listed: its wire meets the
+# strap only where the strap begins inside the core, and the router leaves the pin on another layer there.
+set chain_heights [take_run west $chain_layer [llength $chain_west] $chain_pitch_tracks [expr {$die_height / 2}] 0]
+set in_line 0
 foreach west $chain_west east $chain_east y $chain_heights {
   pin_at $west west $chain_layer $y
   pin_at $east east $chain_layer $y
+  foreach band [strap_bands $chain_layer $die_height $core_bottom] {
+    if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
+      puts [format "Chain pins %s and %s at y = %.3f um lie in line with a %s strap (%.3f to %.3f um with a track each side)" \
+        $west $east $y $chain_layer {*}$band]
+      incr in_line
+      break
+    }
+  }
 }
+puts "Chain pins: [llength $chain_heights] heights on $chain_layer, $in_line in line with its straps"
 
 # NORTH EDGE
 # The write port spans the line buffer: low data over the low SRAM, MAC and line over the channel.
