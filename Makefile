@@ -179,7 +179,8 @@ cell-report:
 	$(PYTHON) scripts/cell_groups.py cells --def $(FLOW_OUT)/final.def --config $(SIGNOFF_CONFIG) \
 	  --limit $(CELL_LIMIT) --out $(REPORTS_OUT)/$(PART)/cells.rpt
 
-# Every cell of the design within 20 um of a complete spare cluster, on the routed layout and, in CI, the placed one.
+# Every cell of the design within 20 um of a cluster whose spares are all still free, on the routed layout and, in
+# CI, the placed one.
 SPARE_DEF ?= $(FLOW_OUT)/final.def
 SPARE_REPORT = $(REPORTS_OUT)/spares$(OUTLINE_SUFFIX).rpt
 spare-reach:
