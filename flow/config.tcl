@@ -57,7 +57,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICGx*DC_ASAP7
 set outlines {
   wide   {die_width 240.948 die_height 96.390 outline_aspect 2.5 chip_straps 12 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 0 clear_key_channels 0}
   narrow {die_width 192.240 die_height 120.150 outline_aspect 1.6 chip_straps 10 top_module pzu key_master fakeram7_128x64 setup_margin 10.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 0 clear_key_channels 0}
-  k256   {die_width 257.634 die_height 103.140 outline_aspect 2.5 chip_straps 13 top_module pzu_k256 key_master fakeram7_256x32 setup_margin 20.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 1 clear_key_channels 1 engine_weights {1.0 1.2 1.0}}
+  k256   {die_width 257.634 die_height 103.140 outline_aspect 2.5 chip_straps 13 top_module pzu_k256 key_master fakeram7_256x32 setup_margin 20.0 tap_cell BUFx12f_ASAP7_75t_L engine_regions 1 clear_key_channels 1 engine_weights 1.0,1.2,1.0}
 }
 set engine_weights {}
 if {![dict exists $outlines $outline]} {

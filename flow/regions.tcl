@@ -149,7 +149,7 @@ proc engine_boxes {parts} {
   set left [expr {$key_right + $halo}]
   set band_top [expr {$line_bottom - $halo}]
   set east_edge [on_site [expr {$::core_right - ($::key_store_left - $halo)}]]
-  set weights [lrange [concat $::engine_weights [lrepeat $parts 1.0]] 0 [expr {$parts - 1}]]
+  set weights [lrange [concat [split $::engine_weights ,] [lrepeat $parts 1.0]] 0 [expr {$parts - 1}]]
   set band_weight [tcl::mathop::+ {*}[lrange $weights 0 end-1]]
   set east_weight [lindex $weights end]
 
