@@ -31,7 +31,8 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $out_dir/10_eco_drc.rpt -verbose 1
-set violations [regexp -all -line {^violation type:} [read [open $out_dir/10_eco_drc.rpt]]]
+source [file join $flow_dir reroute.tcl]
+set violations [reroute_marked_nets $out_dir/10_eco_drc.rpt 3]
 puts "ECO: router violations $violations"
 
 save_stage 10_eco

@@ -228,6 +228,13 @@ global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rp
 detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
 set violations [regexp -all -line {^violation type:} [read [open $out_dir/eco_route_drc.rpt]]]
 
+# Nets that router markers name are routed again; they count among the touched nets.
+source [file join $flow_dir reroute.tcl]
+set violations [reroute_marked_nets $out_dir/eco_route_drc.rpt 3]
+foreach name $rerouted_nets {
+  dict set touched_nets $name [[ord::get_db_block] findNet $name]
+}
+
 set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
 set route_check final
 run_hook route_checks

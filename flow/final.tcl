@@ -12,6 +12,10 @@ set antennas [check_antennas -report_file $out_dir/final_antenna.rpt]
 puts "Final: antenna violations $antennas"
 set route_check final
 run_hook route_checks
+set markers [regexp -all -line {^violation type:} [read [open $out_dir/final.drc.rpt]]]
+if {$markers > 0} {
+  error "the routed design keeps $markers router markers ($out_dir/final.drc.rpt)"
+}
 
 # A net named like an instance loses its parasitics in a SPEF reader.
 set instance_names [dict create]

@@ -5,7 +5,8 @@ run_hook trunk_layers
 
 # DETAILED ROUTE
 detailed_route -output_drc $out_dir/9_route_drc.rpt -verbose 1
-set violations [regexp -all -line {^violation type:} [read [open $out_dir/9_route_drc.rpt]]]
+source [file join $flow_dir reroute.tcl]
+set violations [reroute_marked_nets $out_dir/9_route_drc.rpt 3]
 puts "Router violations: $violations"
 
 save_stage 9_route
