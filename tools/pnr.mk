@@ -56,7 +56,7 @@ $(FLOW_OUT)/8_grt.odb: flow/global_route.tcl flow/inverter_pairs.tcl flow/hold_s
 	$(LAYPNR_RUN) flow/global_route.tcl
 
 # Detailed routing may take more threads than the other stages (FLOW_ROUTE_THREADS).
-$(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.def &: flow/route.tcl $(FLOW_OUT)/8_grt.odb
+$(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.def &: flow/route.tcl flow/reroute.tcl $(FLOW_OUT)/8_grt.odb
 	$(call laypnr_run,$(FLOW_ROUTE_THREADS),9_route) flow/route.tcl
 
 # Parasitics of a routed DEF from OpenROAD's extraction, which sign-off also uses. The router's own extraction
@@ -67,7 +67,7 @@ $(FLOW_OUT)/%.spef: flow/parasitics.tcl flow/config.tcl $(FLOW_OUT)/%.def
 	  -log $(FLOW_OUT)/parasitics_$*.log flow/parasitics.tcl > /dev/null
 
 # ECO round on the routed database, timed from the extracted parasitics at SS and FF.
-$(FLOW_OUT)/10_eco.odb: flow/eco.tcl tools/pnr_hooks/hold_options.tcl $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.spef $(FLOW_CONSTRAINTS)
+$(FLOW_OUT)/10_eco.odb: flow/eco.tcl flow/reroute.tcl tools/pnr_hooks/hold_options.tcl $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/9_route.spef $(FLOW_CONSTRAINTS)
 	$(call laypnr_run,$(FLOW_ROUTE_THREADS),10_eco) flow/eco.tcl
 
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: flow/final.tcl $(FLOW_OUT)/10_eco.odb
