@@ -176,8 +176,8 @@ Findings
    * - R32
      - The M6 chain pins ignore the M6 straps. The plan's 10.8 um span is 84 pins at two tracks with none blocked. The pin script reads the strap plan four words at a time (its entries have five), so it finds only the M5 straps.
      - low
-     - No script change, since the 2.5:1 layout must stay as released. The core's M6 straps end at the core edge, 1.08 um inside the die, and a chain pin reaches 0.035 um in, so the two never meet. The plan says the M6 pins are placed by track alone.
-     - Sign-off's DRC on run 051 (2.5:1) and run 055 (narrow).
+     - Release 2.3: the pin script reads every strap layer of the plan, five words a layer, and lists the chain pins in line with an M6 strap (17 heights on every outline); the chain heights stay, since they are the array's interface, and every floorplan is byte-equal to release 2.2's. The M6 straps start 2.64 um (VSS) and 5.34 um (VDD) inside the west edge, not at the core edge as first written, and a pin reaches 0.070 um in. With the straps moved by half their spacing in a scratch copy, the old reading moved no pin and left 11 heights on a strap; the new one moved the chain pins off them.
+     - Sign-off's DRC on run 051 (2.5:1) and run 055 (narrow); floorplans of the three outlines compared with release 2.2's (run 067).
    * - R33
      - Statements of the narrow plan that do not hold: the chain band lies beside key word 2, not at its foot; the south band is 57.7 um tall under the line buffer and 50.2 um under the key store, not 58 um over the full width; and the east room beside the line buffer is not for drain wiring, since the east SRAM's pins face the channel.
      - low

@@ -153,50 +153,62 @@ south  ``scan_*``                   M5     33    x = 8.99 to 248.65
 M9 takes 13 pitches of 19.818 um, and the spare clusters an 11 x 5 grid (55 clusters, 15.43 um of
 largest reach).
 
-Two settings of the derivative differ from the 128-key outlines, each from a failed build (run 059).
-With the key store reaching down to 17 um above the south edge, the engines fill only the core east of
-it, and the placer set the hashes of two engines 60 to 100 um from their rounds, so the worst paths lost
-89 ps from the placement estimate to the global routes (41 ps at 2.5:1) and missed by 69.8 ps. Setup
-repair at placement keeps a 50 ps margin instead of 10, and the global routes then held +21.0 ps with no
-failing end. The tree balanced to its north-west tap, whose registers lie in the key store's channels,
-at 344 ps, and a 27 ps delay buffer on two earlier taps took the tree to 350.2 ps at SS, over the limit.
-The derivative's taps start from BUFx16f instead of BUFx12f, which takes about 17 ps off every tap, and
-the tree ends at 330.8 ps with 39.4 ps of skew (42.9 ps with the SRAM pins).
+Release 2.2 laid the derivative out with the placer left free, and it split two engines from their
+hashes (60 to 100 um) and spread each engine's command key registers between the key buffers and the key
+expansion; the north-west clock tap served 847 registers in the key channels. That layout needed a 50 ps
+setup margin at placement and BUFx16f first taps (run 059). Release 2.3 places the derivative by its data
+flow, as the specification's section on the derivative gives it ("Placement by data flow"), reviewed
+before it was built (design review R49 to R62), from the same netlist, macros, pins and grid:
 
-Routed, the derivative gives +37.8 ps of setup at SS and +0.76 ps of hold at FF, 576,320 um of wire (6%
-more than at 2.5:1), 402 hold buffers, 3.82% SLVT cells, 52,447 placed cells and 8,241.5 um2 of cells
-with the spares, at 60.86 mW against its 66.6 mW goal (run 061). The goal counts the derivative's own
-SRAM figures, as the specification derives it.
+- During global placement each engine is held to a rectangle of its own: two in the band under the line
+  buffer east of the key store and one east of the line buffer for the core's full height, the middle
+  one a fifth larger because the channel mouth's traffic crosses it. An engine's cells are its registers
+  by name and every combinational cell whose outputs reach only its registers (about 12,700 cells and
+  1,810 um2 each). The script stops if an engine cell ends outside its region.
+- The two key channels take a soft blockage for the same pass, so that no register settles between the
+  key macros; the installed vector and the pending copy go to the column beside the fifth key column,
+  and the key buffers under the key store.
+- The regions are then removed and an incremental global placement, with the channels still blocked,
+  evens the density. Everything after global placement is as for the 128-key outlines.
 
-The 50 ps margin is kept for release 2.2. Its cost, read from the placement logs of run 061 against the
-1.25 GHz part's layout, is modest:
+``flow/regions.tcl`` does this where the outline table sets ``engine_regions``, ``clear_key_channels`` and
+``engine_weights``; the 128-key outlines set none of them, and their layouts are release 2.2's file for
+file. Eight attempts (run 067) led there. Regions alone removed the split but packed each engine at 60%,
+and the middle region drew half of the placement's crowded-area violations; the incremental pass evened
+that, and the weights gave the middle engine its room. Every attempt held BUFx12f taps under 340 ps at SS
+before balance, so the derivative's taps start at BUFx12f as at 128 keys. The 10 ps setup margin did not
+hold: the middle engine's key select or hash word select missed by 1.8 to 78 ps on the global routes in
+six placements while the other engines kept +4 to +25 ps. The derivative keeps a 20 ps margin (50 ps in
+release 2.2), with which the global routes hold +3.4 ps at 1.25 GHz and no failing end; the 10 ps margin
+is listed in the release notes.
 
-=============================================  ====================  ====================
-setup repair at placement (run 061)            2.5:1, 10 ps margin   derivative, 50 ps
-=============================================  ====================  ====================
-worst setup before repair (flow SDC)           -247.9 ps             -370.4 ps
-buffers removed, inserted                      332, 988              704, 1,718
-cells resized (up in size, threshold swaps)    7,916 (3,842, 3,082)  15,551 (5,742, 7,506)
-area added                                     0.5% of 13,016 um2    0.7% of 14,945 um2
-=============================================  ====================  ====================
+Against release 2.2, the data-flow layout as ``make signoff`` built it from a clean checkout (run 068,
+estimates on the abstract SRAMs). Sign-off failed that layout on three end-of-line markers on M6 beside
+the high data SRAM, which the router had reported at every stage and the flow had let through; the flow
+now routes the nets that markers name again and stops on any marker left (run 069). The layout is not
+yet released.
 
-The repair adds about 40 um2 and 360 buffers more than the 1.25 GHz part's, and twice the resizes. Half
-of those are threshold swaps, yet the routed derivative has fewer SLVT cells (3.82% against 5.28%),
-since repair after the tree gives slack beyond its target back. Combinational logic draws 12.5 mW
-against 12.7 mW in the 1.25 GHz part, so the margin's power cost is within the reports' 0.1 mW
-resolution. Its real cost is that it pays for a placement fault instead of removing it.
+=============================================  =====================  =====================
+figure                                         release 2.2 (run 063)  data-flow (run 068)
+=============================================  =====================  =====================
+engines' hash to round (centroids, x plus y)   118, 90, 70 um         51, 28, 48 um
+north-west tap's registers                     847                    184
+setup margin at placement, first tap cell      50 ps, BUFx16f         20 ps, BUFx12f
+setup at SS, hold at FF (sign-off)             +37.8, +0.76 ps        +43.8, +0.73 ps
+clock insertion at SS, skew with SRAM pins     330.8, 42.9 ps         323.6, 45.8 ps
+placed cells, spares beside                    52,447 + 1,328         52,127 + 1,328
+standard-cell area with spares                 8,241.5 um2            8,193.8 um2
+SLVT share of placed cells                     3.82%                  2.02%
+hold buffers                                   402                    454
+workload power at TT                           60.86 mW               59.66 mW
+static IR drop, VDD and VSS                    0.75%, 0.60%           1.06%, 0.63%
+routed wire length                             576,322 um             577,855 um
+=============================================  =====================  =====================
 
-A later layout of the derivative would work at the cause, the split of engines 0 and 1 from their
-hashes. Two changes would be tried at placement, one at a time, and judged on the global routes with the
-10 ps margin restored:
-
-- Each engine's round, key expansion and hash kept together, as a group in a region of its own east of
-  the key store (the placement groups and regions that OpenROAD takes from the database), so that the
-  placer cannot pull a hash west towards the key store's fifth column.
-- The key store's columns arranged so that the engines are not split, for example as two rows of
-  columns along the west edge, which leaves the engines a block of core as deep as the 1.25 GHz part's.
-
-Either would be a new floorplan and needs the specification's floorplan review before it is built.
+Hold at FF falls by 0.03 ps, to the install data's path into a key SRAM's write pins, which now run up
+the cleared channels from the middle stage under the key store. The VDD drop rises to 1.06% at the
+north-west tap in the first key channel (0.75% at the same tap before), which leaves a chip 1.44%. Skew
+with the SRAM pins rises to 45.8 ps, since the key macros' gates hang off a light north-west tap.
 
 Power grid
 ----------

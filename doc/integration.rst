@@ -125,6 +125,13 @@ name because its views do, and holds the 1.25 GHz constraints. Pins keep their e
 in every layout, but not their positions, and the derivative has one more pin on the north edge and two
 more on each chain edge (the eighth key ID bits).
 
+The derivative's next layout (release 2.3, not yet signed off) follows its data flow (the
+implementation note's section on the derivative). For the chip nothing changes at the block's edge: the
+die, every pin's layer, width and position, the M9 grid, the macros and the views' cell name stay
+release 2.2's, and the floorplan stage gives release 2.2's pins byte for byte. Its timing, clock, power
+and IR figures change with the placement (run 068: 59.66 mW, 1.06% of VDD drop). Until release 2.3 is
+signed off, release 2.2's views and figures below stand.
+
 Power budget
 ~~~~~~~~~~~~
 

@@ -7,14 +7,116 @@ handoff``. The run records named below hold the sign-off lines, the own checks a
 the handed-over views. Figures marked (est.) rest on the abstract SRAM models (typical-only timing, the
 specification's SRAM powers) and are estimates.
 
+Open items
+----------
+
+The items below stand open or weak on the current commit (release 2.2 is the last signed off), each
+with the run or design review entry that shows it. The first list concerns a chip that arrays the macro.
+
+For integration:
+
+- A die that arrays the narrow part must build its chip grid's M9 at 19.224 um, a tenth of the narrow
+  die width (design review R30).
+- Hold at FF is +0.73 ps at both 2.5:1 parts and +1.15 ps at 1.6:1, and the ECO round keeps only the
+  measured margins, so a later metal ECO has little hold to spend near the worst ends. The Liberty views'
+  own session, which times the ports without a driver, prints -1.9 ps (2.5:1) and -0.7 ps (1.6:1) of
+  hold at FF, where sign-off with the specification's drivers reads the positive figures.
+- Static IR drop on VDD is 1.02% at 1.25 GHz on the 2.5:1 layout (0.57% at release 1.2), at a leaf clock
+  buffer on the short rows beside the key store, and 1.04% on the 1.6:1 layout, at the tap beside the
+  left key column. This leaves the chip 1.48% and 1.46% of the supply.
+- The Liberty views carry no derate, so the chains read up to 20 ps more setup slack and 12 ps more hold
+  slack from the views than flat.
+- The timer warns that ``axi_clk`` has no path from ``core_clk`` (STA-1062) whenever the delivered SDC
+  is timed, because the divider is outside the block.
+- The scan chains are unbalanced (one ``axi_clk`` chain of 68 flops, fifteen ``core_clk`` chains of up
+  to 595), and a pattern generator must read each flop's stored polarity from the chain listing. The
+  spare flops are in no chain, so a used spare flop is not scanned.
+- The layout's own constraints leave the setup of ``scan_en`` paths to the sign-off modes (functional
+  with ``scan_en`` at 0, shift at 5 ns), so the flow does not time the scan enable at core speed.
+- The narrow part's arc check reads 3.4 to 3.8 ps on one arc (10 ps allowed), where the router's model
+  writer times one full-adder path 3.3 to 4.3 ps late. The views stand (run 060, see Release 2.2).
+- The narrow part's SRAM clock gates hang off two taps that the tree's balance did not delay, so skew
+  with the SRAM pins is 52.1 ps at SS against 80 ps allowed. A fix was tried and not released (run 060).
+- Release 2.2's derivative repairs setup at placement with a 50 ps margin and starts its clock taps at
+  BUFx16f (10 ps and BUFx12f at 128 keys), each after a failed build (run 059). Its data-flow layout
+  keeps BUFx12f and a 20 ps margin: the best placement at 10 ps left two ends of the middle engine's key
+  select at -1.8 ps on the global routes, and six placements at 10 ps missed by 1.8 to 78 ps there while
+  the other two engines held +4 to +25 ps (run 067). What limits it is the middle engine's place under
+  the channel mouth, whose write traffic it shares with the line buffer's input logic.
+- The data-flow layout of the derivative is not yet signed off (release 2.3 in progress, runs 068 and
+  069), and the metal-only ECO trial has not passed on it: on the layout of run 068 the ECO's sign-off
+  failed the routing check on the same three markers, and it was stopped before its bench.
+- Clock insertion is 315.3 ps at SS at 2.5:1 and 306.9 ps at 1.6:1, above the 300 ps plan and inside
+  the 350 ps limit.
+
+For the flow and its checks:
+
+- ``make mutant-proofs`` runs outside CI, and it had stopped working when the key ID width became a
+  parameter until run 065 repaired it. Its longest proof took up to 156 s against the 300 s limit of
+  SBY on a loaded machine (run 065).
+- Seventeen chain pin heights on every outline lie in line with a core M6 strap (within a track of it);
+  the pin script lists them and keeps them, since the chain heights are the array's interface. The M6
+  straps start 2.64 um (VSS) and 5.34 um (VDD) inside the west edge and end 2.0 to 4.7 um before the
+  east edge, and every released layout routes its chain pins clean (design review R32).
+- There is no congestion picture. The router draws none, and the heat map of OpenROAD stayed empty in
+  batch mode, so congestion is judged from the router's crowded-area figures and overflowing edges
+  (run 055).
+- About 6,100 AND-OR cells from synthesis carry one net on two inputs of one group (7,293 with a shared
+  net in all). The library's simpler cells for the same function are larger, so none was replaced, and
+  the cell report counts them.
+- The rtl check pairs registers by value, so what the 30 turned registers feed rests on its random runs
+  (1,608 of 26,839 compare points). The full proof is the chain of equivalence jobs in CI.
+- The ECO's bench runs only in the patched copy (``make eco-bench``), because the locked bench expects
+  version 0x01 and counts every stall cycle.
+- Mutant 18 survives, and mutant 7 counts as a survivor although it was proved invisible under the
+  minimum reset (run 033). The bars are met.
+- The control port bench's runs from a random start state use a simulator option marked as a trial in
+  its release, and its four-state runs stand beside them.
+
+Release 2.3 (in progress)
+-------------------------
+
+Release 2.3 is to be the four parts of release 2.2 with the 256-key derivative laid out again on a
+floorplan that follows its data flow, from the same netlist, die, pins, macros and grid; the 128-key
+layouts stay release 2.2's file for file. It is not yet signed off, and release 2.2 stands.
+
+The derivative's floorplan, in the specification's section on the derivative ("Placement by data flow"),
+was reviewed before its first build (design review R49 to R62). Each engine is held to a rectangle of its
+own during global placement, the middle one a fifth larger because the line buffer's channel mouth lies
+over it, and the key channels are kept free of cells; an incremental pass without the regions then evens
+the density (``flow/regions.tcl``, set by the outline table). Eight attempts were judged at placement and
+on the global routes before any was routed (run 067). The engines keep their hashes within 28 to 51 um of
+their rounds (70 to 118 um in release 2.2), the north-west clock tap serves 184 registers (847), and the
+derivative's taps start at BUFx12f as at 128 keys (BUFx16f in release 2.2). Setup repair at placement
+keeps 20 ps (50 ps in release 2.2, 10 ps at 128 keys): at 10 ps the middle engine missed on the global
+routes in every placement tried, by 1.8 ps at best, and that setting is listed under Open items.
+
+``make signoff`` of commit 9773f0b (run 068) gave SIGNOFF PASS 28 at pzu_1g25, pzu and pzu_narrow, with
+layouts equal to run 056's, and every own check passed at all four parts. It failed pzu_k256 on
+sign-off's routing check only: three end-of-line markers on M6 between two nets beside the high data
+SRAM's pins, which the router had reported as two markers at the route, ECO round and final stages and
+the flow had let through. On that layout the derivative reads +43.8 ps of setup, +0.73 ps of hold,
+323.6 ps of insertion, 59.66 mW and 8,193.8 um2 against release 2.2's +37.8 ps, +0.76 ps, 330.8 ps,
+60.86 mW and 8,241.5 um2 (the implementation note's section on the derivative). The flow now routes the
+nets that markers name again and stops on any marker left, which clears the derivative's in one round
+and leaves the 128-key layouts as they were (run 069). Release 2.3 then needs ``make signoff`` and the
+four release runs from a clean checkout of the commit that holds that change, and ``make handoff``.
+
+Also done for release 2.3: the pin script reads every strap layer of the grid plan and lists the 17 chain
+pin heights that lie in line with an M6 strap (design review R32; every floorplan byte-equal to release
+2.2's); the spare reach check counts only free spare cells, so that a database whose ECO has used the
+nearest clusters fails (25.07 um after the derivative's ECO trial of run 064); and the README was
+shortened, its long list of open items moved to this file.
+
 Release 2.2
 -----------
 
 Release 2.2 is signed off on commit 23f6443 at four parts: the three 128-key parts of release 2.1, whose
-layouts are unchanged file for file, and the 256-key derivative, ``pzu_k256``. Run 063 is ``make
-signoff`` in a clean clone of that commit, with SIGNOFF PASS at every part and every own check. Run 066 is
-the release run of each part on the same build, followed by ``make handoff`` with each layout's views in
-a folder of its own (``build/views``, ``build/views_narrow``, ``build/views_k256``).
+layouts are unchanged file for file, and the 256-key derivative, ``pzu_k256``, whose layout is that of run
+059. Run 063 is ``make signoff`` in a clean clone of that commit (128 minutes), with SIGNOFF PASS at every
+part and every own check. Run 066 is the release run of each part on the same build, SIGNOFF PASS with 9
+of 9 planted faults caught at each, followed by ``make handoff`` with each layout's views and their
+checksums in a folder of its own (``build/views``, ``build/views_narrow``, ``build/views_k256``).
 
 The derivative is the same RTL with 8-bit key IDs (``KEY_ID_BITS`` = 8) under its own top, its key store
 in ten ``fakeram7_256x32`` SRAMs, in a 2.5:1 outline of 257.634 x 103.140 um sized for its own netlist, at
@@ -27,20 +129,20 @@ the 1.25 GHz part's allowance for cells and SRAM views beside the derivative's o
 as the specification derives it. The 55.5 mW first set for it was the 1.25 GHz part's, which counted
 20.67 mW of SRAM figures where the derivative counts 31.78 mW.
 
-======================================  ====================  ====================
-figure (runs 063 and 066)               1.25 GHz, 2.5:1       256 keys, 2.5:1
-======================================  ====================  ====================
-setup at SS, functional                 +52.0 ps (est.)       +37.8 ps (est.)
-hold at FF, both modes                  +0.73 ps (est.)       +0.76 ps (est.)
-power, workload at TT                   48.62 mW (est.)       60.86 mW (est.)
-of it, fixed SRAM figures               20.67 mW              31.78 mW
-static IR drop, VDD and VSS             1.02%, 0.63% (est.)   0.75%, 0.60% (est.)
-clock insertion and skew at SS          315.3, 35.8 ps (est.) 330.8, 42.9 ps (est.)
-standard-cell area, spares in           8,035.72 um2          8,241.5 um2
-placed cells, spares beside             51,467 + 968          52,447 + 1,328
-SLVT, by count                          5.28%                 3.82%
-die                                     23,225 um2            26,572 um2
-======================================  ====================  ====================
+======================================  ======================  ======================
+figure (runs 063 and 066)               1.25 GHz, 2.5:1         256 keys, 2.5:1
+======================================  ======================  ======================
+setup at SS, functional                 +52.0 ps (est.)         +37.8 ps (est.)
+hold at FF, both modes                  +0.73 ps (est.)         +0.76 ps (est.)
+power, workload at TT                   48.62 mW (est.)         60.86 mW (est.)
+of it, fixed SRAM figures               20.67 mW                31.78 mW
+static IR drop, VDD and VSS             1.02%, 0.63% (est.)     0.75%, 0.60% (est.)
+clock insertion and skew at SS          315.3, 35.8 ps (est.)   330.8, 42.9 ps (est.)
+standard-cell area, spares in           8,035.72 um2            8,241.5 um2
+placed cells, spares beside             51,467 + 968            52,447 + 1,328
+SLVT, by count                          5.28%                   3.82%
+die                                     23,225 um2              26,572 um2
+======================================  ======================  ======================
 
 Run 060 traced two figures of the narrow part. Its arc check error (3.4 to 3.8 ps on the hold arc of
 ``wr_ready`` falling, against about 1 ps at 2.5:1) comes from the router's model writer, which times one
@@ -55,7 +157,10 @@ Run 064 applied the metal-only ECO trial to the derivative's database, judged by
 ``signoff/pzu_k256_eco.toml``. The ECO targets now follow the layout (``make k256-eco``), the edit finds
 its cells under the derivative's wrapper, and it takes its spares from the clusters nearest the changed
 register, since cluster 0 lies 20.3 um from it on the derivative. The 128-key ECO stages write the same
-files as before. Run 065 proved the three control mutants that survive at 256 keys invisible at the pins.
+files as before. The testbench passes at 128 and 256 keys (12 runs each), with coverage and mutants over
+the bars at both key counts. Run 065 proved the three control mutants that survive at 256 keys, all in the
+engine's stall freeze, invisible at the pins at both key counts, and proved that the freeze never rises in
+any engine (``make mutant-proofs``).
 
 Rebuild with ``git checkout 23f6443 && make signoff``.
 

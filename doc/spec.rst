@@ -696,9 +696,10 @@ Macros are placed by the same rules as in the 2.5:1 outline, measured from the c
   below the line buffer.
 
 Pins follow the 2.5:1 rules. On M5 they take only tracks that no strap covers, and the straps leave
-18.95 free tracks per micron of edge. The M6 chain pins are placed by track alone: the core's M6 straps
-end at the core edge, 1.08 um inside the die, and a pin reaches 0.035 um in. With one pin every second
-free track:
+18.95 free tracks per micron of edge. The M6 chain pins keep their heights by track alone, since they are
+the array's interface: the pin script reads the M6 straps and lists the heights that lie in line with
+one (17 on every outline), whose straps start 2.64 um (VSS) and 5.34 um (VDD) inside the west edge, while
+a pin reaches 0.070 um in. With one pin every second free track:
 
 ==============  ===============================  ======  =====  ==========================================
 edge            ports                            layer   pins   span
