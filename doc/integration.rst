@@ -128,7 +128,8 @@ more on each chain edge (the eighth key ID bits).
 The derivative's next layout (release 2.3, not yet signed off) follows its data flow (the
 implementation note's section on the derivative). For the chip nothing changes at the block's edge: the
 die, every pin's layer, width and position, the M9 grid, the macros and the views' cell name stay
-release 2.2's, and the floorplan stage gives release 2.2's pins byte for byte. Its timing, clock, power
+release 2.2's: the floorplan stage gives release 2.2's pins byte for byte, and the mended layout's LEF
+keeps release 2.2's SIZE and all 1,032 pins' geometry (run 069). Its timing, clock, power
 and IR figures change with the placement (run 068: 59.66 mW, 1.06% of VDD drop). Until release 2.3 is
 signed off, release 2.2's views and figures below stand.
 

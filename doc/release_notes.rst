@@ -44,8 +44,8 @@ For integration:
   the other two engines held +4 to +25 ps (run 067). What limits it is the middle engine's place under
   the channel mouth, whose write traffic it shares with the line buffer's input logic.
 - The data-flow layout of the derivative is not yet signed off (release 2.3 in progress, runs 068 and
-  069), and the metal-only ECO trial has not passed on it: on the layout of run 068 the ECO's sign-off
-  failed the routing check on the same three markers, and it was stopped before its bench.
+  069). The metal-only ECO trial passes on its mended form (run 070: the ECO's nine checks, bench 16 of
+  16, gate-level 24 of 24, three equivalence proofs), in the working tree and not from a clean checkout.
 - Clock insertion is 315.3 ps at SS at 2.5:1 and 306.9 ps at 1.6:1, above the 300 ps plan and inside
   the 350 ps limit.
 
@@ -99,8 +99,10 @@ the flow had let through. On that layout the derivative reads +43.8 ps of setup,
 323.6 ps of insertion, 59.66 mW and 8,193.8 um2 against release 2.2's +37.8 ps, +0.76 ps, 330.8 ps,
 60.86 mW and 8,241.5 um2 (the implementation note's section on the derivative). The flow now routes the
 nets that markers name again and stops on any marker left, which clears the derivative's in one round
-and leaves the 128-key layouts as they were (run 069). Release 2.3 then needs ``make signoff`` and the
-four release runs from a clean checkout of the commit that holds that change, and ``make handoff``.
+and leaves the 128-key layouts as they were (run 069); the mended layout passes sign-off's routing, DRC,
+slack, clocks, power and IR checks, keeps release 2.2's LEF outline and pins, and takes the metal-only
+ECO trial (run 070). Release 2.3 then needs ``make signoff`` and the four release runs from a clean
+checkout of the commit that holds that change, and ``make handoff``.
 
 Also done for release 2.3: the pin script reads every strap layer of the grid plan and lists the 17 chain
 pin heights that lie in line with an M6 strap (design review R32; every floorplan byte-equal to release

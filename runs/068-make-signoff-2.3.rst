@@ -129,4 +129,4 @@ layout and proved its three equivalences, and its sign-off passed structure, fro
 and clocks but failed the routing check on the same three markers, which the base layout carried (the
 ECO's own route had reported them as two). With the reroute rounds of run 069 in the ECO stage, a second
 ECO layout had no marker left after two rounds; that trial was stopped before its sign-off, because the
-base layout changes with run 069. The ECO trial on the released derivative layout is still to run.
+base layout changes with run 069. The ECO trial on the mended layout is run 070.

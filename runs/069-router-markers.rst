@@ -53,9 +53,13 @@ The mended layout keeps run 068's figures but for the routed wire (577,867 um, 1
 (``.ci/run``, CI=true, empty HOME) passed 28 of 28 steps in a fresh clone of 34176d2 (1,238 s), as it
 had on 9773f0b (1,203 s).
 
+The abstract LEF of the mended derivative, written by the views' LEF step into a scratch folder, keeps
+release 2.2's outline and every pin: SIZE 257.634 BY 103.14 in both, and all 1,032 PIN entries (layer,
+rectangles, direction, use) equal to those of release 2.2's ``build/views_k256/pzu_k256.lef`` (run 066).
+
 What was not run
 ----------------
 
 The whole sign-off of the mended layout from a clean checkout (``make signoff``), the release runs of the
-four parts, ``make handoff`` with the comparison of the derivative's LEF against release 2.2's, and the
-metal-only ECO trial on the mended layout. Release 2.3 needs all of them on one commit.
+four parts, and ``make handoff`` (the other views and their checksums). The metal-only ECO trial on the
+mended layout is run 070. Release 2.3 needs all of them on one commit.

@@ -64,3 +64,4 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 067,k256-data-flow-attempts,48348,8_grt,3.4,0.0,,0,,,derivative on its data-flow floorplan (engine regions for global placement then an incremental pass; key channels kept free): eight attempts judged at placement and global route; at 10 ps setup margin the middle engine missed by 1.8 to 78 ps on global routes; kept a11 (weights 1:1.2:1; 20 ps margin; BUFx12f taps): +3.4 ps at 1.25 GHz with no failing end and no overflow; tree 298 to 320 ps before balance
 068,make-signoff-2.3,48348,signoff,43.8,0.0,0.73,0,3,15115,make signoff in a clean clone of 9773f0b (136 min): SIGNOFF PASS 28 at pzu_1g25 pzu pzu_narrow (layouts equal to run 056); pzu_k256 SIGNOFF FAIL on routing only (three Lef58EolKeepOut M6 markers the router had reported); own checks 11 of 11 steps; release runs of pzu_1g25 and pzu SIGNOFF PASS 30 on that build
 069,router-markers,48348,signoff,43.8,0.0,0.73,0,0,15115,flow routes the nets that router markers name again (three rounds at most) after route ECO round and metal ECO and stops on any marker left; derivative cleared in one round (final.def changed; final.v equal); 128-key layouts equal to run 056; signoff --only routing drc slack electrical clocks power ir parasitics on the mended derivative: 8 passed; not a release
+070,eco-trial-k256-data-flow,48348,eco,43.7,0.0,0.73,,0,15115,make k256-eco ECO=trial on the mended derivative layout of run 069 (working tree) judged by signoff/pzu_k256_eco.toml: frozen equiv rtl structure routing drc lvs slack clocks pass; bench 16/16 gatesim 24/24; three equivalence proofs; spares from clusters 33 and 44; 0 router markers; spare reach after the ECO 26.12 um (fails as expected); not released

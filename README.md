@@ -57,8 +57,9 @@ engine keeps its hash beside its round, and its taps start at BUFx12f as at 128 
 margin (run 067). `make signoff` of commit 9773f0b (run 068) passed the three 128-key parts, whose
 layouts are unchanged, but not the derivative: sign-off's routing check found three end-of-line markers
 on M6 that the router had reported and the flow had let through. The flow now routes such nets again
-and stops on any marker left; the derivative's layout must be built and signed off again from a clean
-checkout before release 2.3.
+and stops on any marker left; the mended layout passes sign-off's routing, DRC, slack, clocks, power and
+IR checks, keeps release 2.2's LEF outline and pins, and takes the metal-only ECO trial (runs 069 and
+070). It must be built and signed off again from a clean checkout before release 2.3.
 
 Open items for integration:
 
