@@ -29,6 +29,9 @@ VIEWS_SDCS = $(foreach grade,$(OUTLINE_GRADES),$(call views_sdcs,$(grade)))
 # Limits of the arc check: the larger of the two, for every arc.
 ARC_LIMIT_PS ?= 10
 ARC_LIMIT_PCT ?= 3
+# Inputs that must carry a setup and a hold arc in every view: the scan enable, which the functional mode
+# holds at 0 and the views leave free.
+ARC_REQUIRED ?= scan_en
 ABUT_MIN_SLACK ?= 0
 
 .PHONY: views arc-check abut-check sdc-check views-check views-force $(addprefix sdc-check-,$(GRADES)) \
@@ -129,7 +132,7 @@ $(VIEWS_OUT)/arcs_%.pass: scripts/arc_check.py $(VIEWS_OUT)/arcs/%_netlist.tsv $
 	@rm -f $@
 	$(PYTHON) scripts/arc_check.py --corner $* --netlist $(VIEWS_OUT)/arcs/$*_netlist.tsv \
 	  --model $(VIEWS_OUT)/arcs/$*_model.tsv --report $(VIEWS_OUT)/arcs_$*.rpt \
-	  --limit-ps $(ARC_LIMIT_PS) --limit-pct $(ARC_LIMIT_PCT)
+	  --limit-ps $(ARC_LIMIT_PS) --limit-pct $(ARC_LIMIT_PCT) --require $(ARC_REQUIRED)
 	touch $@
 
 arc-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/arcs_$(corner).pass)
@@ -173,7 +176,7 @@ arc-recheck:
 	  || { tail -5 $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.log; exit 1; }
 	$(PYTHON) scripts/arc_check.py --corner $(RECHECK_CORNER) --netlist $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_netlist.tsv \
 	  --model $(VIEWS_OUT)/arcs/$(RECHECK_CORNER)_model.tsv --report $(VIEWS_OUT)/arcs_$(RECHECK_CORNER).rpt \
-	  --limit-ps $(ARC_LIMIT_PS) --limit-pct $(ARC_LIMIT_PCT)
+	  --limit-ps $(ARC_LIMIT_PS) --limit-pct $(ARC_LIMIT_PCT) --require $(ARC_REQUIRED)
 
 RECHECK_LOG = $(VIEWS_OUT)/abut/recheck_$(GRADE)_$(RECHECK_CORNER).log
 abut-recheck:
