@@ -1,3 +1,22 @@
+# UNCERTAINTY
+# Each clock's setup uncertainty and the hold uncertainty of both, as the file that sources this one gives them.
+foreach {clock setup} $setup_uncertainty {
+  set_clock_uncertainty -setup $setup [get_clocks $clock]
+}
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk axi_clk}]
+
+# ARRIVAL OF AXI_CLK
+# The chip brings axi_clk to its port at most axi_clk_arrival ps before or after core_clk reaches its own, at
+# every corner and in every mode (integration notes). Every path between the two clocks takes that range on
+# top of its capture clock's uncertainty, for setup and for hold. A port's budget counts from a register of
+# the port's own clock (below), so the range moves the port and that register together and is left out there.
+set axi_clk_arrival 30.0
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] \
+    -setup [expr {[dict get $setup_uncertainty $to] + $axi_clk_arrival}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {$hold_uncertainty + $axi_clk_arrival}]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -4,12 +4,13 @@ set axi_clk_period [expr {2 * $core_clk_period}]
 
 create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 # axi_clk is divided from core_clk outside the block and is phase-aligned with it, so it is declared at its own
-# port as core_clk divided by 2 and the paths between the two are timed as one synchronous domain.
+# port as core_clk divided by 2 and the paths between the two are timed as one synchronous domain, within the
+# arrival range of axi_clk that pzu_boundary.sdc gives.
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
 
-set_clock_uncertainty -setup 27 [get_clocks core_clk]
-set_clock_uncertainty -setup 54 [get_clocks axi_clk]
-set_clock_uncertainty -hold 8 [get_clocks {core_clk axi_clk}]
+# Setup uncertainty of each clock and hold uncertainty of both, in ps, which pzu_boundary.sdc sets.
+set setup_uncertainty {core_clk 27 axi_clk 54}
+set hold_uncertainty 8
 
 # LOADS
 # The chain outputs drive only the abutted neighbour's input pins.

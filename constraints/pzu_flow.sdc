@@ -5,5 +5,6 @@ source [file join [file dirname [info script]] pzu_core.sdc]
 
 # SCAN ENABLE
 # scan_en changes only while the clocks run at the shift period. The functional mode holds it at 0 and the
-# shift mode times it at 5 ns, so layout leaves its setup to those modes and still repairs its hold.
+# shift mode times its setup and hold at 5 ns, so layout leaves its setup to those modes and still repairs
+# its hold.
 set_false_path -setup -from [get_ports scan_en]

@@ -6,12 +6,14 @@ create_clock -name core_clk -period $shift_period [get_ports core_clk]
 # the two remain one synchronous domain.
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 1 [get_ports axi_clk]
 
-set_clock_uncertainty -setup 54 [get_clocks {core_clk axi_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {core_clk axi_clk}]
+# Setup uncertainty of each clock and hold uncertainty of both, in ps, which pzu_boundary.sdc sets.
+set setup_uncertainty {core_clk 54 axi_clk 54}
+set hold_uncertainty 8
 
 # MODE
-# The shift mode holds scan_en high, so every flop loads its scan input and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so the mode times shift and capture at the shift period: the scan enable tree to every
+# flop's and every clock gate's SE pin, the scan inputs and the functional data, with every gated register
+# clocked through its gate.
 
 # LOADS
 set_load 10 [all_outputs]

@@ -55,8 +55,8 @@ Findings
    * - R8
      - With ``scan_en`` held at 1 in the flow's shift constraints every gated register is unclocked in the timer, and with it held at 0 the scan input checks are off. Either way no chain hop got hold repair, and at FF only about 12 ps remain for skew between neighbouring scan flops.
      - medium
-     - The flow's constraints leave ``scan_en`` free, and the sign-off modes set it by case analysis. Chains are ordered by clock-gate group, then by location.
-     - Sign-off's slack check in both modes passed on the two-engine layout, worst hold +5.5 ps at FF (run 026). On the three-engine layout only the flow's own report has run, shift hold +6.3 ps at FF (run 025). Scan shift simulation, every bit of 16 chains (``make scan-shift``, passes on the two-engine placed netlist, 7,214 flops).
+     - The flow's constraints leave ``scan_en`` free. The functional sign-off mode holds it at 0 by case analysis, and the shift mode leaves it free, so that it times the scan enable tree and every gated register's scan input at 5 ns. Chains are ordered by clock-gate group, then by location.
+     - Sign-off's slack check in both modes passed on the two-engine layout, worst hold +5.5 ps at FF (run 026). On the three-engine layout only the flow's own report has run, shift hold +6.3 ps at FF (run 025). Scan shift simulation, every bit of 16 chains (``make scan-shift``, passes on the two-engine placed netlist, 7,214 flops). With ``scan_en`` held at 1 the shift mode had left 8,280 of 9,158 register clock pins without a rising edge; freed, it times 9,406 scan enable ends and every register but the 160 spare flops (run 071).
    * - R9
      - Key 5 is idle. In cycle 0 a page under key 5 is accepted and a retire query for key 5 is at the west pins. In cycle 1 the middle stage reads the registered pending vector, which does not count the accept yet, so the query leaves idle in cycle 3. The key manager then installs a new key 5 while the page is still to be computed.
      - high

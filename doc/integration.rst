@@ -35,6 +35,11 @@ Clocks and resets
 - ``core_clk`` (1.125 GHz, or 1.25 GHz in the faster part) and ``axi_clk`` (half of it) enter at the
   south-west corner, where the chip's clock spine drops. ``axi_clk`` must be made from ``core_clk`` by a divider outside the macro
   and be phase-aligned with it, because the paths between the two domains are timed as synchronous.
+- At each instance's pins, ``axi_clk`` may rise at most 30 ps before or after ``core_clk``, at every
+  corner and in every mode. The constraints of every mode, and so the hand-off SDC, add that range to the
+  clock uncertainty of every path between the two clocks, for setup and for hold, and sign-off holds the
+  block to it. The timing views have no arc between the two clock pins, so timing the chip from the views
+  does not check it: the chip's tree must bring the two pins of every instance within the range.
 - Both resets are active low and synchronous to their own clock at the port. ``core_rst_n`` must stay
   low for at least 8 ``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles.
 - Insertion delay inside the macro is at most 350 ps and skew at most 80 ps, so that a neighbour's
@@ -406,7 +411,8 @@ committed.
      - pins, obstructions by layer, and the M8 and M9 supply straps as pins
    * - timing
      - ``pzu_SS.lib``, ``pzu_TT.lib``, ``pzu_FF.lib``
-     - one corner a session, functional mode, no derate in any arc (see Timing views)
+     - one corner a session, functional mode with ``scan_en`` free, so that it has setup and hold arcs,
+       no derate in any arc (see Timing views)
    * - netlist
      - ``pzu.v``
      - the routed netlist without fillers and taps

@@ -358,6 +358,8 @@ axi_clk    1777.778 ps (562.5 MHz)        1600 ps (625 MHz)             54 ps   
 rising edge of ``axi_clk`` coincides with a rising edge of ``core_clk``. The constraints declare it
 as a clock generated from ``core_clk`` divided by 2 at its own port. Paths between the two domains
 are timed as synchronous single-cycle ``core_clk`` paths, and there are no synchronizers. The
+constraints add the arrival range of ``axi_clk`` against ``core_clk`` at the pins, which the integration
+notes give, to the clock uncertainty of every path between the two clocks, for setup and for hold. The
 derate is 5% early and 5% late.
 
 The AXI4-Lite slave runs on ``axi_clk`` and passes one access at a time to the register file in
@@ -475,11 +477,15 @@ Modes and scan
 mode   scan_en  clocks
 =====  =======  =============================================
 func   0        ``core_clk`` 1.125 or 1.25 GHz, ``axi_clk`` half of it
-shift  1        both at 200 MHz (5 ns)
+shift  free     both at 200 MHz (5 ns)
 =====  =======  =============================================
 
-The sign-off constraints are kept per mode and fix ``scan_en`` by case analysis. The flow's own
-constraints leave ``scan_en`` free, so that shift paths are timed and get hold repair.
+The sign-off constraints are kept per mode. The functional mode holds ``scan_en`` at 0 by case
+analysis. The shift mode leaves it free, so that it times shift and capture at 5 ns: the scan enable
+tree to every flop's and every clock gate's SE pin, the scan inputs and the functional data, with every
+gated register clocked through its gate. The flow's own constraints leave ``scan_en`` free too, so that
+shift paths get hold repair. The timing views are written with ``scan_en`` free, so they carry its setup
+and hold arcs.
 
 Every register becomes a scan flop after insertion. There are 16 chains, from ``scan_in[n]`` to
 ``scan_out[n]`` on the south edge, numbered west to east, and no chain mixes the two clocks. One

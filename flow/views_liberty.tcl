@@ -18,9 +18,11 @@ read_spef $views_dir/${top_module}_$corner.spef
 
 # CONSTRAINTS
 # The functional constraints without the ports' drivers: a driver on the clock port would count its delay
-# into every arc, and the array's own tree drives that port. Port budgets count from the built tree, as in
-# sign-off, so the slack printed here is comparable; the view itself sets port delays aside. The arcs do not
-# depend on the period, so one set of views serves both speed grades, written with the layout's grade.
+# into every arc, and the array's own tree drives that port. They leave scan_en free here, so that the view
+# carries its setup and hold arcs. Port budgets count from the built tree, as in sign-off; the view itself
+# sets port delays aside. The printed setup slack includes scan_en at the functional period, which the
+# shift mode times at 5 ns. The arcs do not depend on the period, so one set of views serves both speed
+# grades, written with the layout's grade.
 set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc [grade_sdc $grade func]

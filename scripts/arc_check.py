@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit-ps", type=float, default=10.0)
     parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--require", nargs="*", default=[], metavar="PORT",
+                        help="input ports that must have a setup and a hold arc on both sides at every slew")
     args = parser.parse_args()
 
     try:
@@ -35,6 +37,17 @@ def main():
         return 1
     missing = sorted(set(netlist) - set(model))
     extra = sorted(set(model) - set(netlist))
+
+    # REQUIRED CHECKS
+    # A named input without a setup or a hold arc on a side fails, even where both sides lack it alike.
+    unchecked = []
+    slews_seen = sorted({key[0] for key in netlist} | {key[0] for key in model})
+    for port in args.require:
+        for side, table in (("netlist", netlist), ("view", model)):
+            for slew in slews_seen:
+                for kind in ("setup", "hold"):
+                    if not any(key[0] == slew and key[1] == kind and key[2] == port for key in table):
+                        unchecked.append(f"{port} has no {kind} arc in the {side} at {slew:g} ps")
 
     # ERRORS
     # The limit of each arc is the larger of the fixed one and the share of the netlist's figure.
@@ -58,6 +71,8 @@ def main():
             errors = groups[kind]
             report.write(f"{kind:<16}{len(errors):>7}{max(errors):>11.2f}{statistics.median(errors):>11.2f}\n")
         report.write("\n")
+        for line in unchecked:
+            report.write("required: " + line + "\n")
         for key in missing:
             report.write("missing in view: " + " ".join(str(part) for part in key) + "\n")
         for key in extra:
@@ -75,20 +90,28 @@ def main():
     if not errors:
         print(f"arc_check {args.corner} FAIL: no arcs compared")
         return 1
+    if args.require:
+        summary_required = ", ".join(args.require)
+    else:
+        summary_required = "none named"
+
     worst = max(rows, key=lambda row: abs(row[3]))
     arcs = len({row[0][1:] for row in rows})
     slews = ", ".join(f"{slew:g}" for slew in sorted({row[0][0] for row in rows}))
     summary = (f"{arcs} arcs at input slews of {slews} ps, worst {worst[3]:+.2f} ps"
                f" ({worst[0][1]} {worst[0][2]} {worst[0][4]} at {worst[0][0]:g} ps),"
                f" median {statistics.median(errors):.2f} ps")
-    if over or missing or extra:
+    if over or missing or extra or unchecked:
         print(f"arc_check {args.corner} FAIL: {summary}; {len(over)} over the limit,"
-              f" {len(missing)} missing in the view, {len(extra)} not in the netlist")
+              f" {len(missing)} missing in the view, {len(extra)} not in the netlist,"
+              f" {len(unchecked)} required arcs absent")
+        for line in unchecked[:10]:
+            print(f"  {line}")
         for key, expected, found, error, limit in over[:10]:
             print(f"  {' '.join(str(part) for part in key)}: netlist {expected:.2f} view {found:.2f}"
                   f" error {error:+.2f} limit {limit:.2f} ps")
         return 1
-    print(f"arc_check {args.corner} PASS: {summary}")
+    print(f"arc_check {args.corner} PASS: {summary}; setup and hold arcs on both sides for {summary_required}")
     return 0
 
 

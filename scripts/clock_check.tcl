@@ -18,12 +18,6 @@ read_def $def_file
 read_sdc [grade_sdc $grade $mode]
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which leaves the gated
-# registers without an arrival in the shift mode. The tree's delays do not depend on scan_en, so it is freed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # OpenROAD's extraction of the same DEF, made by the flow.
 read_spef $spef_file
 
