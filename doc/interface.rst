@@ -129,7 +129,7 @@ scan_in        in    16    both      scan chain inputs
 scan_out       out   16    both      scan chain outputs
 ============== ===== ===== ========= ==============================================
 
-The chains are stitched in layout, so ``scan_out`` is tied low in the RTL and in the RTL simulation. In shift mode both clocks run at 200 MHz.
+The chains are stitched in layout, so ``scan_out`` is tied low in the RTL and in the RTL simulation. In shift mode both clocks run at 200 MHz. After shift, both resets are applied as at power-up and every key is installed again.
 
 Normal operation
 ----------------
@@ -188,7 +188,7 @@ Word Contents
 5-7  not written, sets ERROR.BAD_WORD
 ==== ===================================
 
-Installs of index 0 to 4 count in the INSTALLS register. A request accepted 3 or more cycles after a word-4 install of its key was at the west pins finds the key installed.
+Installs of index 0 to 4 count in the INSTALLS register. A request accepted 3 or more cycles after a word-4 install of its key was at the west pins finds the key installed. A request accepted in any cycle after an install was at the west pins is computed with the installed word.
 
 A page is computed with the key words that the key store holds when its lines are computed, which is after the request has been accepted. A key must therefore not be changed while it has pages in the table (see Retire queries and Integration).
 
@@ -212,8 +212,8 @@ Offset Name          Access Reset      Contents
 ====== ============= ====== ========== ====================================================
 0x000  ID            RO     0x505A01KN [31:16] 0x505A, [15:8] version 0x01, [7:4] KEY_ID_BITS - 7 (key count 128 x 2^K), [3:0] NUM_ENGINES
 0x004  CTRL          RW     0x00000001 [0] ENABLE, other bits read 0
-0x008  STATUS        RO     0          [4:0] PAGES, pages in the table (0 to 16)
-0x00C  ERROR         RW1C   0          [0] INSTALL_PENDING, [1] BAD_WORD, [2] NOT_INSTALLED
+0x008  STATUS        RO     0          [4:0] PAGES, pages in the table (0 to 16), other bits read 0
+0x00C  ERROR         RW1C   0          [0] INSTALL_PENDING, [1] BAD_WORD, [2] NOT_INSTALLED, other bits read 0
 0x010  PAGES_DONE    RO     0          pages whose last line was accepted on the write port
 0x014  LINES_WRITTEN RO     0          lines accepted on the write port
 0x018  STALL_CYCLES  RO     0          cycles with ``wr_valid`` high and ``wr_ready`` low
@@ -229,12 +229,12 @@ Offset Name          Access Reset      Contents
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-- The slave takes one read and one write at a time. Write address and write data may come in either order or together, and the response follows both. A new write is not accepted before the previous write's response has been taken, and a new read is not accepted before the previous read data has been taken.
+- The slave takes one read and one write at a time. Write address and write data may come in either order or together, and the response follows both. A new write is not accepted before the previous write's response has been taken, and a new read is not accepted before the previous read data has been taken: ``s_axi_awready`` and ``s_axi_wready`` are low while ``s_axi_bvalid`` is high, and ``s_axi_arready`` while ``s_axi_rvalid`` is high. A response is first presented two AXI cycles after its access starts (see Core reset for when an access starts).
 - Address bits 1:0 are ignored. An offset outside the map answers SLVERR, and a read of it returns 0.
 - A write to a read-only register is ignored and answers OKAY.
 - A write to CTRL or ERROR applies byte 0 only when ``s_axi_wstrb[0]`` is 1. The other strobes have no effect.
 - A write takes effect no later than the cycle in which ``s_axi_bvalid`` rises.
-- A read returns the register value at the moment the read is performed. An event reaches its counter or ERROR bit through up to five core-cycle registers (PAGES_DONE counts a page four core cycles after its last line is accepted, INSTALLS counts an install five core cycles after it was at the west pins), so an event from three AXI cycles before that moment to one AXI cycle after it may or may not be counted in the read. Every event is counted exactly once.
+- A read returns the register value at the moment the read is performed. An event reaches its counter or ERROR bit through up to five core-cycle registers (PAGES_DONE counts a page four core cycles after its last line is accepted, INSTALLS counts an install five core cycles after it was at the west pins), so an event near that moment may or may not be counted in the read. The moment is the core cycle m in which the core domain takes the access, and the window holds the events at the pins in core cycles m-6 to m+3. The same window applies to a write that clears an ERROR bit. Every event is counted exactly once.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` are held, with their response and data stable, until they are taken.
 
 Resets
@@ -242,7 +242,7 @@ Resets
 
 Both resets are active low and synchronous to their own clock, and each passes through a two-register pipeline inside the block. Only control state is reset. The key store keeps its contents through every reset.
 
-In this section s is the first cycle in which ``core_rst_n`` is sampled low, and t is the first cycle in which it is sampled high again. The core domain is in reset from cycle s+1 through cycle t+1, and it has left reset from cycle t+2 on. The AXI domain follows the same rule in ``axi_clk`` cycles, with its own s and t.
+In this section s is the first cycle in which ``core_rst_n`` is sampled low, and t is the first cycle in which it is sampled high again. The core domain is in reset from cycle s+1 through cycle t+1, and it has left reset from cycle t+2 on. The AXI domain follows the same rule in ``axi_clk`` cycles, with its own s and t. A reset may begin again before the domain has left the previous one. Each low interval is then a reset with these rules, and a cycle in the window of either behaves as that window gives.
 
 ============== ====================== ======================================
 Reset          Minimum length         Leaves reset
@@ -261,7 +261,7 @@ At the ports:
 - ``req_ready`` is low from cycle s+1 through t+1. It can rise from cycle t+2. A request accepted in cycle s or earlier is abandoned.
 - ``wr_valid`` is low from cycle s+1. A line presented and not accepted by cycle s is dropped. Lines leave again only for pages accepted after the reset.
 - A lookup presented in any cycle from s+1 through t+1 answers hit, 3 cycles later as usual. A lookup presented in cycle s or in cycle t+2 and later gets a normal answer. The lookup pipeline itself is not reset, so after power-up ``lk_resp_valid`` is known only from the third cycle after ``lk_valid`` is first driven.
-- A chain transfer at the west pins in any cycle from s through t+1 is dropped and does not leave on the east pins. An install among them may or may not be written into this instance's key store. A transfer at the west pins up to cycle s-1 leaves normally, which can be as late as cycle s+2. ``kie_valid`` and ``kre_valid`` are low from cycle s+3 through t+4. A transfer at the west pins in cycle t+2 is forwarded and written.
+- A chain transfer at the west pins in any cycle from s through t+1 is dropped and does not leave on the east pins. An install among them may or may not be written into this instance's key store. A transfer at the west pins up to cycle s-1 leaves normally, which can be as late as cycle s+2. ``kie_valid`` and ``kre_valid`` are low from cycle s+3 through t+4. A transfer at the west pins in cycle t+2 is forwarded and written. A dropped transfer is not counted and sets no ERROR bit.
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the AXI cycle after the one that contains core cycle s through the AXI cycle that contains core cycle t+1. When s is the first core cycle of its AXI cycle, the first AXI cycle with the readies low begins with core cycle s+2, and when s is the second, it begins with s+1. The readies can be high again from the AXI cycle that begins with t+2 or t+3, whichever begins an AXI cycle. That is the first AXI cycle in which both core cycles are out of reset, and an access presented in it is taken and performed normally. ``s_axi_bvalid`` and ``s_axi_rvalid`` do not depend on the core reset.
 - An access taken before the readies fall still goes to the core domain. The slave starts an access in the AXI cycle after its last handshake (AR for a read, the later of AW and W for a write). If it is still answering the other access then, it starts this one in the AXI cycle in which that response is first presented, and a write goes before a read that is ready in the same cycle. The core domain takes the access in the first core cycle of the AXI cycle after the start, or in the second core cycle of that AXI cycle if it is in reset in the first. An access that finds the core domain in reset in both of those core cycles answers SLVERR, a read returns 0, and the access has no effect.
 - With the last handshake in the AXI cycle that begins with core cycle c and no other access pending, core cycles c+4 and c+5 decide. A lone access whose last handshake falls in the AXI cycle that contains s, or in the AXI cycle before that one, therefore answers SLVERR. One taken earlier is performed in cycle s or before, and the reset then clears what a write changed. A read taken in the same AXI cycle as a write waits for the write's response and is decided in c+8 and c+9, so it answers SLVERR when taken in the AXI cycle that contains s or in one of the three AXI cycles before it.
@@ -308,8 +308,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Install to a key with pages in the table
      - written, INSTALL_PENDING set, counted in INSTALLS, the pages' data undefined
    * - Install and a prefetch read of one key word (one macro, or at 256 keys the pair of macros that holds it) in one cycle
-     - the install is written and the prefetch retries in a later cycle, so line issue is delayed but no data changes
-   * - Word-4 install and a request for its key within 2 cycles
+     - the install is written and the prefetch retries in a later cycle: line issue waits for as long as installs of that word index arrive in consecutive cycles, and no data changes
+   * - A request for its key accepted 1 or 2 cycles after a word-4 install was at the west pins
      - NOT_INSTALLED set or not, order free
    * - Install, request or retire query for key k in the cycle of an event for key k + 128 (256 keys)
      - as for two different keys: no INSTALL_PENDING, busy or NOT_INSTALLED from the other key

@@ -832,8 +832,8 @@ compare that decides the same-cycle cases, so these are tested at 256 keys:
 
 - a retire query for k in the cycle that a request for k + 128 is accepted answers idle,
 - an install to k in that cycle leaves INSTALL_PENDING clear,
-- a word-4 install to k with a request for k + 128 within two cycles still sets NOT_INSTALLED for the
-  request if k + 128 was never installed.
+- a request for k + 128 accepted 1 or 2 cycles after a word-4 install to k was at the west pins still
+  sets NOT_INSTALLED for the request if k + 128 was never installed.
 
 The pending check holds 153 flops at 8 bits (136 at 7).
 
