@@ -46,18 +46,17 @@ reason = "the clock gate of the installed vector opens only in reset or for a wo
 [[retimed]]
 registers = [
   "g_engine[0].u_engine.u_hash.acc_q",
+  "g_engine[0].u_engine.u_hash.digit",
   "g_engine[0].u_engine.u_hash.key_q",
-  "g_engine[0].u_engine.u_hash.word_index",
+  "g_engine[0].u_engine.u_hash.word_q",
   "g_engine[0].u_engine.u_round.substituted_q",
   "g_engine[1].u_engine.u_hash.acc_q",
   "g_engine[1].u_engine.u_hash.key_q",
+  "g_engine[1].u_engine.u_key_expand.round_key",
   "g_engine[1].u_engine.u_round.substituted_q",
   "g_engine[2].u_engine.u_hash.acc_q",
   "g_engine[2].u_engine.u_hash.key_q",
-  "g_engine[2].u_engine.u_hash.word_q",
   "g_engine[2].u_engine.u_round.substituted_q",
-  "u_ctrl.u_axi.rresp_error",
-  "u_ctrl.u_regs.counter",
   "u_ctrl.u_regs.response_rdata",
   "u_drain.capture_line",
   "u_drain.wr_data",
@@ -74,7 +73,6 @@ registers = [
   "u_page_table.lk_resp_hit",
   "u_page_table.lk_resp_valid",
   "u_page_table.lookup_force_1",
-  "u_sequencer.buffer_ready",
 ]
 reason = "each stores the complement of its RTL value, so that its scan flop's QN gives the true value without an inverter"
 

@@ -46,23 +46,19 @@ reason = "the clock gate of the installed vector opens only in reset or for a wo
 [[retimed]]
 registers = [
   "u_pzu.g_engine[0].u_engine.u_hash.acc_q",
-  "u_pzu.g_engine[0].u_engine.u_hash.digit",
+  "u_pzu.g_engine[0].u_engine.u_hash.blocks",
   "u_pzu.g_engine[0].u_engine.u_hash.key_q",
-  "u_pzu.g_engine[0].u_engine.u_hash.word_index",
-  "u_pzu.g_engine[0].u_engine.u_hash.word_q",
-  "u_pzu.g_engine[0].u_engine.u_key_expand.round_key",
   "u_pzu.g_engine[0].u_engine.u_round.substituted_q",
   "u_pzu.g_engine[1].u_engine.u_hash.acc_q",
-  "u_pzu.g_engine[1].u_engine.u_hash.digit",
   "u_pzu.g_engine[1].u_engine.u_hash.key_q",
-  "u_pzu.g_engine[1].u_engine.u_key_expand.round_key",
   "u_pzu.g_engine[1].u_engine.u_round.substituted_q",
   "u_pzu.g_engine[2].u_engine.u_hash.acc_q",
   "u_pzu.g_engine[2].u_engine.u_hash.key_q",
   "u_pzu.g_engine[2].u_engine.u_hash.word_q",
-  "u_pzu.g_engine[2].u_engine.u_key_expand.round_key",
   "u_pzu.g_engine[2].u_engine.u_round.substituted_q",
+  "u_pzu.u_ctrl.u_regs.response_rdata",
   "u_pzu.u_drain.capture_line",
+  "u_pzu.u_drain.read_slot",
   "u_pzu.u_drain.wr_data",
   "u_pzu.u_drain.wr_mac",
   "u_pzu.u_key_chain.kie_valid",
@@ -77,7 +73,7 @@ registers = [
   "u_pzu.u_page_table.lk_resp_hit",
   "u_pzu.u_page_table.lk_resp_valid",
   "u_pzu.u_page_table.lookup_force_1",
-  "u_pzu.u_sequencer.issue_line",
+  "u_pzu.u_sequencer.buffer_ready",
   "u_pzu.u_sequencer.loading",
 ]
 reason = "each stores the complement of its RTL value, so that its scan flop's QN gives the true value without an inverter"
