@@ -3,10 +3,10 @@ Implementation
 
 Mignonette-PZU is hardened in ASAP7 as an arrayable macro with three line engines. One 2.5:1 layout
 serves two parts, 1.25 GHz and 1.125 GHz, and a 1.6:1 layout of the same netlist serves a third part at
-1.25 GHz (Narrow outline). The layouts of record are release 2.1's, run 056: ``make signoff`` from a
-clean checkout, from synthesis of the RTL to GDS through an ECO round for both outlines, then the
-sign-off command at each part and the project's own checks. The 2.5:1 layout is release 2.0's (run 051)
-file for file. Release 2.0 keeps release 1.2's RTL, outline, pins, spares and
+1.25 GHz (Narrow outline); the 256-key derivative has its own (256-key derivative). The layouts of
+record are release 2.3's, run 072: ``make signoff`` from a clean checkout, from synthesis of the RTL to
+GDS through an ECO round for every outline, then the sign-off command at each part and the project's own
+checks. Figures below that name an earlier run describe the layout of that run. Release 2.0 keeps release 1.2's RTL, outline, pins, spares and
 ECO stage, and closes the layout at 0.8 ns (Timing closure). Release 1.2 had added 40 clusters of spare
 cells and a version field on tie cells for metal-only ECOs (Spare cells, Metal-only ECO stage), and
 release 1.1 had taken the workload's power from 72.2 to 43.8 mW, cell area from 8,446 to 7,884 um2 and
@@ -172,8 +172,8 @@ before it was built (design review R49 to R62), from the same netlist, macros, p
   evens the density. Everything after global placement is as for the 128-key outlines.
 
 ``flow/regions.tcl`` does this where the outline table sets ``engine_regions``, ``clear_key_channels`` and
-``engine_weights``; the 128-key outlines set none of them, and their layouts are release 2.2's file for
-file. Eight attempts (run 067) led there. Regions alone removed the split but packed each engine at 60%,
+``engine_weights``; the 128-key outlines set none of them (their layouts were release 2.2's file for
+file until release 2.3 mended the constraints). Eight attempts (run 067) led there. Regions alone removed the split but packed each engine at 60%,
 and the middle region drew half of the placement's crowded-area violations; the incremental pass evened
 that, and the weights gave the middle engine its room. Every attempt held BUFx12f taps under 340 ps at SS
 before balance, so the derivative's taps start at BUFx12f as at 128 keys. The 10 ps setup margin did not
@@ -182,33 +182,36 @@ six placements while the other engines kept +4 to +25 ps. The derivative keeps a
 release 2.2), with which the global routes hold +3.4 ps at 1.25 GHz and no failing end; the 10 ps margin
 is listed in the release notes.
 
-Against release 2.2, the data-flow layout as ``make signoff`` built it from a clean checkout (run 068,
-estimates on the abstract SRAMs). Sign-off failed that layout on three end-of-line markers on M6 beside
-the high data SRAM, which the router had reported at every stage and the flow had let through; the flow
-now routes the nets that markers name again and stops on any marker left (run 069). The layout is not
-yet released.
+Against release 2.2, the data-flow layout as ``make signoff`` built it from a clean checkout under
+release 2.2's constraints (run 068) and as released in release 2.3 under the mended constraints, with
+the netlist that they give (run 072); estimates on the abstract SRAMs. Sign-off failed run 068's layout
+on three end-of-line markers on M6 beside the high data SRAM, which the router had reported at every
+stage and the flow had let through; the flow now routes the nets that markers name again and stops on
+any marker left (run 069).
 
-=============================================  =====================  =====================
-figure                                         release 2.2 (run 063)  data-flow (run 068)
-=============================================  =====================  =====================
-engines' hash to round (centroids, x plus y)   118, 90, 70 um         51, 28, 48 um
-north-west tap's registers                     847                    184
-setup margin at placement, first tap cell      50 ps, BUFx16f         20 ps, BUFx12f
-setup at SS, hold at FF (sign-off)             +37.8, +0.76 ps        +43.8, +0.73 ps
-clock insertion at SS, skew with SRAM pins     330.8, 42.9 ps         323.6, 45.8 ps
-placed cells, spares beside                    52,447 + 1,328         52,127 + 1,328
-standard-cell area with spares                 8,241.5 um2            8,193.8 um2
-SLVT share of placed cells                     3.82%                  2.02%
-hold buffers                                   402                    454
-workload power at TT                           60.86 mW               59.66 mW
-static IR drop, VDD and VSS                    0.75%, 0.60%           1.06%, 0.63%
-routed wire length                             576,322 um             577,855 um
-=============================================  =====================  =====================
+=============================================  =====================  =====================  =====================
+figure                                         release 2.2 (run 063)  data-flow (run 068)    release 2.3 (run 072)
+=============================================  =====================  =====================  =====================
+engines' hash to round (centroids, x plus y)   118, 90, 70 um         51, 28, 48 um          not measured
+north-west tap's registers                     847                    184                    not measured
+setup margin at placement, first tap cell      50 ps, BUFx16f         20 ps, BUFx12f         20 ps, BUFx12f
+setup at SS, hold at FF (sign-off)             +37.8, +0.76 ps        +43.8, +0.73 ps        +29.2, +0.76 ps
+clock insertion at SS, skew with SRAM pins     330.8, 42.9 ps         323.6, 45.8 ps         329.7, 35.6 ps
+placed cells, spares beside                    52,447 + 1,328         52,127 + 1,328         52,050 + 1,328
+standard-cell area with spares                 8,241.5 um2            8,193.8 um2            8,178.8 um2
+SLVT share of placed cells                     3.82%                  2.02%                  2.04%
+hold buffers                                   402                    454                    454
+workload power at TT                           60.86 mW               59.66 mW               59.46 mW
+static IR drop, VDD and VSS                    0.75%, 0.60%           1.06%, 0.63%           0.93%, 0.64%
+routed wire length                             576,322 um             577,855 um             576,682 um
+=============================================  =====================  =====================  =====================
 
-Hold at FF falls by 0.03 ps, to the install data's path into a key SRAM's write pins, which now run up
-the cleared channels from the middle stage under the key store. The VDD drop rises to 1.06% at the
-north-west tap in the first key channel (0.75% at the same tap before), which leaves a chip 1.44%. Skew
-with the SRAM pins rises to 45.8 ps, since the key macros' gates hang off a light north-west tap.
+In run 068, hold at FF fell by 0.03 ps, to the install data's path into a key SRAM's write pins, which
+run up the cleared channels from the middle stage under the key store; the VDD drop rose to 1.06% at
+the north-west tap in the first key channel, and skew with the SRAM pins to 45.8 ps, since the key
+macros' gates hang off a light north-west tap. In release 2.3 the worst setup end is the core reset's
+capture in the AXI domain under the arrival range of ``axi_clk``, and the worst hold end an AXI read data
+crossing (``s_axi_rdata[31]``); the VDD drop is 0.93% at the same tap.
 
 Power grid
 ----------
@@ -336,7 +339,19 @@ hold repair alone. With RVT open to setup repair, the first layout at 0.8 ns (ru
 beyond the target to 44,306 RVT cells at placement and missed by 65 ps on the global routes. The layout's
 own constraints leave ``scan_en`` free, so that the shift paths get hold repair, but leave the setup of
 paths from it to the sign-off modes, which hold it at 0 (functional) or time it at 5 ns (shift); at 0.8
-ns the scan enable tree had been 302 of the 330 failing ends after the tree in run 049.
+ns the scan enable tree had been 302 of the 330 failing ends after the tree in run 049. The shift mode
+leaves ``scan_en`` free: with it held at 1, the clock gates passed no rising edge, and 8,280 of 9,158
+register clock pins went unclocked in that mode (run 071).
+
+The paths between the two clocks carry the chip's arrival range of ``axi_clk`` against ``core_clk``
+(30 ps early or late, integration notes) as inter-clock uncertainty on top of each clock's own, in
+every mode and in the flow. A source latency range on ``axi_clk`` would give the same checks in OpenSTA,
+but it also moves the AXI port budgets, which count from an ``axi_clk`` register, and the router's timer
+does not remove that common range as OpenSTA does: its reports put the AXI inputs 55 ps under hold at FF,
+and the flow would have padded them all. On release 2.2's layouts the range failed hold at FF on 39 to 41
+of the 81 crossing ends (worst -15.6 ps); built with it, the flow pads them, and the hold buffers on the
+core reset's path into the AXI domain (``core_held``) make that path one of the worst setup ends, the
+worst at 1.125 GHz and at 256 keys (runs 071 and 072).
 
 Where setup repair leaves two inverters in a row, the first driving only the second, the pair becomes
 one buffer. Where hold repair leaves two buffers in a row (BUFx2 or BUFx4, hold buffers or an input's
@@ -430,9 +445,11 @@ Timing views
 The Liberty views carry no derate in any arc, and the chip derates each instance with its own figures
 (integration notes, Timing views). Each corner's view is written in a session of its own, because with
 several corners loaded the fast view takes the slow clock-to-output, and each view session times every
-input of a gate on its own, as sign-off's timer does (below). The arc check times every port arc of each
-view against the routed netlist with its SPEF, at input slews of 0 and 40 ps, with a limit of the larger
-of 10 ps and 3%.
+input of a gate on its own, as sign-off's timer does (below). The view sessions leave ``scan_en`` free,
+which the functional mode holds at 0, so the views carry its setup and hold arcs. The arc check times
+every port arc of each view against the routed netlist with its SPEF, at input slews of 0 and 40 ps, with
+a limit of the larger of 10 ps and 3%, and fails where ``scan_en`` lacks a setup or a hold arc on either
+side (run 071).
 
 =======  ================  =================  ===============================================
 corner   worst arc (ps)    median arc (ps)    two abutted instances, worst chain slack (ps)

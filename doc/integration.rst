@@ -109,10 +109,10 @@ derivative (top and cell ``pzu_k256``, 8-bit key IDs) has its own netlist, 2.5:1
      - ``signoff/pzu_narrow.toml``
      - ``signoff/pzu_k256.toml``
    * - workload power at TT
-     - 43.91 mW (goal 50.0, run 063)
-     - 48.62 mW (goal 55.5, run 063)
-     - 47.93 mW (goal 55.5, run 063)
-     - 60.86 mW (goal 66.6, run 063)
+     - 43.93 mW (goal 50.0, run 072)
+     - 48.65 mW (goal 55.5, run 072)
+     - 48.53 mW (goal 55.5, run 072)
+     - 59.46 mW (goal 66.6, run 072)
    * - SRAM power for IR
      - 2.0, 3.5, 0.8 mW (128x64, 64x256, 64x28)
      - 2.222, 3.889, 0.889 mW
@@ -130,13 +130,10 @@ name because its views do, and holds the 1.25 GHz constraints. Pins keep their e
 in every layout, but not their positions, and the derivative has one more pin on the north edge and two
 more on each chain edge (the eighth key ID bits).
 
-The derivative's next layout (release 2.3, not yet signed off) follows its data flow (the
-implementation note's section on the derivative). For the chip nothing changes at the block's edge: the
-die, every pin's layer, width and position, the M9 grid, the macros and the views' cell name stay
-release 2.2's: the floorplan stage gives release 2.2's pins byte for byte, and the mended layout's LEF
-keeps release 2.2's SIZE and all 1,032 pins' geometry (run 069). Its timing, clock, power
-and IR figures change with the placement (run 068: 59.66 mW, 1.06% of VDD drop). Until release 2.3 is
-signed off, release 2.2's views and figures below stand.
+The derivative's layout follows its data flow (the implementation note's section on the derivative).
+For the chip nothing changes at the block's edge against release 2.2: the die, every pin's layer, width
+and position, the M9 grid, the macros and the views' cell name stay release 2.2's (run 073 compares the
+LEF).
 
 Power budget
 ~~~~~~~~~~~~
@@ -150,36 +147,36 @@ figures are known.
 .. list-table::
    :header-rows: 1
 
-   * - part (run 063)
+   * - part (run 072)
      - workload power
      - of it fixed SRAM figures
      - cells and SRAM views
      - goal
      - 32 instances
    * - 1.125 GHz, 2.5:1
-     - 43.91 mW
+     - 43.93 mW
      - 18.60 mW (42%)
-     - 25.31 mW
+     - 25.33 mW
      - 50.0 mW
-     - 1.405 W
+     - 1.406 W
    * - 1.25 GHz, 2.5:1
-     - 48.62 mW
-     - 20.67 mW (43%)
-     - 27.95 mW
+     - 48.65 mW
+     - 20.67 mW (42%)
+     - 27.98 mW
      - 55.5 mW
-     - 1.556 W
+     - 1.557 W
    * - 1.25 GHz, 1.6:1
-     - 47.93 mW
+     - 48.53 mW
      - 20.67 mW (43%)
-     - 27.26 mW
+     - 27.86 mW
      - 55.5 mW
-     - 1.534 W
+     - 1.553 W
    * - 256 keys, 1.25 GHz
-     - 60.86 mW
-     - 31.78 mW (52%)
-     - 29.08 mW
+     - 59.46 mW
+     - 31.78 mW (53%)
+     - 27.68 mW
      - 66.6 mW
-     - 1.948 W
+     - 1.903 W
 
 The fixed figures are five 128x64 (ten 256x32 in the derivative), two 64x256 and two 64x28 macros at 2.0,
 3.5 and 0.8 mW each in the 1.125 GHz part and at 2.222, 3.889 and 0.889 mW in the 1.25 GHz parts (2.222
@@ -292,15 +289,15 @@ straps, so that every block strap is joined. The floorplan check (``make floorpl
 when a chip-joined layer does not repeat at the die width. M5 and M7 straps (5.4 um pitch) and the
 M6 straps end inside the core and are not seen by the chip.
 
-Static IR drop inside the block, from ideal supplies on its own M9 straps, is 1.02% on VDD and 0.63% on
-VSS in the 1.25 GHz part, and 0.92% and 0.57% in the 1.125 GHz part, at the SRAM powers of each part
-(estimates, run 051; release 1.2 drew 0.57% and 0.57%). The worst VDD node is a leaf clock buffer of
-tap 01 at the short rows beside the key store (27.9, 71.6 um). The specification's 2.5% per rail covers
-the chip's grid and the block together, because their drops add, so the chip's own drop at the block's
-M9 straps must stay under 1.48% of the supply in the faster part and 1.58% in the slower one. The 1.6:1
-part drops 1.04% on VDD and 0.75% on VSS (run 055), worst at tap 01 (28.1, 89.4 um) beside the left key
-column, so its chip may drop 1.46% at the block. The derivative drops 0.75% on VDD and 0.60% on VSS with its ten key
-SRAMs at 2.222 mW (run 059), so its chip may drop 1.75% at the block.
+Static IR drop inside the block, from ideal supplies on its own M9 straps, is 0.68% on VDD and 0.62% on
+VSS in the 1.25 GHz part, and 0.61% and 0.57% in the 1.125 GHz part, at the SRAM powers of each part
+(estimates, run 072). The worst VDD node is the first clock trunk cell by the clock pins (2.1, 1.9 um).
+The specification's 2.5% per rail covers the chip's grid and the block together, because their drops
+add, so the chip's own drop at the block's M9 straps must stay under 1.82% of the supply in the faster
+part and 1.89% in the slower one. The 1.6:1 part drops 1.08% on VDD and 0.52% on VSS, worst at tap 01
+(28.1, 89.4 um), so its chip may drop 1.42% at the block. The derivative drops 0.93% on VDD and 0.64% on
+VSS with its ten key SRAMs at 2.222 mW, worst at its tap 01 (29.3, 77.0 um), so its chip may drop 1.57%
+at the block (run 072).
 
 Scan
 ----
@@ -346,12 +343,14 @@ figures, as it does any cell. The chip's own on-chip variation settings thus gov
 no exception for its instances. Note that a delay derate does not reach inside the
 setup and hold arcs, which therefore lack the block's own variation between data and capture clock, about
 5% of the internal insertion. Timed from the views, the chains between two abutted instances show up to
-20 ps more setup slack at SS and 12 ps more hold slack at FF than flat timing (run 051), so the chip must
+18 ps more setup slack at SS and 13 ps more hold slack at FF than flat timing (run 072), so the chip must
 keep that margin at the block's inputs or time those paths flat. Every arc of the views lies within
-1.14 ps of the routed netlist timed with its SPEF (run 051), and the views time each input of a gate on
-its own, as OpenSTA does (implementation note, Timing views). One set of views serves both 2.5:1 parts; only
-the SDC differs (Parts). The 1.6:1 part's views show 19 ps more setup slack and 12 ps more hold slack than
-flat timing through the chains of two abutted instances (run 055).
+1.11 ps of the routed netlist timed with its SPEF, and the views time each input of a gate on its own,
+as OpenSTA does (implementation note, Timing views). The views are written with ``scan_en`` free, so
+they carry its setup and hold arcs to both clocks, and the arc check fails without them. One set of
+views serves both 2.5:1 parts; only the SDC differs (Parts). The 1.6:1 part's views show 20 ps more
+setup slack and 12 ps more hold slack than flat timing through the chains of two abutted instances, and
+the derivative's 23 ps and 14 ps (run 072).
 
 Metal-only changes
 ------------------

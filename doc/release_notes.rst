@@ -10,47 +10,57 @@ specification's SRAM powers) and are estimates.
 Open items
 ----------
 
-The items below stand open or weak on the current commit (release 2.2 is the last signed off), each
+The items below stand open or weak on the current commit (release 2.3 is the last signed off), each
 with the run or design review entry that shows it. The first list concerns a chip that arrays the macro.
 
 For integration:
 
+- ``axi_clk`` must reach each instance's pins within 30 ps of ``core_clk``, early or late (integration
+  notes, Clocks and resets). Sign-off holds the block to that range, but the views have no arc between
+  the two clock pins, so the chip's timing from the views does not check it.
+- The views carry setup and hold arcs for ``scan_en`` (written with it free), and the functional
+  constraints hold it at 0, so the chip times the scan enable in its own shift and capture modes.
 - A die that arrays the narrow part must build its chip grid's M9 at 19.224 um, a tenth of the narrow
   die width (design review R30).
-- Hold at FF is +0.73 ps at both 2.5:1 parts and +1.15 ps at 1.6:1, and the ECO round keeps only the
-  measured margins, so a later metal ECO has little hold to spend near the worst ends. The Liberty views'
-  own session, which times the ports without a driver, prints -1.9 ps (2.5:1) and -0.7 ps (1.6:1) of
-  hold at FF, where sign-off with the specification's drivers reads the positive figures.
-- Static IR drop on VDD is 1.02% at 1.25 GHz on the 2.5:1 layout (0.57% at release 1.2), at a leaf clock
-  buffer on the short rows beside the key store, and 1.04% on the 1.6:1 layout, at the tap beside the
-  left key column. This leaves the chip 1.48% and 1.46% of the supply.
-- The Liberty views carry no derate, so the chains read up to 20 ps more setup slack and 12 ps more hold
-  slack from the views than flat.
+- Hold at FF is +0.92 ps at both 2.5:1 parts, +1.49 ps at 1.6:1 and +0.76 ps at 256 keys, and the ECO
+  round keeps only its margins, so a later metal ECO has little hold to spend near the worst ends. The
+  Liberty views' own session, which times the ports without a driver, prints -0.7 ps (2.5:1), +0.4 ps
+  (1.6:1) and -0.0 ps (256 keys) of hold at FF, where sign-off with the specification's drivers reads
+  the positive figures (run 072).
+- Static IR drop on VDD is 0.68% at 1.25 GHz on the 2.5:1 layout, at the first clock trunk cell by the
+  clock pins, 1.08% on the 1.6:1 layout and 0.93% at 256 keys, each at the clock tap ``clock_tap_01`` in
+  the west of the die (run 072). This leaves the chip at least 1.42% of the supply.
+- The Liberty views carry no derate, so the chains read up to 23 ps more setup slack (256 keys) and 14 ps
+  more hold slack from the views than flat (run 072).
 - The timer warns that ``axi_clk`` has no path from ``core_clk`` (STA-1062) whenever the delivered SDC
   is timed, because the divider is outside the block.
 - The scan chains are unbalanced (one ``axi_clk`` chain of 68 flops, fifteen ``core_clk`` chains of up
   to 595), and a pattern generator must read each flop's stored polarity from the chain listing. The
   spare flops are in no chain, so a used spare flop is not scanned.
-- The layout's own constraints leave the setup of ``scan_en`` paths to the sign-off modes (functional
-  with ``scan_en`` at 0, shift at 5 ns), so the flow does not time the scan enable at core speed.
-- The narrow part's arc check reads 3.4 to 3.8 ps on one arc (10 ps allowed), where the router's model
-  writer times one full-adder path 3.3 to 4.3 ps late. The views stand (run 060, see Release 2.2).
 - The narrow part's SRAM clock gates hang off two taps that the tree's balance did not delay, so skew
-  with the SRAM pins is 52.1 ps at SS against 80 ps allowed. A fix was tried and not released (run 060).
-- Release 2.2's derivative repairs setup at placement with a 50 ps margin and starts its clock taps at
-  BUFx16f (10 ps and BUFx12f at 128 keys), each after a failed build (run 059). Its data-flow layout
-  keeps BUFx12f and a 20 ps margin: the best placement at 10 ps left two ends of the middle engine's key
-  select at -1.8 ps on the global routes, and six placements at 10 ps missed by 1.8 to 78 ps there while
-  the other two engines held +4 to +25 ps (run 067). What limits it is the middle engine's place under
-  the channel mouth, whose write traffic it shares with the line buffer's input logic.
-- The data-flow layout of the derivative is not yet signed off (release 2.3 in progress, runs 068 and
-  069). The metal-only ECO trial passes on its mended form (run 070: the ECO's nine checks, bench 16 of
-  16, gate-level 24 of 24, three equivalence proofs), in the working tree and not from a clean checkout.
-- Clock insertion is 315.3 ps at SS at 2.5:1 and 306.9 ps at 1.6:1, above the 300 ps plan and inside
-  the 350 ps limit.
+  with the SRAM pins is 54.5 ps at SS against 80 ps allowed (52.1 ps in release 2.2). A fix was tried
+  and not released (run 060).
+- The derivative repairs setup at placement with a 20 ps margin (10 ps at 128 keys; 50 ps in release
+  2.2), and its taps start at BUFx12f as at 128 keys. The best placement at 10 ps left two ends of the
+  middle engine's key select at -1.8 ps on the global routes, and six placements at 10 ps missed by 1.8
+  to 78 ps there while the other two engines held +4 to +25 ps (run 067). What limits it is the middle
+  engine's place under the channel mouth, whose write traffic it shares with the line buffer's input
+  logic.
+- Clock insertion is 315.3 ps at SS at 2.5:1, 309.8 ps at 1.6:1 and 329.7 ps at 256 keys, above the
+  300 ps plan and inside the 350 ps limit.
 
 For the flow and its checks:
 
+- The flow's timer reads up to 2.33 ps of setup (2.5:1, on an input whose budget counts from another
+  register) and up to 1.24 ps of hold (256 keys; 0.81 ps at 1.6:1) more optimistically than OpenSTA,
+  above the ECO round's margins of 1.5 and 0.5 ps (run 072). Sign-off's slack is positive at every part,
+  and the margins were not changed.
+- The metal-only ECO trial ran on release 2.3's 2.5:1 layout (run 072, in the working tree on a layout
+  equal to the release build's). On release 2.3's narrow and derivative layouts it was not run; the
+  derivative's last trial is run 070, on its data-flow layout under release 2.2's constraints.
+- The sign-off configurations' lists of registers that store their complement (``[[retimed]]``) are
+  kept by hand against the polarity step's listing. A netlist change that turns other flops fails
+  sign-off's rtl check only at sign-off, as the first ``make signoff`` of release 2.3 did (run 072).
 - ``make mutant-proofs`` runs outside CI, and it had stopped working when the key ID width became a
   parameter until run 065 repaired it. Its longest proof took up to 156 s against the 300 s limit of
   SBY on a loaded machine (run 065).
@@ -61,11 +71,12 @@ For the flow and its checks:
 - There is no congestion picture. The router draws none, and the heat map of OpenROAD stayed empty in
   batch mode, so congestion is judged from the router's crowded-area figures and overflowing edges
   (run 055).
-- About 6,100 AND-OR cells from synthesis carry one net on two inputs of one group (7,293 with a shared
-  net in all). The library's simpler cells for the same function are larger, so none was replaced, and
+- In release 2.2's netlist about 6,100 AND-OR cells from synthesis carried one net on two inputs of
+  one group (7,293 with a shared net in all); the cell report lists them for each layout. The library's simpler cells for the same function are larger, so none was replaced, and
   the cell report counts them.
-- The rtl check pairs registers by value, so what the 30 turned registers feed rests on its random runs
-  (1,608 of 26,839 compare points). The full proof is the chain of equivalence jobs in CI.
+- The rtl check pairs registers by value, so what the 28 turned registers (30 at 256 keys) feed rests on
+  its random runs (1,625 of 26,878 compare points at 128 keys, run 072). The full proof is the chain of
+  equivalence jobs in CI.
 - The ECO's bench runs only in the patched copy (``make eco-bench``), because the locked bench expects
   version 0x01 and counts every stall cycle.
 - Mutant 18 survives, and mutant 7 counts as a survivor although it was proved invisible under the
@@ -73,42 +84,58 @@ For the flow and its checks:
 - The control port bench's runs from a random start state use a simulator option marked as a trial in
   its release, and its four-state runs stand beside them.
 
-Release 2.3 (in progress)
--------------------------
+Release 2.3
+-----------
 
-Release 2.3 is to be the four parts of release 2.2 with the 256-key derivative laid out again on a
-floorplan that follows its data flow, from the same netlist, die, pins, macros and grid; the 128-key
-layouts stay release 2.2's file for file. It is not yet signed off, and release 2.2 stands.
+Release 2.3 is signed off on commit c00c397 at the four parts of release 2.2. Run 072 is ``make signoff``
+in a clean clone of that commit (85 minutes), with SIGNOFF PASS at every part and every own check. Run
+073 is the release run of each part on the same build, with every planted fault caught, followed by
+``make handoff`` with each layout's views and their checksums.
 
-The derivative's floorplan, in the specification's section on the derivative ("Placement by data flow"),
-was reviewed before its first build (design review R49 to R62). Each engine is held to a rectangle of its
-own during global placement, the middle one a fifth larger because the line buffer's channel mouth lies
-over it, and the key channels are kept free of cells; an incremental pass without the regions then evens
-the density (``flow/regions.tcl``, set by the outline table). Eight attempts were judged at placement and
-on the global routes before any was routed (run 067). The engines keep their hashes within 28 to 51 um of
-their rounds (70 to 118 um in release 2.2), the north-west clock tap serves 184 registers (847), and the
-derivative's taps start at BUFx12f as at 128 keys (BUFx16f in release 2.2). Setup repair at placement
-keeps 20 ps (50 ps in release 2.2, 10 ps at 128 keys): at 10 ps the middle engine missed on the global
-routes in every placement tried, by 1.8 ps at best, and that setting is listed under Open items.
+The release mends the mode constraints (run 071). The shift mode held ``scan_en`` at 1, so no path from
+the port was timed in any sign-off mode, and the clock gates, with their test enable constant, passed no
+rising edge: 8,280 of 9,158 register clock pins went unclocked in that mode. It now leaves ``scan_en``
+free and times shift and capture at 5 ns, and the views, written with it free, carry its setup and hold
+arcs, which the arc check now requires. The paths between the two clocks took ``axi_clk`` as arriving
+with ``core_clk`` at the pins; every mode and the flow now add a 30 ps arrival range, early or late, to
+the uncertainty of each such path, and the integration notes give the chip that range. Under it,
+release 2.2's layouts failed hold at FF on 39 to 41 of the 81 crossing ends, so all four layouts were
+built again. Synthesis reads the flow's constraints, so the netlist is new too (47,855 cells at 128 keys,
+48,370 at 256), and the sign-off configurations list the registers that its polarity step turns. The
+derivative is laid out on its data-flow floorplan (runs 067 to 070, the specification's section on the
+derivative): each engine keeps its hash beside its round, and its taps start at BUFx12f. The die, pins,
+macros and grid of every part are release 2.2's.
 
-``make signoff`` of commit 9773f0b (run 068) gave SIGNOFF PASS 28 at pzu_1g25, pzu and pzu_narrow, with
-layouts equal to run 056's, and every own check passed at all four parts. It failed pzu_k256 on
-sign-off's routing check only: three end-of-line markers on M6 between two nets beside the high data
-SRAM's pins, which the router had reported as two markers at the route, ECO round and final stages and
-the flow had let through. On that layout the derivative reads +43.8 ps of setup, +0.73 ps of hold,
-323.6 ps of insertion, 59.66 mW and 8,193.8 um2 against release 2.2's +37.8 ps, +0.76 ps, 330.8 ps,
-60.86 mW and 8,241.5 um2 (the implementation note's section on the derivative). The flow now routes the
-nets that markers name again and stops on any marker left, which clears the derivative's in one round
-and leaves the 128-key layouts as they were (run 069); the mended layout passes sign-off's routing, DRC,
-slack, clocks, power and IR checks, keeps release 2.2's LEF outline and pins, and takes the metal-only
-ECO trial (run 070). Release 2.3 then needs ``make signoff`` and the four release runs from a clean
-checkout of the commit that holds that change, and ``make handoff``.
+======================================  ======================  ======================  ======================
+figure (run 072)                        1.25 GHz, 2.5:1         1.25 GHz, 1.6:1         256 keys, 2.5:1
+======================================  ======================  ======================  ======================
+setup at SS, functional                 +22.9 ps (est.)         +12.1 ps (est.)         +29.2 ps (est.)
+hold at FF, both modes                  +0.92 ps (est.)         +1.49 ps (est.)         +0.76 ps (est.)
+shift setup at SS                       +2.08 ns                +1.91 ns                +2.08 ns
+power, workload at TT                   48.65 mW (est.)         48.53 mW (est.)         59.46 mW (est.)
+static IR drop, VDD and VSS             0.68%, 0.62% (est.)     1.08%, 0.52% (est.)     0.93%, 0.64% (est.)
+clock insertion and skew at SS          315.3, 37.2 ps (est.)   309.8, 54.5 ps (est.)   329.7, 35.6 ps (est.)
+standard-cell area, spares in           8,028.3 um2             8,028.4 um2             8,178.8 um2
+placed cells, spares beside             51,504 + 968            51,264 + 968            52,050 + 1,328
+SLVT, by count                          2.69%                   2.59%                   2.04%
+======================================  ======================  ======================  ======================
 
-Also done for release 2.3: the pin script reads every strap layer of the grid plan and lists the 17 chain
-pin heights that lie in line with an M6 strap (design review R32; every floorplan byte-equal to release
-2.2's); the spare reach check counts only free spare cells, so that a database whose ECO has used the
-nearest clusters fails (25.07 um after the derivative's ECO trial of run 064); and the README was
-shortened, its long list of open items moved to this file.
+Against release 2.2, setup at SS is lower at the 128-key parts (+52.0 ps at both 1.25 GHz parts): the
+crossings carry the range and their hold padding, and the new netlist's worst hash path at 2.5:1 reads
++22.9 ps. The 1.125 GHz part gives +69.9 ps. The narrow part's arc error of releases 2.1 and 2.2 (3.4 to
+3.8 ps, run 060) is gone with the new netlist (0.99 ps). The derivative reads less power and area than
+in release 2.2 (60.86 mW, 8,241.5 um2), 329.7 ps of insertion (330.8 ps) and 35.6 ps of skew with the
+SRAM pins (42.9 ps), and its abutted pair's hold falls to +79.2 ps from the views (+139.0 ps), because
+its east chain's output registers now stand beside their pins.
+
+Also in release 2.3: the interface specification closes ten points that a reader verifying from the
+ports had to guess (register bits that read 0, the cycles of requests that meet an install, AXI response
+timing and readies, dropped chain transfers, overlapping resets, what follows shift, the window of a read
+or a clearing write); the router's markers are routed again and stop the final stage if any is left (run
+069); the pin script reads every strap layer of the grid plan (design review R32); the spare reach
+check counts only free spare cells; and the README was shortened.
+
+Rebuild with ``git checkout c00c397 && make signoff``.
 
 Release 2.2
 -----------
@@ -215,7 +242,8 @@ release 1.2's layout missed setup by 58.1 ps on 80 ends (run 048). Three causes 
 
 Synthesis now aims at 800 ps, setup repair may take a cell to SLVT (RVT serves hold alone), and hold
 buffer pairs merge into one delay cell only where they drive one pin. The layout's own constraints
-leave the setup of ``scan_en`` paths to the two sign-off modes, which hold it at 0 or time it at 5 ns.
+leave the setup of ``scan_en`` paths to the two sign-off modes; until release 2.3 neither timed it, since
+the shift mode held it at 1 (run 071).
 The first layout at 0.8 ns failed on global routes (run 049, -69.7 ps), and the second met every target
 (run 050). Run 051 rebuilt the second file for file. The three changes went into one run, so their
 gains were not separated.

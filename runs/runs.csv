@@ -65,3 +65,6 @@ run,name,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 068,make-signoff-2.3,48348,signoff,43.8,0.0,0.73,0,3,15115,make signoff in a clean clone of 9773f0b (136 min): SIGNOFF PASS 28 at pzu_1g25 pzu pzu_narrow (layouts equal to run 056); pzu_k256 SIGNOFF FAIL on routing only (three Lef58EolKeepOut M6 markers the router had reported); own checks 11 of 11 steps; release runs of pzu_1g25 and pzu SIGNOFF PASS 30 on that build
 069,router-markers,48348,signoff,43.8,0.0,0.73,0,0,15115,flow routes the nets that router markers name again (three rounds at most) after route ECO round and metal ECO and stops on any marker left; derivative cleared in one round (final.def changed; final.v equal); 128-key layouts equal to run 056; signoff --only routing drc slack electrical clocks power ir parasitics on the mended derivative: 8 passed; not a release
 070,eco-trial-k256-data-flow,48348,eco,43.7,0.0,0.73,,0,15115,make k256-eco ECO=trial on the mended derivative layout of run 069 (working tree) judged by signoff/pzu_k256_eco.toml: frozen equiv rtl structure routing drc lvs slack clocks pass; bench 16/16 gatesim 24/24; three equivalence proofs; spares from clusters 33 and 44; 0 router markers; spare reach after the ECO 26.12 um (fails as expected); not released
+071,scan-enable-and-axi-arrival,47855,signoff,22.9,0.0,0.92,0,0,13122,mode constraints mended: shift mode leaves scan_en free (9396 scan enable ends timed; 8280 of 9158 register clock pins had no rising edge before); views carry scan_en arcs and the arc check requires them (fails on release 2.2 views); 30 ps arrival range of axi_clk as inter-clock uncertainty in every mode and the flow; release 2.2 layouts fail hold on 39 to 41 crossing ends under it; layouts built again (working tree)
+072,make-signoff-2.3,48370,signoff,29.2,0.0,0.76,0,0,14978,make signoff in a clean clone of c00c397 (85 min): SIGNOFF PASS 28 at pzu_1g25 pzu pzu_narrow and pzu_k256 (setup +22.9 +69.9 +12.1 +29.2 ps; hold +0.92 +0.92 +1.49 +0.76 ps); own checks 11 of 11 steps; layouts equal to run 071's; the first make signoff of 13a62e4 failed pzu_1g25 on the rtl check (retimed lists of the old netlist)
+073,release-2.3,48370,release,29.2,0.0,0.76,0,0,14978,signoff run --release on c00c397 over run 072 build: SIGNOFF PASS 30 at pzu_1g25 pzu pzu_narrow and pzu_k256; lock 3/3 faults 9/9 and record 17/17 at each; make handoff with build/views build/views_narrow build/views_k256 and checksums; every LEF keeps the outline and pins of the layout it replaces
